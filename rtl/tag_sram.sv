@@ -1,0 +1,23 @@
+// ============================================================================
+// tag_sram.sv : one tag way, 2048 x 39
+// ============================================================================
+
+module tag_sram (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [10:0] addr,
+  input  logic [38:0] write_data,
+  output logic [38:0] read_data
+);
+
+  fakeram7_2048x39 u_ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
