@@ -5,6 +5,9 @@
 include = "signoff/pcc_slice.limits.toml"
 design = "design.json"
 
+# clk_media is clk_core divided by 2 outside the slice
+related_clocks = [["clk_core", "clk_media"]]
+
 [files]
 synth = "build/flow/synth/pcc_slice.v"
 def   = "build/flow/final/pcc_slice.def"
@@ -22,3 +25,83 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# Crossings between clk_link and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host_link.u_req_fifo.write_ptr_gray", "u_host_link.u_req_fifo.read_ptr_gray",
+          "u_host_link.u_rsp_fifo.write_ptr_gray", "u_host_link.u_rsp_fifo.read_ptr_gray"]
+to     = ["u_host_link.u_req_fifo.u_write_ptr_sync.stage1", "u_host_link.u_req_fifo.u_read_ptr_sync.stage1",
+          "u_host_link.u_rsp_fifo.u_write_ptr_sync.stage1", "u_host_link.u_rsp_fifo.u_read_ptr_sync.stage1"]
+gated_by = ["u_host_link.u_req_fifo.write_stopped", "u_host_link.u_req_fifo.read_stopped",
+            "u_host_link.u_rsp_fifo.write_stopped", "u_host_link.u_rsp_fifo.read_stopped",
+            "u_host_link.u_req_fifo.u_write_stopped_sync.q", "u_host_link.u_req_fifo.u_read_stopped_sync.q",
+            "u_host_link.u_rsp_fifo.u_write_stopped_sync.q", "u_host_link.u_rsp_fifo.u_read_stopped_sync.q"]
+reason = "Gray pointers of the host FIFOs, which step by one code a clock; the synchronizers are cleared once both sides are stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host_link.u_req_fifo.write_stopped", "u_host_link.u_req_fifo.read_stopped",
+          "u_host_link.u_rsp_fifo.write_stopped", "u_host_link.u_rsp_fifo.read_stopped"]
+to     = ["u_host_link.u_req_fifo.u_write_stopped_sync.stage1", "u_host_link.u_req_fifo.u_read_stopped_sync.stage1",
+          "u_host_link.u_rsp_fifo.u_write_stopped_sync.stage1", "u_host_link.u_rsp_fifo.u_read_stopped_sync.stage1"]
+reason = "stop levels by which each FIFO side waits for its peer before clearing its pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host_link.frame_error_gray"]
+to     = ["u_host_link.u_frame_error_sync.stage1"]
+reason = "Gray count of dropped host transfers, which steps by one code a clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tag_pipe.tags_ready", "u_rsp_merge.drop", "u_host_link.u_link_reset_core.stages"]
+to     = ["u_host_link.u_accept_sync.stage1"]
+reason = "level from the core that lets the host port accept requests"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host_link.u_req_fifo.g_entry*", "u_host_link.u_rsp_fifo.g_entry*"]
+reason = "FIFO entries, read only after the write pointer that publishes them has passed its synchronizer"
+
+# Crossings between pclk and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.access_request", "u_apb.access_ack"]
+to     = ["u_apb.u_request_sync.stage1", "u_apb.u_ack_sync.stage1"]
+reason = "request and acknowledge levels of the APB handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.access_addr", "u_apb.access_write", "u_apb.access_wdata", "u_apb.read_word", "u_apb.read_error"]
+reason = "APB access and read fields, held from before the level that announces them until the handshake completes"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_media_n", "rst_link_n", "rst_apb_n"]
+modes  = ["func"]
+reason = "each reset pin is asserted asynchronously and sampled by three-stage reset synchronizers in every domain that uses it"
+
+# Shift mode
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+modes  = ["shift"]
+reason = "in shift mode the tester drives all four clock pins in phase at 10 ns, so every path between domains is synchronous and timed as such"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement; scan_out is tied low in the RTL"
