@@ -6,8 +6,8 @@
 Pumice-PCC slice interface
 ==========================
 
-1. Overview
-===========
+1. Transfers and clocks
+=======================
 
 The slice has four clock domains, each with its own active-low reset pin.
 Every port is a valid/ready channel sampled on the rising edge of its clock,
@@ -53,8 +53,12 @@ line address  63:22   host address bits 47:6
 On beat 1 of a write only the beat field is read. The host address splits
 into the set (bits 24:14), the slice (bits 13:12), the 1 KB chunk
 (bits 11:10) and the line in the page (bits 11:6). The page tag is bits
-47:25. A request whose slice field differs from CONTROL.slice_id, or whose
-op is reserved, is answered with status DECODE_ERR.
+47:25. A read, write or fence whose slice field differs from
+CONTROL.slice_id is answered with status DECODE_ERR, with a response of
+its own kind. Such a fence closes no epoch. A request with a reserved op
+is one transfer and is answered with one write acknowledgement at status
+DECODE_ERR. CONTROL.slice_id may be changed only while no request is
+outstanding.
 
 A beat 1 that does not follow a beat 0 of a write, and a write whose beat 1
 never comes because another request follows beat 0, are dropped without a
@@ -65,7 +69,7 @@ response and counted in FRAME_ERRORS.
 
 Read data takes two transfers, beat 0 then beat 1, with no other response
 between them. A write or fence acknowledgement is one transfer with zero
-data. Responses may return in any order; the host may not reuse a tag until
+data. Responses may return in any order. The host may not reuse a tag until
 its response is complete.
 
 ============= ======= ============================================================
@@ -79,10 +83,14 @@ reserved      31:21   0
 ============= ======= ============================================================
 
 A read answered with an error status still carries two beats, with zero
-data. A write is acknowledged once its line is held in the DRAM cache or in
-the writeback buffer, so a later read sees it. A fence is acknowledged when
-every write acknowledged before the fence arrived has been acknowledged by
-the media.
+data. A request answered with DECODE_ERR or DATA_ERR has no effect on the
+data, and a write acknowledged with either status is not applied. A write
+is acknowledged once its line has been queued for the DRAM cache ahead of
+every later request, so a later read sees it. A fence is acknowledged when
+every write that arrived before it has been written to media and
+acknowledged there. A write that arrives after a fence belongs to a later
+epoch and is never written to media ahead of a write that arrived before
+the fence. Fence acknowledgements return in the order of the fences.
 
 The statuses mean:
 
@@ -104,9 +112,11 @@ The DRAM-cache line address dram_req_addr[18:0] is {set[10:0], way[1:0],
 line in page[5:0]}. A read is one request transfer and returns two response
 transfers, beat 0 then beat 1. A write is two request transfers with
 dram_req_write at 1 and the same address, beat 0 then beat 1, with no other
-request between them. Read data returns in request order. The slice holds
-dram_rsp_ready at 1 except while the core domain is in reset or its response
-path is full.
+request between them, although a cycle with dram_req_valid at 0 may fall
+between them. The DRAM cache must execute requests in the order they are
+given, so a read after a write to the same address returns the written data,
+and read data returns in request order. The slice holds dram_rsp_ready at 1
+except while the core domain is in reset or its response path is full.
 
 4. Media port
 =============
@@ -114,7 +124,8 @@ path is full.
 The media line address media_req_addr[41:0] is host address bits 47:6. A
 read is one request transfer. A write is two request transfers with the same
 address and tag, beat 0 then beat 1, with no other request between them.
-Tags are chosen by the slice, and the media treats them as opaque.
+Tags are chosen by the slice, and the media treats them as opaque. No two
+outstanding requests carry the same tag, so at most 256 are outstanding.
 
 For a write the media returns one response transfer with media_rsp_ack at 1
 and the request's tag. For a read it returns two transfers with
@@ -123,7 +134,9 @@ response between them. Responses to different requests may come in any
 order. The slice holds media_rsp_ready at 1 whenever the media domain is out
 of reset, and every response is taken in the cycle that it is presented.
 
-No two writes to one media line are outstanding at once.
+No two writes to one media line are outstanding at once. The media must
+store a write once it has accepted the write's second beat, and must drop
+its outstanding requests, without responses, while rst_media_n is asserted.
 
 5. APB registers
 ================
@@ -131,8 +144,9 @@ No two writes to one media line are outstanding at once.
 APB follows AMBA APB with wait states. Every register access crosses into
 clk_core, so apb_pready stays 0 for several pclk cycles, and it stays 0 while
 the core domain is in reset. An address outside the table completes with
-apb_pslverr at 1 and read data 0. Addresses are byte addresses of 32-bit
-registers.
+apb_pslverr at 1 and read data 0, and so does an address that is not a
+multiple of 4. A write to a read-only register is ignored and completes
+without apb_pslverr. Addresses are byte addresses of 32-bit registers.
 
 ======= ================ ====== ===================================================
 Offset  Name             Access Fields
@@ -144,7 +158,7 @@ Offset  Name             Access Fields
                                 active, [12] fill active, [13] media up
 0x010   ECC_INJECT       RW     [5:0] bit A, [13:8] bit B, [16] double, [31] armed;
                                 armed clears when the error is written
-0x014   ECC_CORRECTED    RO     corrected tag errors, saturating
+0x014   ECC_CORRECTED    RO     corrected tag entries written back, saturating
 0x018   ECC_UNCORRECTED  RO     uncorrectable tag errors, saturating
 0x020   POISON0          RW     [10:0] set, [13:12] way, [31] valid; writing
 0x024   POISON1          RW     valid 0 frees the entry and returns the way to
@@ -158,37 +172,303 @@ Offset  Name             Access Fields
 0x044   FRAME_ERRORS     RO     host transfers dropped by framing
 ======= ================ ====== ===================================================
 
-Counters are 32 bits and wrap, except the ECC counters, which saturate.
-ECC_INJECT flips bit A (and bit B when double is 1) of the 39-bit code word
-of the next tag entry that a host write or a fill writes. Bit numbers 0 to
-31 are data bits and 32 to 38 check bits.
+The events counted are defined below. Counters are 32 bits and wrap,
+except the ECC counters, which saturate. All registers return to their
+reset values with rst_core_n, and none is changed by rst_apb_n.
+
+============= ===============================================================
+Counter       Counts
+============= ===============================================================
+HITS          each read or write whose lookup completes on a valid way that
+              is not evicting, once, including a read answered from the
+              writeback buffer for a page under drain
+MISSES        each request whose miss starts a fill, once
+FENCES        each fence that closed an epoch, when it is acknowledged, with
+              status OK or MEDIA_ERR
+DRAIN_LINES   16 for each dirty 1 KB chunk that the drain writes, counted as
+              each line is handed to the media port, lines sent again after a
+              media reset included
+EVICT_LINES   as DRAIN_LINES, for evictions
+FRAME_ERRORS  each host transfer dropped by framing
+============= ===============================================================
+
+A request that waits and replays is counted by the lookup that completes
+it. A read answered from the writeback buffer for an evicting page, and a
+request answered with DECODE_ERR or DATA_ERR, count in neither HITS nor
+MISSES.
+
+STATUS.current epoch is the number of epochs closed since the last core
+reset, modulo 16. ECC_INJECT flips bit A (and bit B when double is 1) of
+the 39-bit code word of the next tag entry that a host write or a fill
+writes. Bit numbers 0 to 31 are data bits and 32 to 38 check bits, and
+numbers 39 to 63 flip nothing, so a double injection with one such number
+acts as a single-bit error. Writing POISONn with valid 1 poisons that
+frame exactly as a detected uncorrectable error does. Writing valid 0
+rewrites the frame as invalid if its entry is still uncorrectable, and
+leaves a good entry as it is. Counter events reach the registers one core
+cycle after the decision that causes them.
 
 6. Resets
 =========
 
 Each reset pin is asserted low, asynchronously to every clock, and must stay
 low for at least 100 ns. The slice samples each pin in every domain that
-shares a FIFO, a port or a handshake with it.
+shares a FIFO, a port or a handshake with it, and a reset takes effect in
+each of those domains three of its clock edges after the pin changes. No
+port accepts a transfer while the logic behind it is in reset. A transfer
+accepted in the few cycles between the pin falling and the reset reaching
+that port is treated like any other request in flight at the reset.
 
-=========== ======================================================================
-Reset       Effect
-=========== ======================================================================
-rst_link_n  Clears both host FIFOs and the host framing. host_req_ready and
-            host_rsp_valid stay 0 until both sides have left reset and every
-            request accepted before the reset has finished in the core. The
-            responses of those requests are dropped.
-rst_core_n  Clears the core domain and the tag array (a walk of 2,048 cycles
-            after release, with host_req_ready at 0). Requests in flight are
-            lost without a response. Host framing is kept in the link domain:
-            a write cut by the reset is dropped whole, and a read response
-            whose beat 0 has been sent is completed with status MEDIA_ERR.
-            Media requests wait until every older media response has returned
-            and been dropped.
-rst_media_n Clears the media domain. Outstanding media requests are lost. The
-            fill's reads and the eviction lines still held are sent again, and
-            every page in the draining-page table is drained again from DRAM,
-            because a page's dirty bits are cleared only at its last media
-            acknowledgement. Fences complete normally once that is done.
-rst_apb_n   Clears the APB interface. Configuration and counters live in the
-            core domain and keep their values.
-=========== ======================================================================
+The effect of each reset in its own domain is listed below.
+
+=========== ===================================================================
+Reset       Effect in its own domain
+=========== ===================================================================
+rst_link_n  Clears the host port registers, the link sides of both host FIFOs
+            and the host framing. host_req_ready and host_rsp_valid are 0.
+rst_core_n  Clears the core domain. Requests in flight are lost without a
+            response. After release the tag array is invalidated by a walk
+            of 2,048 core cycles, during which host_req_ready stays 0. The
+            content of the DRAM cache is lost with the tags, so dirty data
+            not yet written to media is lost, every line then reads the
+            media's content, and a later fence covers only writes that
+            arrive after the reset. The epoch counter, configuration and
+            counters return to their reset values.
+rst_media_n Clears the media port registers, the line framing and the count
+            of outstanding media requests. Outstanding media requests are
+            lost. media_req_valid is 0 and media_rsp_ready is 0.
+rst_apb_n   Clears the APB interface, and apb_pready is 0 until the reset
+            ends. An access in progress is dropped on the APB side.
+=========== ===================================================================
+
+The effect of each reset on the other domains is listed below. The same
+minimum length of 100 ns covers every case, because the slowest chain,
+rst_core_n into pclk, needs 70 ns (Pumice-PCC slice specification,
+section 2.3).
+
+=========== ===================================================================
+Reset       Effect on the other domains
+=========== ===================================================================
+rst_link_n  The core sides of both host FIFOs are held in reset. Requests
+            still in the request FIFO are lost: a write there is not
+            applied, and a fence there closes no epoch. Requests that have
+            left the FIFO are finished in the core, and their responses are
+            dropped. host_req_ready stays 0 until both sides have left
+            reset and every one of those requests has finished. The host
+            therefore cannot tell which of its unacknowledged writes were
+            applied, except that they form a prefix in arrival order.
+rst_core_n  Both sides of both host FIFOs and the core side of the media
+            port are held in reset. Host
+            framing is kept in the link domain: a write cut by the reset is
+            dropped whole, and a read response whose beat 0 has been sent is
+            completed with beat 1 at status MEDIA_ERR and zero data. Media
+            line framing is kept in the media domain, so a media write is
+            presented whole or not at all, and a media write presented
+            before the reset still completes on media. After release, new
+            media requests wait until every media response outstanding at
+            the reset has returned and been dropped. apb_pready stays 0
+            while the core is in reset. An APB access in progress is
+            completed after the core leaves reset, on the reset register
+            values, and an access that the core had done but whose
+            acknowledge had not reached pclk is done again.
+rst_media_n The core side of the media port is held in reset and STATUS.media
+            up is 0. After release the fill's outstanding reads and the
+            eviction lines still held are sent again, and every page in the
+            draining-page table is drained again from DRAM, because a page's
+            dirty bits are cleared only at its last media acknowledgement.
+            Fences then complete normally. Host requests are accepted
+            throughout and wait where they need the media.
+rst_apb_n   None. The APB handshake is four-phase, so the core side returns
+            to idle by itself once the APB side has dropped its request, and
+            an access cut by the reset is done whole or not at all.
+            Configuration and counters live in the core domain and keep
+            their values.
+=========== ===================================================================
+
+After any reset, a transfer presented in the first cycle in which the
+port's ready is 1 is accepted normally. Resets asserted together have the
+union of their effects.
+
+7. Requests that meet
+=====================
+
+The tables below give the outcome of every case in which two requests, or
+a request and an internal activity, meet on one address or one resource.
+Where the outcome does not fix an order, the order is free and a check
+must accept either. *Earlier* and *later* refer to the order of arrival at
+the host request port. The terms evicting, under fill, under drain and
+draining are those of the Pumice-PCC slice specification, section 4.4.
+
+7.1 Same line
+-------------
+
+The cases below concern two requests to one 64-byte line.
+
+==== =================================== ====================================================
+Case Requests                            Outcome
+==== =================================== ====================================================
+L1   two reads                           Both return the same data. Response order is free.
+L2   read after a write, the write not   The read returns the write's data, whether the write
+     yet acknowledged                    was a hit or waited in the queue.
+L3   write after a read                  The read returns the data from before the write.
+                                         Response order is free.
+L4   two writes                          Applied in arrival order, and the later data stays.
+                                         Acknowledgement order is free.
+L5   read of a line of an evicting page  Waits until the fill has ended, then continues as
+     during the fill                     L6 or L7.
+L6   read, after the fill, of a line     Answered from the writeback buffer with the latest
+     held for the eviction               data, and no fill starts. If the line's media
+                                         acknowledgement frees it first, the read misses and
+                                         fills, with the same data.
+L7   read, after the fill, of a line of  Waits until the eviction's last acknowledgement,
+     the evicted page not held in the    then misses and fills.
+     buffer
+L8   write to a line of an evicting page Waits until the eviction's last acknowledgement,
+     or of a page with eviction lines    then misses, fills and writes.
+     held
+L9   two media writes of one line        Never outstanding together. The second is sent after
+                                         the first's acknowledgement.
+==== =================================== ====================================================
+
+7.2 Same page
+-------------
+
+The cases below concern requests to different lines of one 4 KB page.
+
+==== =================================== ====================================================
+Case Requests                            Outcome
+==== =================================== ====================================================
+P1   request to a page under fill        A read miss that started the fill receives its
+                                         critical line as soon as it arrives, and a write miss
+                                         that started it waits. Every other request to the
+                                         page waits too. All of them hit once the tag is
+                                         written valid.
+P2   request to a page that has a        Joins the wait queue behind it and is served after it.
+     request in the wait queue
+P3   request to a page under drain       Waits until the drain has read the page's last line.
+P4   write to a draining page            Waits until the page's last media acknowledgement.
+                                         It then turns the page dirty in the current epoch.
+P5   write that hits a page dirty in a   Waits until the drain has cleaned the page (P4), then
+     closed epoch                        turns it dirty in the current epoch.
+P6   miss to a page with eviction lines  A read of a held line is answered as in L6. Any other
+     unacknowledged                      request waits until the last acknowledgement, then
+                                         fills.
+P7   write to a page dirty in the        Hits and sets the chunk's dirty bit. No log entry is
+     current epoch                       written.
+==== =================================== ====================================================
+
+7.3 Same set
+------------
+
+The cases below concern requests to different pages of one set.
+
+==== =================================== ====================================================
+Case Requests                            Outcome
+==== =================================== ====================================================
+S1   lookup 1 to 3 cycles behind a tag   Uses the in-flight entry. A victim chosen by the
+     update of the same set              request ahead is seen as evicting.
+S2   two misses                          The first starts the fill. The second waits, because
+                                         one fill runs at a time, and then chooses among the
+                                         other ways.
+S3   miss with no victim candidate       Waits until a way becomes a candidate: invalid, clean,
+                                         or dirty in an epoch that may be written now, and
+                                         neither poisoned, under drain nor draining.
+S4   victim under drain                  Never chosen (S3).
+S5   miss in a set with a poisoned way   Completes with DATA_ERR: a read with two beats of zero
+                                         data, a write with an acknowledgement whose data is
+                                         dropped. A hit on another way of the set is served
+                                         normally.
+==== =================================== ====================================================
+
+7.4 Shared resources
+--------------------
+
+The cases below concern a resource that several activities share.
+
+==== =================================== ====================================================
+Case Resource                            Outcome
+==== =================================== ====================================================
+B1   fill under eviction                 The fill writes its line at a position into DRAM
+                                         only once the victim's line there is clean or held in
+                                         the writeback buffer. The fill goes at the eviction's
+                                         pace.
+B2   writeback buffer full               New eviction lines and drain reads wait. Media
+                                         acknowledgements are always taken, so entries free.
+B3   fill buffer full                    No new fill read is sent. Media responses are always
+                                         taken.
+B4   wait queue full                     The tag pipeline stalls, and host_req_ready falls once
+                                         the request FIFO is full.
+B5   DRAM port between hits and drain,   Hits first, but drain, eviction and fill traffic gets
+     eviction and fill                   at least one request in every four cycles.
+B6   epoch log full                      The current epoch is closed without a fence, once,
+                                         if it holds a log entry and fewer than four epochs
+                                         are closed. A write that would turn a page dirty
+                                         waits until the drain has read log entries.
+B7   media request tags                  No two outstanding requests carry one tag.
+B8   APB write to POISONn or             Takes effect for lookups and tag writes that start
+     ECC_INJECT during traffic           after the access completes. For those in flight the
+                                         order is free.
+==== =================================== ====================================================
+
+7.5 Fences and epochs
+---------------------
+
+The cases below concern fences, epochs and the writes around them.
+
+==== =================================== ====================================================
+Case Requests                            Outcome
+==== =================================== ====================================================
+F1   fence behind an earlier write that  The fence waits. The write joins the epoch that the
+     waits in the queue                  fence closes.
+F2   write after a fence that waits      Held at the ingress, with every request behind it,
+                                         until the fence has closed its epoch. It joins the
+                                         next epoch.
+F3   read after a fence that waits       Served if no held write is ahead of it. The order of
+                                         its response and the fence acknowledgement is free.
+F4   fence with four closed epochs       Waits until the oldest epoch completes. Later writes
+     outstanding                         are held as in F2.
+F5   two fences                          Acknowledged in order. A fence whose epoch holds no
+                                         dirty page is acknowledged as soon as every older
+                                         epoch is.
+F6   eviction of a page dirty in the     Its media writes count toward that epoch, and the
+     epoch being drained                 fence waits for their acknowledgements.
+F7   fence of an epoch with a poisoned   Completes with MEDIA_ERR. Fences of later epochs
+     frame                               complete with OK.
+F8   fence under a steady hit stream     Acknowledged, because the drain gets a DRAM request
+                                         in every four cycles (B5).
+==== =================================== ====================================================
+
+7.6 Resets during transfers
+---------------------------
+
+The cases below concern a reset that meets a transfer. Section 6 gives the
+full effect of each reset.
+
+==== =================================== ====================================================
+Case Reset and transfer                  Outcome
+==== =================================== ====================================================
+X1   rst_link_n between the beats of a   The write is dropped whole, without a response.
+     host write
+X2   rst_link_n with requests in the     They are lost. A write there is not applied, and a
+     request FIFO                        fence there closes no epoch.
+X3   rst_link_n with requests past the   They finish. Their responses are dropped, and
+     request FIFO                        host_req_ready stays 0 until they have.
+X4   rst_core_n between the beats of a   The write is dropped whole, without a response.
+     host write
+X5   rst_core_n after beat 0 of a read   Beat 1 is sent with status MEDIA_ERR and zero data.
+     response has been sent
+X6   rst_core_n with dirty lines not yet They are lost. Every line then reads the media's
+     on media                            content.
+X7   rst_core_n during a media write     The line is presented whole or not at all. Responses
+     line                                outstanding at the reset are dropped.
+X8   rst_media_n with fill reads,        Fill reads and held eviction lines are sent again.
+     evictions and drain writes          Pages in the draining-page table are drained again.
+     outstanding
+X9   rst_media_n between the beats of a  The read is sent again whole.
+     fill read response
+X10  rst_apb_n during an access          The access is done whole or not at all.
+X11  rst_core_n during an APB access     The access completes after the core leaves reset,
+                                         on the reset register values.
+X12  any reset, access in the first      Accepted normally.
+     cycle with ready at 1 after it
+==== =================================== ====================================================

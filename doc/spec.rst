@@ -1,0 +1,1054 @@
+.. ===========================================================================
+.. spec.rst : specification of the Pumice-PCC slice
+.. ===========================================================================
+
+==============================
+Pumice-PCC slice specification
+==============================
+
+1. Design
+=========
+
+``pcc_slice`` is one of the four slices of a persistent DRAM-cache
+controller in a memory-expansion controller. The four slices are
+interleaved by 4 KB page. Each slice caches 8,192 pages of media (32 MB)
+in DRAM, keeps the dirty state of every page by epoch, and writes dirty
+pages back to media in epoch order so that a host fence can be
+acknowledged only once every write before it is persistent.
+
+Host requests arrive from the link layer on ``clk_link`` and cross into
+``clk_core`` through asynchronous FIFOs. A request looks up a 4-way tag
+array and is served from the DRAM cache, from the writeback buffer, or on
+a miss by a fill of its whole page from media, critical line first. A
+64-byte line moves in two 32-byte beats on every port.
+
+The slice is one flat level in ASAP7 with about 50,000 placed cells and 8
+SRAM macros, signed off at 850 MHz at the slow corner (SS, 0.63 V,
+100 C). It has no hardened sub-blocks.
+
+1.1 Throughput
+--------------
+
+The performance figures of the slice are listed below. The testbench
+measures each of them, and section 8 derives them.
+
+======================================== =====================================
+Traffic                                  Rate
+======================================== =====================================
+Read hits, no miss, fill or drain        one line every 2 core cycles, for
+                                         DRAM read latencies up to 64 core
+                                         cycles
+Read hits during a full-rate drain       one line every 4 core cycles
+Drain of one epoch                       one line every 4 core cycles, for
+                                         media write latencies up to 600 ns
+                                         and DRAM read latencies up to 128
+                                         core cycles
+Evictions (WB_ENTRIES = 64)              one line every 4 core cycles, for
+                                         media write latencies up to 296 ns
+Host FIFO output to DRAM request         5 core cycles, read or write, without
+                                         contention (limit 6)
+======================================== =====================================
+
+2. Clocks, modes and resets
+===========================
+
+2.1 Clocks
+----------
+
+The four clocks are listed below. Each enters on its own pin on the south
+edge and drives its own tree.
+
+========== ========== ============== ==========================================
+Clock      Period     Relation       Logic
+========== ========== ============== ==========================================
+clk_core   1.176 ns   reference      tag pipeline, buffers, drain, DRAM port
+clk_media  2.352 ns   clk_core / 2   media port registers and line framing
+clk_link   1.000 ns   asynchronous   host port registers, FIFO link sides
+pclk       10.0 ns    asynchronous   APB interface
+========== ========== ============== ==========================================
+
+``clk_media`` is divided by 2 at the top level from the PLL that gives
+``clk_core``, so its rising edges fall on every second rising edge of
+``clk_core``. Paths between the two are timed both ways. Which core edge
+the media edge falls on is not known after power-up, so the core learns
+the phase from a toggle flop on ``clk_media`` that it samples on a timed
+synchronous path. Data from the core into the media domain changes only in
+the core cycle that ends on a media edge, and data from the media domain
+is taken once in each media cycle. The testbench runs both alignments.
+
+``clk_link`` and ``pclk`` are asynchronous to the core. Their crossings go
+through the asynchronous FIFOs of the host interface and the request and
+acknowledge handshake of the APB interface (section 2.4).
+
+2.2 Modes
+---------
+
+Two modes are constrained and signed off, each at SS, TT and FF with 5%
+OCV on cells and nets and 10% on the SRAMs, which have a typical view only.
+
+====== ======================================= ===============================
+Mode   Clocks                                  Case analysis
+====== ======================================= ===============================
+func   periods of section 2.1                  scan_en = 0
+shift  all four pins at 10 ns, in phase        scan_en = 1
+====== ======================================= ===============================
+
+Setup uncertainty is 3% of each period (35.3 ps on ``clk_core``, 70.6 ps
+on ``clk_media``, 30 ps on ``clk_link``, 300 ps on ``pclk`` and in shift
+mode), and hold uncertainty is 10 ps in both modes.
+
+2.3 Resets
+----------
+
+Each domain has its own active-low reset pin (``rst_core_n``,
+``rst_media_n``, ``rst_link_n``, ``rst_apb_n``), asserted asynchronously.
+Every pin is sampled in each domain that uses it by a three-stage reset
+synchronizer (``reset_sync``), and every other flop that has a reset takes
+the synchronized reset synchronously, so every flop is a plain mux-D scan
+flop. Assertion
+and release both take effect three edges of the sampling clock after the
+pin changes.
+
+A reset of one domain alone is legal at any time. Three rules bound what
+it can break.
+
+1. Each reset is also synchronized into every domain that shares a FIFO
+   or a port with it. Both sides of each asynchronous FIFO are held in
+   reset while either reset is asserted, and a port's ready rises only
+   after both sides have left reset. The APB handshake needs no reset
+   from the APB side into the core, because it is four-phase and returns
+   to idle by itself once the APB side drops its request.
+2. Framing stays with the pins. Host request and response framing is kept
+   in the link domain, and media line framing and the count of
+   outstanding media requests in the media domain, so a reset of the core
+   cannot split a line on either port.
+3. The core keeps the state that lets it recover from a reset of a port
+   domain. After a link reset it finishes every request accepted before
+   it and drops their responses. After a media reset it sends again
+   whatever media lost and drains again every page whose writes were not
+   all acknowledged.
+
+The table below gives, for each pin, the domains it reaches and its
+minimum length. What each reset does at the ports is specified in the
+Pumice-PCC slice interface, section 6.
+
+=========== =========================== ============================ =========
+Reset pin   Synchronized into           Held in reset with it        Minimum
+=========== =========================== ============================ =========
+rst_core_n  clk_core, clk_link,         core domain, both sides of   100 ns
+            clk_media, pclk             the host FIFOs, media port
+                                        core side; apb_pready held
+                                        at 0
+rst_link_n  clk_link, clk_core          link domain, both sides of   100 ns
+                                        the host FIFOs
+rst_media_n clk_media, clk_core         media domain, media port     100 ns
+                                        core side
+rst_apb_n   pclk                        APB interface                100 ns
+=========== =========================== ============================ =========
+
+The minimum length comes from the slowest chain that a reset must pass,
+which is ``rst_core_n`` into ``pclk``. Its steps are listed below.
+
+======= ====================================================================
+Time    Step
+======= ====================================================================
+10 ns   pin falls just after a ``pclk`` edge
+10 ns   first sample goes metastable and resolves to 1
+30 ns   three stages of ``reset_sync`` in ``pclk``
+20 ns   reset seen on the APB side for two ``pclk`` cycles, so that its
+        two-stage acknowledge synchronizer settles to the core's reset
+        value before the core leaves reset
+70 ns   **total**
+======= ====================================================================
+
+Every pin is therefore held low for at least 100 ns, which leaves three
+``pclk`` cycles of margin. The host FIFOs clear their pointers by a
+handshake of stop levels, each side clearing only after it has seen its
+peer stopped. For ``rst_link_n`` and ``rst_media_n`` that chain and the
+reset synchronizers take less than 15 ns by the same count, and
+``rst_apb_n`` alone needs four ``pclk`` cycles (40 ns). The same 100 ns
+is used for all four pins.
+
+Note that a port can accept a transfer in the two or three cycles between
+the pin falling and its own domain seeing the reset. Such a transfer is
+treated like any other request in flight at the reset.
+
+After ``rst_core_n`` is released, the tag array is invalidated by a walk
+over the 2,048 sets, one set per core cycle, and ``host_req_ready`` stays
+0 until the walk ends.
+
+2.4 Crossings
+-------------
+
+Every crossing between asynchronous clocks uses one of the schemes
+below. Each is bounded in the constraints by a maximum delay with the
+clock latency ignored, and carries a written reason there.
+
+=============================== =============== ==========================================
+Crossing                        Clocks          Scheme
+=============================== =============== ==========================================
+Host FIFO pointers              link, core      4-bit Gray pointers of the two 8-entry
+                                                FIFOs, each through a two-flop
+                                                synchronizer
+Host FIFO entries               link, core      storage flops read only after the
+                                                synchronized pointer that publishes them
+Host FIFO reset                 link, core      stop level of each side, synchronized to
+                                                the other, so that neither side clears
+                                                its pointers before its peer has stopped
+Framing errors                  link, core      6-bit Gray count of dropped transfers
+Request accept                  core, link      one level from a core flop, which gates
+                                                ``host_req_ready``
+APB access                      pclk, core      four-phase request and acknowledge levels,
+                                                with the address, write data and read data
+                                                held while the handshake is open
+Reset pins                      each            three-stage ``reset_sync`` in every
+                                                domain that uses the pin
+=============================== =============== ==========================================
+
+The synchronizers of the stop levels and of the framing-error count
+carry no reset, because they must keep following their source during a
+reset of their own domain. The media phase flops carry no reset for the
+same reason. Paths between ``clk_core`` and ``clk_media`` are not
+crossings. They are timed as synchronous paths with ``clk_media`` a
+clock generated from ``clk_core``, and one definition covers both
+alignments, because the same launch and capture pairs occur in either. In
+shift mode the four clock pins are in phase, so every path between
+domains is timed as a synchronous path.
+
+3. Ports
+========
+
+The ports are grouped by interface below. Encodings, transfer rules and
+registers are specified in the Pumice-PCC slice interface.
+
+=============== ========== ======================================================== =====
+Interface       Clock      Ports                                                    Pins
+=============== ========== ======================================================== =====
+Host request    clk_link   host_req_valid, host_req_ready, host_req_data[255:0],     322
+                           host_req_hdr[63:0]
+Host response   clk_link   host_rsp_valid, host_rsp_ready, host_rsp_data[255:0],     290
+                           host_rsp_hdr[31:0]
+DRAM request    clk_core   dram_req_valid, dram_req_ready, dram_req_write,           278
+                           dram_req_addr[18:0], dram_req_data[255:0]
+DRAM response   clk_core   dram_rsp_valid, dram_rsp_ready, dram_rsp_data[255:0]      258
+Media request   clk_media  media_req_valid, media_req_ready, media_req_write,        309
+                           media_req_addr[41:0], media_req_tag[7:0],
+                           media_req_data[255:0]
+Media response  clk_media  media_rsp_valid, media_rsp_ready, media_rsp_ack,          267
+                           media_rsp_tag[7:0], media_rsp_data[255:0]
+APB             pclk       apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0],        81
+                           apb_pwdata[31:0], apb_prdata[31:0], apb_pready,
+                           apb_pslverr
+Scan            tester     scan_en, scan_in[7:0], scan_out[7:0]                       17
+Clocks, resets             clk_core, clk_media, clk_link, pclk, rst_core_n,            8
+                           rst_media_n, rst_link_n, rst_apb_n
+=============== ========== ======================================================== =====
+
+The six wide interfaces have 1,724 pins, which share the north edge. The
+106 others are on the south edge.
+
+The host address is 48 bits. The line is bits 47:6, the line in the page
+bits 11:6, the 1 KB chunk bits 11:10, the slice bits 13:12, the set
+bits 24:14 and the page tag bits 47:25. The DRAM-cache line address is
+{set, way, line in page}, 19 bits, and the media line address is host
+address bits 47:6.
+
+4. Units and pipeline
+=====================
+
+4.1 Units
+---------
+
+The units are listed below. SRAMs, clock gates and synchronizers are used
+only through the wrappers ``tag_sram``, ``line_sram``, ``log_sram``,
+``clock_gate``, ``sync_cell`` and ``reset_sync``.
+
+============== ============ ============ ============================================= ======
+Unit           Module       Domains      Contents                                      Cells
+============== ============ ============ ============================================= ======
+Host link      host_link_if link, core   port registers, request FIFO (8 x 320 bits),  11,000
+interface                                response FIFO (8 x 288 bits), host framing
+Ingress        req_ingress  core         FIFO pop, header decode, slice check, wait     2,500
+                                         queue of 4 entries, fence hold
+Tag pipeline   tag_pipe     core         4 ``tag_sram``, SEC-DED (39,32), compare,      4,000
+                                         bypass, victim choice, decision, tag port
+Writeback      wb_buffer    core         line and page match in flops, draining-page    9,500
+buffer                                   table, 2 ``line_sram``, allocation,
+                                         forwarding, drain tags, media request mux
+Fill engine    fill_engine  core         1 ``line_sram``, page sequence from the        2,500
+                                         critical line, victim lines, DRAM writes,
+                                         critical line to the host
+Epoch tracker  epoch_drain  core         ``log_sram`` ring, epoch counters, fence       2,500
+and drain                                queue, drain walk
+DRAM port      dram_port    core         hit queue of 4 beats, request arbiter, read    2,500
+                                         tracker of 32, port registers, response
+                                         steering
+Media port     media_port   media, core  port registers, line framing, request queue    3,000
+                                         of 3 beats, outstanding count, phase detect,
+                                         response steering
+Response merge rsp_merge    core         response queue, DRAM beat queue, forwarded     2,000
+                                         and critical lines, fence acknowledgements,
+                                         count for the link reset
+APB registers  apb_regs     pclk, core   APB interface, handshake, configuration,       1,500
+                                         status, counters, error injection
+============== ============ ============ ============================================= ======
+
+The cell counts are estimates made before synthesis. Synthesis, repair and scan
+add about 20%, which gives about 49,000 placed cells at WB_ENTRIES = 64.
+
+4.2 Host link interface
+-----------------------
+
+The request FIFO holds one host beat per entry (64 header bits and 256
+data bits). The link side publishes beat 0 of a write to the core only
+together with its beat 1, so a write is never split at the FIFO's output.
+Framing errors are dropped in the link domain and counted. The response
+FIFO holds one response beat per entry (32 header bits and 256 data
+bits). The link side never presents beat 0 of read data without its
+beat 1. ``host_req_ready`` is 1 only while the FIFO has space, both sides
+are out of reset, and the core accepts new requests.
+
+4.3 Pipeline
+------------
+
+A read hit without contention passes the registers below. Cycles are
+core cycles, and cycle 1 is the one in which the request is at the
+request FIFO's output.
+
+===== ============================ ===================================================
+Cycle Register at its end          Work
+===== ============================ ===================================================
+1     I1 (ingress)                 pop, header decode, slice check; lookup address
+                                   of the next slot registered
+2     tag SRAM inputs, T1          tag port arbitration, tag read of the four ways;
+                                   line match against the writeback buffer
+3     T2, beside the tag SRAMs     syndrome and correction, tag compare on the
+                                   corrected tag, poison check per way; set and page
+                                   compare against the slot ahead and the tag write
+                                   register
+4     T3                           bypass select, hit and way, victim, hazards
+                                   against the live page registers, decision, DRAM
+                                   request build
+5     DRAM request register        arbitration with fill, drain and eviction traffic
+===== ============================ ===================================================
+
+The specification allows 6 cycles. The sixth is held in reserve for a
+transport register between T3 and the north edge, if the placed design
+needs one. A write is two FIFO entries. Its header pops with beat 0 and
+travels as a write slot, and beat 1 pops in the cycle in which the header
+is granted into T1 and follows it as a data slot in the next granted
+cycle, with no other slot between. Beat 1 joins the DRAM request build in
+T3, so beat 0 of a write reaches the DRAM request register at the end of
+cycle 5 and beat 1 at the end of cycle 6. A write is acknowledged when
+its beat 1 leaves T3, because its line is then queued for DRAM ahead of
+every later request.
+
+T1 to T3 never stall. A host slot is granted into T1 only if every queue
+that it might write has room for it and for every host slot already in
+T1 and T2. The queues are listed below.
+
+============== =============== ===== ==============================================
+Queue          Unit            Depth Written by
+============== =============== ===== ==============================================
+hit queue      ``dram_port``   4     read hits, both beats of write hits
+response queue ``rsp_merge``   4     write acknowledgements, error responses
+wait queue     ``req_ingress`` 4     new requests that wait (a replay keeps its
+                                     entry)
+============== =============== ===== ==============================================
+
+The tag SRAMs have one port, used by one slot per cycle in the order of
+priority below. Slots 4 to 7 belong to the engines and never wait behind
+a host request.
+
+1. the tag write register (W), written in the cycle after T3 loads it,
+2. the invalidation walk after a core reset,
+3. the beat 1 slot of a write whose header was granted last,
+4. the fill's tag write at the end of a fill,
+5. the drain's compare-and-write that cleans a page,
+6. the drain's lookup of a log entry,
+7. the rewrite of a poisoned frame that software has cleared,
+8. a replay from the wait queue, else a new request from I1.
+
+A lookup that read its set before a tag write landed sees the write
+through W (the write in progress) or the register of the write just done.
+The set and page compares for this bypass are made in T2, so T3 only
+selects. Every tag write is bypassed in this way into the entries held in
+T2 and T3. A miss does not write its victim into the tag array. The fill
+engine's victim and fill registers are loaded at the same T3 edge and are
+compared live by the next T3, which gives the effect of an evicting flag
+on the in-flight entry.
+
+The victim register stays set for three cycles after the fill's tag
+write, and a request to the victim page waits during them. This is
+needed because the writeback page match is taken in cycle 2. A request
+that was at the tag read when the victim's last line entered the
+writeback buffer does not see that line, and without the hold it would
+miss in T3 and fetch the page again while its dirty line is still held.
+A hold of two cycles was shown to fail by the pipeline model.
+
+4.4 Ordering rules
+------------------
+
+The rules below are the protocol of the slice. Two Murphi models check
+them at the smallest size at which requests collide (Pumice-PCC slice:
+model check). The outcome of every case where two requests
+meet on one address or resource is listed in the Pumice-PCC slice
+interface, section 7.
+
+A page is *under fill* from its miss until the fill's tag write. The
+fill's victim page is *evicting* from the miss until three cycles after
+that tag write, and then *has eviction lines held* until its last eviction
+line is acknowledged by media. A page is *under drain* while the drain
+walks its lines, and *draining* while it has an entry in the
+draining-page table, from the drain's lookup of its frame until the
+clean that follows its last media acknowledgement.
+
+1. Requests pass the tag pipeline in arrival order. A request that must
+   wait leaves the pipeline for a wait queue of 4 entries and replays from
+   the tag read when its condition clears. A later request to a page that
+   is held in the queue joins the queue behind it. The pipeline stops
+   taking new requests only when the wait queue has no room. Responses
+   return by tag, in any order.
+2. A fence never passes a queued write or fence. While a fence waits,
+   either behind a queued write or because four closed epochs are
+   outstanding, I1 holds any younger write, and a younger write already
+   in T1 or T2 joins the queue behind the fence. Older queued requests
+   still replay, and drain and fill accesses go on.
+3. A lookup whose set has a tag update in flight sees the update through
+   the bypass. The hazard decision in cycle 4 compares against the live
+   evicting-page, page-under-fill and page-under-drain registers, so a
+   victim chosen by the request just ahead is seen. A writeback line
+   allocated in one cycle is matched by a lookup in the next, which makes
+   the line match a single-cycle loop.
+4. Any request whose page is evicting, under fill or under drain waits.
+5. A read that misses and matches a line held in the writeback buffer for
+   an eviction is answered from the buffer and does not allocate. T3
+   checks again that the matched entry still holds the line, because an
+   entry can be acknowledged and freed between cycle 2 and cycle 4, and
+   if it does not, the read is decided as a miss. Any other request to a
+   page that has eviction lines held waits until the last of them is
+   acknowledged. One fill runs at a time.
+6. A fill issues media reads only against free fill-buffer slots, so the
+   slice takes every media response in the cycle it is presented. The fill
+   writes its line at a given position into DRAM only once the victim's
+   line at that position is clean or its DRAM read into the writeback
+   buffer has been issued, so writeback entries are reserved line by
+   line. The tag is written valid after the last line is in the DRAM
+   request register, and the critical line of a read miss goes to the
+   host as soon as both its beats are in.
+7. The victim is the lowest-numbered invalid way, else the lowest clean
+   way, else the lowest dirty way whose epoch may be written now under
+   rule 10, which is the oldest outstanding epoch (the current one when
+   no epoch is closed). A dirty way is not chosen while it is draining or
+   while its epoch's completion is being decided. A poisoned way is never
+   chosen. With no candidate, the miss waits. An eviction writes every
+   line of each dirty 1 KB chunk (16 lines a chunk), and its media writes
+   belong to the epoch of the evicted page.
+8. A write that hits a page dirty in a closed epoch waits until the drain
+   has cleaned that page (rule 11).
+9. A page that turns dirty writes one log entry. A full log closes the
+   current epoch without a fence, once, if the current epoch holds a log
+   entry and fewer than four epochs are closed. A write that would turn a
+   page dirty while the log is full waits.
+10. A fence closes the current epoch. At most four closed epochs are
+    outstanding. The partition hand-off sheet gives no order between media
+    writes to different lines, so the writes of an epoch are issued only
+    after every write of older epochs is acknowledged. A fence is
+    acknowledged when its epoch and all older ones are.
+11. The drain writes every line of each dirty 1 KB chunk of a page (16
+    lines a chunk), read from DRAM. It frees a drain line's data slot once
+    media accepts the line's second beat, because the line is still in
+    DRAM. The page stays in the draining-page table (8 entries, each with
+    its epoch and count of unacknowledged writes) until its last
+    acknowledgement. Only then are its dirty bits cleared, by a
+    compare-and-write that checks the tag and epoch again. Eviction lines
+    keep their data until their acknowledgement, for forwarding. Two
+    writes to one media line are never outstanding at once. After a media
+    reset, every page in the draining-page table is drained again from
+    DRAM.
+12. The DRAM port gives hits priority, but pending drain, eviction and
+    fill traffic gets at least one request in every four cycles.
+13. A tag entry with an uncorrectable error poisons its frame. The set and
+    way are logged in an APB register, and the way is kept out of hit and
+    victim choice until software clears it. A miss in that set completes
+    with status DATA_ERR, because the poisoned way could hold the page.
+    The drain skips the frame, and the fence of its epoch completes with
+    status MEDIA_ERR.
+
+Rules 2, 6 and 11 carry the fixes of the Pumice-PCC slice design review,
+findings DR-14 to DR-16, the reset rules of section 2.3 those of DR-17
+and DR-18, and section 4.3 that of DR-20.
+
+4.5 Decision in cycle 4
+-----------------------
+
+T3 decides each host slot by the first condition in the table below that
+applies. A request that waits goes to the wait queue with the reason
+shown in brackets (section 4.6).
+
+============ ========================================================================
+Slot         Outcome, first that applies
+============ ========================================================================
+read         DECODE_ERR with two zero beats; wait for an older queued request of the
+             page [queue]; wait while the page is evicting or under fill [fill];
+             wait while the page is under drain [drain]; hit, DRAM read; line held
+             for an eviction, forwarded from the writeback buffer (wait if the
+             forward path is busy [writeback]); wait while the page has eviction
+             lines held [writeback]; a poisoned way in the set, DATA_ERR with two
+             zero beats; wait while a fill runs [fill]; wait for a victim [drain];
+             else start the fill, which answers with the critical line
+write        DECODE_ERR; wait for an older queued request of the page or an older
+             queued fence [queue]; wait while the page is evicting, under fill or
+             under drain [fill or drain]; on a hit, wait if the page is dirty in a
+             closed epoch or would turn dirty while the log is full [drain], else
+             DRAM write and set the chunk's dirty bit (a tag write only if the bit
+             was clear, a log entry if the page turns dirty); on a miss, wait while
+             the page has eviction lines held [writeback], DATA_ERR if a way of the
+             set is poisoned, wait while a fill runs or for a victim [fill or
+             drain], else start the fill and wait for it [fill]
+write beat 1 follows its header: DRAM write of beat 1 and the acknowledgement, or
+             the error acknowledgement, or beat 1 into the header's wait queue
+             entry
+fence        DECODE_ERR as a fence acknowledgement; wait for an older queued write
+             or fence [queue]; wait while four epochs are closed [drain]; else
+             close the current epoch
+reserved op  one write acknowledgement with DECODE_ERR
+============ ========================================================================
+
+A single-bit error is corrected in T2. If the slot writes that way anyway,
+the write carries the corrected entry. Otherwise the corrected entry is
+written back at once, and ECC_CORRECTED counts the write-back. A
+double-bit error makes the way poisoned for that lookup and logs the set
+and way once (ECC_UNCORRECTED, POISONn).
+
+4.6 Wait queue
+--------------
+
+Each wait queue entry holds the kind, host tag, line address, both beats
+of a write, its age against the other entries and a wait reason. A
+waiting entry is made ready again only by an event of its reason's class,
+listed below, or by any change of the poison list.
+
+========== ==================================================== ===========================================
+Class      Reasons                                              Woken by
+========== ==================================================== ===========================================
+queue      older queued request of the page, write behind a     an entry leaving the queue
+           fence, fence behind a write or fence
+fill       page evicting or under fill, fill running, write     the fill's tag write
+           miss that started the fill
+drain      page under drain, page dirty in a closed epoch, log  a clean, an allocation or release in the
+           full, no victim, four closed epochs                  draining-page table, the end of a page's
+                                                                line walk, an epoch closing or completing,
+                                                                a log entry read
+writeback  eviction lines held, forward path busy               an eviction line freed, a forward done
+========== ==================================================== ===========================================
+
+Events that happen while a slot is in T1 to T3 are carried with it, so
+none is lost. The oldest ready entry replays, chosen a cycle ahead, one
+entry at a time and ahead of I1. A replayed write enters again as a
+header slot and a beat 1 slot. A replaying request keeps its entry until
+T3 decides it, and if it must wait again it keeps its place, so younger
+requests to its page stay behind it.
+
+4.7 Writeback buffer
+--------------------
+
+A writeback entry holds its page reference, the line in the page, a flag
+for each beat's data and its send state. The page reference names one of
+the 8 draining-page table entries or one of 4 victim pages, so the line
+match compares the lookup page against 12 page registers and then 64
+entries of page reference and line, in one cycle. At most four victim
+pages can have eviction lines held at once, and an eviction whose victim
+page has no free reference waits. Entries are allocated and sent in index
+order, which keeps lines close to the order of their DRAM reads. The two
+line SRAMs hold beat 0 and beat 1, so beat 0 of the next line is read
+while beat 1 of the line ahead is sent, and lines leave at the media
+port's full rate. Lines and fill reads alternate at line boundaries when
+both wait.
+
+Each draining-page table entry holds the set, way, tag, epoch and dirty
+bits of its page, its count of lines issued and not acknowledged, and the
+hit-queue mark of its lookup. One entry at a time is walked line by line
+(the page under drain). When its count is zero and its walk is done, the
+clean is requested, and the entry is freed when the clean leaves T3.
+
+Media request tags are assigned as below. No two outstanding requests
+carry one tag.
+
+=========== ============== ==================================================
+Tag         Request        Low bits
+=========== ============== ==================================================
+0xxx_xxxx   drain write    one of 128 drain tags from a pool, which records
+                           the draining-page table entry
+10xx_xxxx   eviction write writeback entry index, held until the
+                           acknowledgement
+11xx_xxxx   fill read      line in the page
+=========== ============== ==================================================
+
+4.8 Fill engine
+---------------
+
+The fill runs through the page from the critical line, wrapping at 64.
+The fill buffer holds 32 lines, at address {line in page modulo 32,
+beat}, so a media read is sent only while its line's slot is free, that
+is while fewer than 32 lines are ahead of the DRAM writes. A line is
+written to DRAM once its data is in, the victim's line at that position
+is clean or its DRAM read has been issued, and the hits queued before the
+fill have been issued. After the 64th line is in the DRAM request
+register, the fill asks for its tag write and ends when that leaves T3.
+
+4.9 Epochs and drain
+--------------------
+
+Epochs are counted modulo 16 from 0 after a core reset, with at most four
+closed. A fence closes the current epoch in T3. A log entry holds the set
+(bits 10:0), the way (bits 12:11) and the epoch (bits 16:13) of a page
+that turned dirty, and bits 31:17 are 0. The 256-entry ring is full when
+256 entries have not yet been walked.
+
+The drain walks the log entries of the oldest closed epoch and looks up
+each frame through the tag port. A frame that still holds a dirty page
+of that epoch is allocated in the draining-page table, and a poisoned
+frame is skipped and marks the epoch's fence MEDIA_ERR. The walk does not
+pass the log entry of a frame whose page is being evicted. It waits until
+the fill has written the tag, by which time every dirty line of the
+victim is held and counted in the writeback buffer, so the page is never
+written to media by both the drain and the eviction. The oldest epoch
+completes when its entries are walked, the table is empty, no eviction
+line is held or left to read, and no eviction started in the cycle
+before. Its fence is then acknowledged, in epoch order.
+
+4.10 DRAM port
+--------------
+
+Hits go first. Pending drain, eviction and fill traffic gets the request
+register after three hit requests in a row. The two beats of a write are
+never split by another request. DRAM reads are tracked in a FIFO of 32
+(DRAM_TRACK), which bounds the DRAM read latency at which full rate holds
+(section 8.4). ``dram_rsp_ready`` comes from a register, and is 1 only if
+the DRAM beat queue of ``rsp_merge`` (4 beats) has room for every beat
+that may still arrive before the register can fall. A fill or drain page
+records the hit-queue push count at its T3 decision, and its DRAM
+traffic waits until that many hit-queue entries have been issued, so hits
+decided earlier stay ahead of it in DRAM.
+
+4.11 Response merge
+-------------------
+
+The sources are DRAM read data, the response queue, forwarded lines, the
+critical line and fence acknowledgements. DRAM data and the other sources
+alternate at response boundaries, and the two beats of a read are pushed
+with no other response between them. Requests that enter the pipeline are
+counted, and each completed response is subtracted. While the link domain
+is in reset, and afterwards until the count reaches zero, responses are
+dropped before the FIFO and the core does not accept new requests.
+
+4.12 Core units at a reset
+--------------------------
+
+The effect of each reset on the core units is listed below. Wide data
+registers (beats and SRAM outputs) have no reset, and every other core
+flop takes the synchronized core reset.
+
+=========== ==================================================================
+Reset       Effect in the core units
+=========== ==================================================================
+rst_core_n  every core flop is reset, and the invalidation walk runs for
+            2,048 cycles with no new request accepted
+rst_media_n fill reads not answered and held eviction lines are sent again,
+            drain lines not yet sent are dropped when their data arrives,
+            every table entry not being cleaned is walked again, and the
+            drain tags and table counts are cleared. A line half presented
+            to the media port is dropped and sent whole later.
+rst_link_n  I1 is cleared unless it holds a beat 1 whose header is in the
+            pipeline. Requests in the core finish, and their responses are
+            dropped (section 4.11).
+=========== ==================================================================
+
+5. Memories
+===========
+
+All eight macros are the kit's fakeram7 views. Their pins are on the
+west edge on M4, so each macro is oriented to face the logic that uses it.
+The sizes below are those of the kit's LEF views.
+
+============== ================== =============== ======== ============================ ==============
+Instance       Macro              Size (um)       Area um2 Use                          Orientation
+============== ================== =============== ======== ============================ ==============
+u_tag_way0..3  fakeram7_2048x39   20.330 x 166.6  3,387.0  one tag way each, 2,048 sets pairs facing a
+                                                                                        channel (R180,
+                                                                                        MX), read data
+                                                                                        north
+u_wb_lo        fakeram7_64x256    33.250 x 46.8   1,556.1  writeback line beat 0        R0, pins west
+u_wb_hi        fakeram7_64x256    33.250 x 46.8   1,556.1  writeback line beat 1        R0, pins west
+u_fill         fakeram7_64x256    33.250 x 46.8   1,556.1  fill buffer, 64 beats        R0, pins west
+u_log          fakeram7_256x32    8.360 x 42.0    351.1    epoch log ring               pins toward the
+                                                                                        drain logic
+**Total**                                         18,567.3
+============== ================== =============== ======== ============================ ==============
+
+The read data pins take the lower 68 um of the 2048x39 view and the
+address, clock and control pins its upper end, so the strips are flipped
+north to south (R180 for the west strip of a pair, MX for the east strip).
+Read data then leaves at the north end, and the address enters at the
+south end.
+
+A tag entry is a 39-bit SEC-DED (39,32) code word, laid out as below.
+
+====== ======= ==================================================
+Bits   Field   Meaning
+====== ======= ==================================================
+22:0   tag     host address bits 47:25 of the cached page
+23     valid   the frame holds a page
+27:24  dirty   one bit per 1 KB chunk (host address bits 11:10)
+31:28  epoch   epoch in which the page turned dirty
+38:32  check   SEC-DED check bits over bits 31:0
+====== ======= ==================================================
+
+The code is a Hsiao (39,32) code, in which every data bit is covered by
+three check bits. Each check bit is the parity of the data bits selected
+by its mask below.
+
+========= ==============
+Check bit Data bit mask
+========= ==============
+32        0x0000_1FFF
+33        0x007F_E007
+34        0x1F81_E078
+35        0x638E_2389
+36        0xACB2_4C92
+37        0xD554_9524
+38        0xFA69_1A40
+========= ==============
+
+The all-zero word is a code word, and the invalidation walk writes it. A
+syndrome equal to the column of a data bit or of a single check bit is
+corrected, and any other non-zero syndrome is uncorrectable. A corrected
+entry is written back at once by the lookup that found the error
+(section 4.5), and an uncorrectable one poisons its frame (rule 13).
+
+The simulation models of the three macros are the project's own,
+because the kit's 64x256 view is an empty stub and its 2048x39 model ORs
+writes into the stored word. In the models a write replaces the word, a
+read in the same cycle as a write to the same address returns the old
+word, and read data is unknown after a cycle without chip enable, so the
+RTL registers any read data that it keeps. The macros' timing views are
+typical-only (0.218 ns clock to output, 0.050 ns setup and hold on every
+input), so every SRAM figure in this specification is an estimate.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The block is a 1.4:1 rectangle with its long edge north. Its core is
+derived from the areas below at a starting utilization of 52%, counting
+cells and macros over the core area.
+
+============================================= ================
+Item                                          Area
+============================================= ================
+Macros (section 5)                            18,567 um2
+Standard cells, 50,000 at about 0.16 um2      8,000 um2 (estimate)
+Core at 52% utilization                       51,090 um2
+Core, 1.4:1                                   267.4 x 191.0 um
+============================================= ================
+
+The macros take 36% of the core, so the standard cells fill about a
+quarter of the area left between them, which leaves room for hold
+buffers and for the wide buses. The outline is fixed from the first
+synthesis's cell area at RTL freeze.
+
+6.2 Regions
+-----------
+
+The tag strips are 166.6 um tall, nearly the core's height, so they are
+placed against the south edge in the middle of the die. That leaves a
+band of about 20 um between their north ends and the north edge, after
+the macro halos. The regions follow the data flow from west to east.
+
+=================== ==========================================================
+Region              Contents
+=================== ==========================================================
+West, full height   host port registers and both asynchronous FIFOs under the
+                    host pins, ingress, response merge
+Middle              two tag pairs (ways 0 and 1, ways 2 and 3), each pair
+                    facing a channel of about 16 um that holds its compare
+                    and syndrome logic, and a routing gap between the pairs
+North band          DRAM port registers under the DRAM pins, T3 and the DRAM
+                    request build
+East                fill and writeback SRAMs in a column against the east
+                    edge, fill nearest the north; line match, fill engine and
+                    media-side logic in the channel west of them; media port
+                    registers under the media pins
+South-west          APB registers, the epoch log SRAM and the drain walk
+=================== ==========================================================
+
+A tag pair with its channel is about 57 um wide, so both pairs with the
+gap take about 125 um of the 267 um. Wide buses cross the middle in the
+north band and over the strips on M5 to M7. The tag address runs from I1
+to the south ends of the strips, and only the hit result runs north.
+
+6.3 Pins
+--------
+
+The 1,724 wide-port pins are placed by a script along the north edge in
+the port order of the slice hub, west to east: host request, host
+response, DRAM request, DRAM response, media request, media response,
+each port in declaration order and each bus from bit 0 upward. The
+average spacing is 267.4 um / 1,724 = 155 nm. Pins alternate between M5
+and M7, so each layer has a pin every 310 nm, which is over six M5
+tracks (48 nm) and nearly five M7 tracks (64 nm), well above the
+minimum of two tracks. The host pins take the west 95 um, the DRAM pins
+the next 83 um and the media pins the east 89 um, above the regions that
+own them. APB, clocks, resets and scan are on the south edge.
+
+7. Power, clocks and scan
+=========================
+
+7.1 Power grid
+--------------
+
+Cells get M1 and M2 followpins, tied down from M5 straps. The M5 straps
+also run over the SRAMs and connect to their M4 supply pins. M8 and M9
+form the mesh, and the block's supply pins are its M9 straps. Signal
+routing uses M2 to M7, within the specification's limit of M1 to M7. The
+strap widths and pitches are set in the power-grid script and are open
+until the first IR analysis.
+
+Static IR drop is at most 3% on each of VDD and VSS (the specification's
+limit), counted with the macro powers of the Pumice-PCC slice integration
+notes, section 6 (25.5 mW for the eight macros), and the standard-cell
+power from the activity of the testbench's sustained workload.
+
+7.2 Clock trees
+---------------
+
+Each clock has its own tree from its south-edge pin, built with LVT
+buffers. All four trees aim at one insertion delay of about 280 ps, which
+is what the core tree needs at SS to reach the north-east corner from its
+pin (estimate), and at most 350 ps (the specification's limit). One
+target for all four keeps them in line in shift mode. The limits on the
+built trees are listed below.
+
+============================================== ==============================
+Quantity                                       Limit
+============================================== ==============================
+Insertion delay, every tree                    at most 350 ps (aim 280 ps)
+Skew within each domain                        at most 80 ps
+clk_core to clk_media arrival difference at    at most 80 ps at SS and FF
+crossing flops                                 (aim 30 ps)
+Port registers of one interface                within 30 ps of their mean
+============================================== ==============================
+
+SRAM clock pins hang on the register tree and are balanced with the
+flops, with no deliberate offset, because the fill and writeback SRAMs
+sit on core and media crossings. Hold at the SRAM inputs (0.050 ns) is
+fixed with delay cells placed next to the pins.
+
+7.3 Scan
+--------
+
+Flops are swapped to SDFHx1 after the floorplan and stitched by location
+after global placement into 8 chains of equal length
+(``scan_in[7:0]``, ``scan_out[7:0]``). Chains are grouped by domain, and
+a DLLx1 lockup latch sits at each change of domain. No chain ends on the
+first stage of a synchronizer. Clock gates are ICGx1 behind
+``clock_gate``, with SE driven by ``scan_en``, which has its own buffer
+tree. The scan ports are declared in the RTL, with outputs tied low until
+the chains are stitched.
+
+Flops and clock buffers are LVT, logic is LVT and RVT, and SLVT comes
+only from timing repair, at most 28% of cells (the specification's
+limit).
+
+8. Budgets
+==========
+
+8.1 Core cycle
+--------------
+
+The core cycle leaves about 950 ps for logic and wire at SS, as derived
+below. The flop figures are those of the kit's LVT SDFHx1 at SS at
+moderate slew.
+
+================================================== =========
+Item                                               ps
+================================================== =========
+Period                                             1,176
+Setup uncertainty (3%)                             -35
+Scan flop clock to output and setup                -100
+5% OCV on data and on the uncommon clock path      -55
+Local skew between neighbouring flops              -35
+**Logic and wire**                                 **about 950**
+================================================== =========
+
+The tag read stage (cycle 3) spends about 240 ps in the SRAM (0.218 ns
+plus the 10% derate, estimate), which leaves about 700 ps for the raw
+compare and syndrome and the wire to T2. Cycle 2 ends at the SRAM inputs,
+whose setup takes about 55 ps (estimate). The line match compares the
+lookup page (34 bits) against 12 page registers, then the 4-bit page
+reference and 6-bit line of 64 entries, and ORs the result. With the
+fan-out of the address this takes about 450 ps (estimate), within the
+single-cycle loop of rule 3.
+
+8.2 Ports
+---------
+
+Port delays count from the mean clock arrival at the slice's port
+registers of each interface. The top level must launch and capture port
+signals relative to that point, which lies about 280 ps (at most 350 ps)
+after the clock pin (Pumice-PCC slice integration notes, section 3.2). The
+table below gives what is left inside the slice before the 5% derate,
+with 25 ps of setup and 70 ps of clock to output for the port flops at
+SS.
+
+=========== ======== ========= ============= ========== ============== ==========
+Interface   Period   Input max Input inside  Output max Output inside  Input min
+=========== ======== ========= ============= ========== ============== ==========
+Host        1,000 ps 450 ps    495 ps        450 ps     450 ps         40 ps
+DRAM        1,176 ps 470 ps    646 ps        530 ps     541 ps         40 ps
+Media       2,352 ps 1,060 ps  1,196 ps      940 ps     1,271 ps       60 ps
+APB         10.0 ns  5.0 ns    4.7 ns        5.0 ns     4.6 ns         0
+=========== ======== ========= ============= ========== ============== ==========
+
+Port registers stand within 30 um of their pins, so the wire takes a
+small part of these figures, and each interface's registers can be
+clocked from a few leaf clusters. At hold, an
+input changes at least 40 ps after the mean, and a register clocked up to
+30 ps after the mean still meets its hold with the 10 ps uncertainty, so
+the wide inputs need no hold buffers. An output must hold 30 ps after the
+mean. At FF, clock to output plus the output buffer is about 45 ps
+(estimate), so an output register clocked more than about 5 ps before the
+mean needs a small delay cell.
+
+8.3 Hold buffers
+----------------
+
+Hold buffers may take at most 10% of the standard-cell area, measured on
+the routed database (the specification's limit). The expected shares are
+below. All are estimates until the routed database is measured.
+
+====================================================== =========
+Source                                                 Share
+====================================================== =========
+SRAM inputs, 1,042 pins with 0.050 ns hold             about 2%
+Wide outputs on early port registers, at FF            about 0.5%
+Wide inputs, counted from the mean arrival             none
+clk_core and clk_media crossings, balanced to 80 ps    about 1%
+Shift paths between trees, lockup latches at changes   about 0.5%
+Short paths within a domain                            about 1%
+**Total**                                              **about 5%**
+====================================================== =========
+
+8.4 Hits and the DRAM port
+--------------------------
+
+The DRAM response channel carries one beat per core cycle, and a read hit
+takes two beats, so read hits flow at one line every two core cycles with
+no miss, fill or drain in the window. Reads must therefore flow without a
+bubble. A drain at full rate reads one line from DRAM every four core
+cycles, which is half of the response channel, so hits run at one line
+every four cycles during a drain. Rule 12 guarantees the drain one request
+in every four cycles under any hit stream.
+
+DRAM reads are tracked 32 at a time (DRAM_TRACK = 32). At one read every
+two cycles, from hits alone or from hits and a drain together, full rate
+therefore holds for DRAM read latencies up to 64 core cycles, and a drain
+alone at one read every four cycles holds for up to 128. A tracker of 64
+would double both figures for about 1,200 more cells (estimate).
+
+8.5 Drain and evictions
+-----------------------
+
+The drain is bound by the media port, which accepts one beat per media
+cycle, that is one line every four core cycles (4.71 ns). A drain line
+holds a writeback data slot from its DRAM read until media accepts its
+second beat, which is the DRAM read latency plus about ten core cycles.
+The slots therefore keep the full rate while
+
+   WB_ENTRIES x 4 cycles >= DRAM read latency + 10 cycles,
+
+which allows DRAM read latencies up to 246 core cycles at 64 entries and
+up to 118 at 32. The read tracker (section 8.4) lowers the first figure to
+128. Unacknowledged drain writes are counted in the draining-page table. A
+page there has at least one dirty 1 KB chunk (16 lines), so its 8 entries
+hold at least 128 lines, and the pool of drain tags also holds 128 tags.
+At 128 x 4.71 ns = 602 ns, the drain keeps its full rate within an epoch
+for media write latencies up to 600 ns, independent of WB_ENTRIES.
+
+An eviction line keeps its slot until the media acknowledgement, so full
+rate needs
+
+   WB_ENTRIES x 4.71 ns >= media write latency + 2 media cycles (4.7 ns),
+
+which is 296 ns at 64 entries and 146 ns at 32. At 300 ns evictions run
+at about 4.05 core cycles per line with 64 entries.
+
+Rule 10 issues the writes of an epoch only after every write of older
+epochs is acknowledged, so the media port idles for one media write
+latency at each epoch boundary (255 core cycles at 300 ns). An epoch of
+N dirty lines drains in about N x 4 core cycles plus one DRAM read
+latency plus one media write latency. Four small epochs in a row
+therefore drain at about half rate. The drain-rate target is defined and
+measured within one epoch.
+
+8.6 Writeback entries
+---------------------
+
+WB_ENTRIES is planned at 64, and 32 to 64 is accepted. The value is set
+from the cell count of the first synthesis, to come nearest 50,000 placed
+cells, and is recorded in the run records. Section 8.5 gives the
+eviction and drain bounds at either end of that range.
+
+9. Verification
+===============
+
+The specification and a Python reference model of the slice come before
+the RTL. Two Murphi models, one of the messages between host, slice and
+media and one of the tag pipeline cycle by cycle, check ownership, data,
+order and deadlock at the smallest size at which requests collide. Both
+have been run and pass, and each rule that a counterexample showed to be
+needed is part of section 4. The Pumice-PCC slice: model check gives the
+runs, what the models leave out, and a testbench case for each
+counterexample.
+
+The self-checking top-level testbench is written from this specification and
+the interface, and checks every response against the reference model. Its
+runs are selected by plusarg and are listed below.
+
+================= ============================================================
+Run               Covers
+================= ============================================================
+test=workload     sustained read hits, prints ``FIGURE hit_cycles_per_line``;
+                  the activity for power
+test=drain        one large epoch at 300 ns media write latency, prints
+                  ``FIGURE drain_cycles_per_line``; several epochs and the
+                  boundary gap
+test=fill_evict   misses with fills, critical line first; dirty evictions and
+                  forwarding; WB_ENTRIES below 64
+test=fence        fences and epochs, full log, four closed epochs, fence
+                  behind queued writes, fence under a hit stream
+test=ecc          single and double tag errors injected through ECC_INJECT
+test=reset_alone  each reset alone in mid-traffic, with an access in the
+                  first cycle after it ends
+test=reset_min    resets at 100 ns, alone and together, from a random state
+                  and in each cycle of a transfer between clocks
+test=hazard       requests meeting on one line, page or set at spacings of 0
+                  to 4 cycles; both alignments of clk_media
+test=apb          register map, slave errors, counters
+test=random       random traffic against the reference model
+test=review_cases one directed case for each design review finding and each
+                  counterexample of the models
+================= ============================================================
+
+Sign-off runs in both modes at SS, TT and FF with extracted parasitics.
+The project's own scripts measure the targets that the sign-off command
+does not: utilization, skew, insertion delay, the clk_core to clk_media
+arrival difference, the hold-buffer share, the SLVT share, the latency
+from the host FIFO to the DRAM request register, a scan shift simulation
+through every chain, and a four-state simulation in which no control
+output is unknown after reset. None of these has been run on a routed
+database yet, and no figure in this specification comes from a run.
+Measured figures are kept in the run records.
