@@ -1,0 +1,62 @@
+# ============================================================================
+# place.tcl : scan stitching and timing-driven global placement
+# ============================================================================
+
+source $::env(FLOW_SCRIPTS)/views.tcl
+read_db $::env(RESULTS_DIR)/2_2_pdn.odb
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# ----------------------------------------------------------------------------
+# First placement and scan chains
+# ----------------------------------------------------------------------------
+# A quick placement without timing gives each flop a place, and the chains
+# follow those places.
+global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+source $::env(FLOW_SCRIPTS)/scan.tcl
+scan_stitch $reports/scan_chains.txt
+write_db $results/3_1_scan.odb
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -skip_initial_place \
+  -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
+global_connect
+check_placement -report_file_name $reports/place_check.txt
+
+write_db  $results/3_place.odb
+write_def $results/3_place.def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/reports.tcl
+report_stage place
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+# The equivalence check holds scan_en at 0 and compares the design without
+# its scan outputs, which the RTL ties low, so a second netlist leaves them out.
+write_verilog $results/3_place.v
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match "$::env(SCAN_OUT_PORT)\\\[*" [$bterm getName]]} {
+    $bterm disconnect
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog $results/3_place_noscan.v
