@@ -1,0 +1,430 @@
+.. ===========================================================================
+.. models.rst : Murphi protocol models and their results
+.. ===========================================================================
+
+=============================
+Pumice-PCC slice: model check
+=============================
+
+1. Models
+=========
+
+The ordering of host requests, fills, evictions, the drain and fences is
+checked by two Murphi models before the tag pipeline, drain and buffers are
+written in RTL. Both are explicit-state models run with rumur. The message
+model (``model/messages.m``) covers the messages between the host, the slice
+and the media. The pipeline model (``model/tag_pipe.m``) covers the tag
+pipeline cycle by cycle with the tables that it reads and writes. Each is
+run at the smallest size at which requests collide on a frame.
+
+Both models check four properties.
+
+=========== ================================================================
+Property    Meaning
+=========== ================================================================
+Ownership   A line whose latest data is not on media has exactly one owner:
+            a frame whose dirty bit for the line is set, or an eviction
+            entry of the writeback buffer. A media write in flight is not an
+            owner, because a media reset loses it.
+Data        A read returns the data of the last write to its line that the
+            host sent before the read.
+Order       Media never holds a write of one host epoch while an earlier
+            epoch's write to another line is neither on media nor overwritten
+            there. A fence is acknowledged only when every write sent before
+            it is on media.
+Deadlock    Every request completes. A state from which no request can make
+            progress is reported.
+=========== ================================================================
+
+1.1 Message model
+-----------------
+
+The host, the slice and the media are separate agents joined by channels. The
+host sends reads, writes and fences on the request FIFO (in order) and takes
+responses by tag (in any order). The slice holds the tag entry of one frame
+with its dirty bits and dirty epoch, the DRAM lines of the frame, a wait
+queue, the fill engine with its fill buffer, the writeback buffer, the
+draining-page table, the epoch log and the fence queue. The media serves
+requests in any order and returns responses on one ordered channel, so a
+response that the slice does not take blocks every response behind it. A
+media reset is modelled. Write data is the write's own number, so every copy
+of a line can be traced to the write that produced it.
+
+Every message is matched against the state that expects it. An
+acknowledgement that matches no writeback entry or draining-page table
+entry, read data that matches no fill line, a response to a tag without a
+request, a response of the wrong kind and a second response for one tag are
+errors.
+
+The model sizes are listed below against the design.
+
+======================== ============ =========
+Item                     Design       Model
+======================== ============ =========
+Sets x ways              2,048 x 4    1 x 1
+Pages competing per set  any          2
+Lines per page           64           2
+Dirty bits per entry     4            2
+Host tags in flight      65,536       2
+Request FIFO             8            2
+Wait queue               4            2
+Writeback entries        32 to 64     1
+Fill buffer              64 beats     1 line
+Draining-page table      8            1
+Epoch log                256          2
+Closed epochs            4            2
+Epoch numbers            16           4
+Host writes per run      unbounded    2
+Host fences per run      unbounded    2
+Host reads per run       unbounded    2
+Media resets per run     any          1
+======================== ============ =========
+
+1.2 Pipeline model
+------------------
+
+One rule is one core cycle. It moves requests through I1, the tag read
+register, T2, T3 and the DRAM request register, makes the cycle 4 hazard
+decision and accepts a new request into I1. The stages hold what the
+hardware holds: the writeback line and page match taken in cycle 2, the tag
+entries read in cycle 3, and the bypassed tag entries in T2 and T3. The
+decision in T3 reads the evicting page, page under fill, page under drain,
+draining-page table and epoch registers live. The fill, eviction, drain and
+epoch events are separate rules that fire between two clock edges in any
+number and order. The wait queue, the replay from the tag read, the ordering
+of the queue (same page, fence behind write, write behind fence) and the
+stall on a full queue follow the ordering rules of the Pumice-PCC slice
+specification (section 4.4) and the decisions in section 3. The model holds
+a request in T3 and stops the stages behind it when the queue is full,
+where the specification grants a slot into T1 only when the queues have
+room. Both keep arrival order, and the grant itself is not modelled.
+
+The model sizes are listed below.
+
+======================== ============ =========
+Item                     Design       Model
+======================== ============ =========
+Sets x ways              2,048 x 4    1 x 2
+Pages competing per set  any          3
+Lines per page           64           2
+Requests per run         unbounded    4
+Wait queue               4            4
+Writeback entries        32 to 64     1
+Draining-page table      8            1
+Epoch log                256          2
+Closed epochs            4            1
+Epoch numbers            16           4
+Evicting page hold       3 cycles     3 cycles
+Media resets per run     any          1
+======================== ============ =========
+
+Data is tracked as a flag per copy that tells whether the copy holds the
+latest write. A read that reaches the DRAM request register must find its
+page's line in the way, and that line must be current. A fill must never
+start for a page that is resident or that has an eviction line pending.
+Requests to one page must complete in host order, a fence must never close
+its epoch ahead of an older write, and a write must never enter the epoch of
+an older fence.
+
+2. What the models leave out
+============================
+
+The models leave out the following, which the testbench covers.
+
+* Set and way indexing, tag SEC-DED, poisoned frames and their error status.
+* Beats. A line moves as one message, and framing of two-beat transfers is
+  not modelled.
+* The DRAM port. In the message model DRAM reads and writes are immediate.
+  In the pipeline model the DRAM request register empties every cycle, so
+  the one-in-four arbitration slot for drain, eviction and fill is not
+  checked.
+* The clock crossings and the phase of clk_media.
+* The core reset and the link reset. An early version of the message model
+  had a link reset (request FIFO cleared, requests in the core finished
+  with their responses dropped, host ready held until then). With it the
+  model reached 19.5 million states in about 250 s before its progress
+  check had started, too close to the limit, so it was removed before the
+  runs below. No result in this document covers the link reset.
+* Livelock. Deadlock is checked as a state in which no rule can fire
+  (message model) or in which every rule leaves the state unchanged
+  (pipeline model). A cycle of replays that never completes is not
+  reported. A liveness property over the message model did not finish
+  within five minutes and was dropped.
+* Media latency. Fill, drain and eviction events may happen in the cycle
+  after they become possible, which is faster than the real media. This
+  over-approximates the design, so a counterexample may need a faster
+  sequence than the media can give, and each is checked for that below.
+
+3. Decisions for the specification
+==================================
+
+The models were run with the decisions below. Each one is either an
+ordering rule that a counterexample showed to be needed, or a choice that
+the first plan of the slice left open. The specification must state them,
+and the RTL must follow them.
+
+1. A write at T3 joins the wait queue when the queue holds an older fence,
+   and a fence joins it when the queue holds an older write. While a fence
+   waits in the queue, a new write is not taken into I1. The T3 rule alone
+   keeps the order (run P5 in section 4.2). The I1 hold keeps the queue
+   from filling up with writes.
+2. A request that replays keeps its queue entry until T3 decides it. If it
+   has to wait again it keeps its place, so younger requests to its page
+   stay behind it. One entry replays at a time, and a replay has priority
+   over I1.
+3. A miss that starts a fill waits in the queue. A read gets its critical
+   line from the fill. A write replays after the fill's tag write and
+   completes as a hit.
+4. The evicting page register stays set for three cycles after the fill's
+   tag write, and a request to that page waits during those cycles. The
+   writeback page match is taken in cycle 2, so a request that was in the
+   tag read register when the victim's last line went into the writeback
+   buffer does not see that line. Without the hold, such a request misses
+   at T3 and starts a second fill of the page while its dirty line is still
+   in the buffer. This was a fault in the first plan of the slice (see
+   section 4.1). A hold of two cycles still fails.
+5. A read that forwards from the writeback buffer checks again in T3 that
+   the matched entry is valid and holds the line. An eviction entry can be
+   acknowledged and freed between cycle 2 and cycle 4. If the check fails
+   the read is decided as a miss.
+6. Victim lines go to the writeback buffer one at a time. A fill line is
+   written to DRAM once the victim's line in its place is clean or held in
+   the buffer. Reserving entries for all dirty lines first hangs when the
+   victim has more dirty lines than there are entries.
+7. A fill issues a media read only against a free fill-buffer slot, so the
+   slice takes every media response in the cycle that it is presented.
+8. The victim is never a frame that is under drain or in the
+   draining-page table. A dirty victim is allowed only when its dirty epoch
+   is the oldest outstanding epoch, so its eviction lines can go to media
+   at once.
+9. The drain does not skip the log entry of a page whose frame is being
+   evicted. It waits until the fill has written the tag, by when every
+   dirty line of the victim is in the writeback buffer and counted there.
+10. An epoch is complete when all its log entries have been walked and no
+    page under drain, draining-page table entry or eviction entry of that
+    epoch remains. A fence is acknowledged when its epoch and every older
+    epoch are complete.
+11. A page's dirty bits are cleared only at its last media acknowledgement,
+    by a compare-and-write on tag and epoch. Writes to a page in the
+    draining-page table, and its eviction, wait until then. After a media
+    reset every page in the draining-page table is read from DRAM and
+    written again, and fences then complete with status OK.
+12. Reads and writes that hit the page under drain wait (specification,
+    section 4.4, rule 4). A write that would turn a clean page dirty waits while the
+    epoch log is full.
+13. Every tag write is bypassed into the copies in T2 and T3. With
+    decision 4 and the queue order, the model also passes when the fill's
+    tag write is not bypassed (run P6), so that bypass is not required for
+    correctness.
+
+4. Results
+==========
+
+4.1 Runs of the models as kept
+------------------------------
+
+Both models pass. The figures below come from one ``make -C model`` run
+(rumur 2025.02.02, gcc 12.4, 4 verifier threads, build folder
+``build/model``).
+
+========== =========== ============ ======= ==================
+Model      States      Rules fired  Time    Deadlock check
+========== =========== ============ ======= ==================
+messages   8,306,364   31,681,592   77 s    no rule enabled
+tag_pipe   27,438,604  70,860,510   166 s   state only repeats
+========== =========== ============ ======= ==================
+
+Each model is generated with ``rumur --threads 4 --deadlock-detection MODE``
+and compiled with ``cc -O2 -mcx16 -pthread``. The verifier runs under
+``timeout 300``, and make fails on a time-out, a non-zero exit or a log
+without "No error found". This check was seen to fail on a mutant of the
+message model (the fence passes a queued write) and on a five-second limit.
+
+The pipeline model found one fault in the first plan of the slice. Its first run,
+without the evicting page hold of decision 4, stopped after 4,715,429
+states and 26 s with "fill started while an eviction line of the page is
+pending". Case 5.1 gives the sequence.
+
+4.2 Mutant runs
+---------------
+
+Each mutant is a copy of the model with the one change listed, built and run
+with the same commands and then discarded. A mutant that breaks a rule must
+fail. Figures come from one run of each mutant.
+
+==== =========== ================================ =================================================== =========== =======
+Run  Model       Change                           Reported                                            States      Time
+==== =========== ================================ =================================================== =========== =======
+M1   messages    dirty bits cleared when the      invariant "one owner of the latest data" failed     5,970       0.1 s
+                 drain sends, no re-drain after
+                 media reset
+M2   messages    all victim lines moved to the    deadlock                                            161,180     1.0 s
+                 buffer at once before the first
+                 fill write
+M3   messages    fill reads issued without a      deadlock                                            417,120     3.5 s
+                 free fill-buffer slot
+M4   messages    dirty victim in any epoch        eviction write issued ahead of an older epoch       54,567      0.3 s
+M5   messages    fence passes a queued write      fence acknowledged before an older write reached    796         0.0 s
+                                                  media
+M6   messages    write passes a waiting fence     invariant "media holds a prefix of the epochs"      28,549      0.2 s
+                                                  failed
+M7   messages    drain skips the log entry of an  two writes to one media line outstanding            6,486       0.0 s
+                 evicting frame
+M8   messages    victim may be a frame in the     two writes to one media line outstanding            38,346      0.2 s
+                 draining-page table
+P1   tag_pipe    no live compare with the         invariant "one owner of the latest data" failed     31,739      0.2 s
+                 evicting way in T3
+P2   tag_pipe    no wait for a write to a page    write joined a page dirty in a closed epoch         2,844,144   14 s
+                 dirty in a closed epoch
+P3   tag_pipe    write passes a queued fence,     write entered the epoch of an older fence           168,329     0.9 s
+                 no hold at I1
+P4   tag_pipe    fence passes a queued write      fence closed its epoch ahead of an older write      10,977      0.0 s
+P5   tag_pipe    no hold of writes at I1 (T3      passes                                              27,495,154  168 s
+                 rule kept)
+P6   tag_pipe    fill's tag write not bypassed    passes                                              42,205,018  256 s
+P7   tag_pipe    evicting page held 2 cycles      fill started while an eviction line of the page is  991,748     4.1 s
+                                                  pending
+P8   tag_pipe    dirty bits cleared when the      invariant "one owner of the latest data" failed     38,492      0.1 s
+                 drain sends
+P9   tag_pipe    forward without the T3 check     read forwarded from a writeback entry that no       256,034     0.9 s
+                 of the matched entry             longer holds the line
+P10  tag_pipe    victim may be the frame under    passes                                              31,286,992  197 s
+                 drain
+==== =========== ================================ =================================================== =========== =======
+
+P5 and P6 pass as expected and support decisions 1 and 13. P10 passes
+because the pipeline model treats media writes abstractly and the drain's
+compare-and-write keeps the tag correct. The fault that P10 removes is
+two media writes to one line, which M8 shows in the message model.
+
+5. Testbench cases
+==================
+
+Each counterexample is written below as a directed testbench case, with the
+stimulus and the outcome that the testbench must check. Pages P, Q and R
+share one set. The write count of a line is the data that the testbench
+writes, so that a stale copy is seen as a wrong value.
+
+5.1 Victim page requested as the eviction ends (decision 4)
+-----------------------------------------------------------------
+
+Found by the first pipeline run on the plan and again by P7. Ways 0 and 1
+hold P (line 0 dirty) and Q (clean). A read of R misses and evicts P. A read
+of P line 0 enters I1 so that it is in the tag read register in the cycle in
+which P line 0 goes into the writeback buffer, and the fill of R writes its
+tag within the next two cycles. Use a media model that returns R's page at
+minimum latency, and step the read of P over 0 to 6 cycles around the
+victim's last line move.
+
+Expected: the read of P returns P line 0's last write, either forwarded from
+the writeback buffer or from a new fill. No media read of P is issued while
+the eviction line of P is unacknowledged, and P is fetched at most once.
+
+5.2 Hit on the page being evicted
+---------------------------------
+
+Found by P1. Ways hold P and Q. A read of R misses and picks P as victim in
+its cycle 4. A read of P follows at spacings of 0 to 4 cycles.
+
+Expected: the read of P waits and returns P's data. It never returns R's
+data from the frame that the fill is overwriting.
+
+5.3 Write behind a waiting fence
+--------------------------------
+
+Found by M6 and P3. A read of P misses. A write W1 to P line 1 follows and
+waits in the queue behind the read. A fence F follows and waits behind W1.
+After the fill, a write W2 to P line 0 (and, in a second run, to a resident
+page Q) is sent.
+
+Expected: W2 belongs to the epoch after F. W2's line does not reach media
+before W1's line, and F is acknowledged only after W1's media
+acknowledgement. With media write latency set long and the drain of W1's
+page stalled, the testbench's media monitor must never see W2 written while
+W1 is missing.
+
+5.4 Fence behind a queued write
+-------------------------------
+
+Found by M5 and P4. A read of P misses, a write to P line 1 is queued behind
+it, and a fence follows.
+
+Expected: the fence is acknowledged only after the write's line has been
+acknowledged by the media.
+
+5.5 Write to a page dirty in a closed epoch
+-------------------------------------------
+
+Found by P2. A read of P misses and fills. A write to P, a fence and a second
+write to P follow back to back.
+
+Expected: the second write waits until P's drain of the first epoch has been
+acknowledged. The media holds the first write's data before the second
+write's, and the fence acknowledgement comes before the second write's
+media write.
+
+5.6 Media reset during a drain
+------------------------------
+
+Found by M1 and P8. A write to P and a fence start the drain of P. The drain
+sends P's lines, and ``rst_media_n`` is asserted for its minimum length
+before any acknowledgement.
+
+Expected: after the reset every dirty line of P is written to media again
+from DRAM, P stays dirty until its last acknowledgement, and the fence
+completes with status OK. A read of P after P is later evicted returns the
+last write.
+
+5.7 Victim with more dirty lines than writeback entries
+-------------------------------------------------------
+
+Found by M2. Build with WB_ENTRIES = 32 (and 48). Write every line of P so
+that all four dirty bits are set, then read a page of the same set that
+misses with P as the only possible victim.
+
+Expected: the fill completes and the read returns its data. Eviction lines
+are moved and acknowledged line by line, and the slice does not hang.
+
+5.8 Fill data ahead of eviction acknowledgements
+------------------------------------------------
+
+Found by M3. A dirty eviction and a fill run during a drain at full rate, and
+the media model returns fill read data ahead of write acknowledgements.
+
+Expected: ``media_rsp_ready`` stays at 1, every response is taken in the
+cycle that it is presented, and every request completes.
+
+5.9 Dirty victim of a younger epoch
+-----------------------------------
+
+Found by M4. A fence closes an epoch whose drain is still outstanding. A
+write turns Q dirty in the next epoch, and a miss in Q's set has Q as its
+only victim.
+
+Expected: the miss waits until every older epoch is acknowledged. No write
+of Q's epoch reaches media before the last acknowledgement of the older
+epoch.
+
+5.10 Forward from a freed writeback entry
+-----------------------------------------
+
+Found by P9. P line 1 is in the writeback buffer as an eviction line. A read
+of P line 1 is timed so that the line's media acknowledgement arrives while
+the read is in T2 or T3, and a new eviction line is allocated in the freed
+entry in the same window.
+
+Expected: the read returns P line 1's last write, from the media through a
+fill, and never the data of the entry's new line.
+
+5.11 Drain and eviction of one frame
+------------------------------------
+
+Found by M7 and M8. P is dirty in a closed epoch and its drain has started
+(or P is waiting in the epoch log). A miss in P's set is sent at spacings
+that cover the drain's log walk, line sends and last acknowledgement.
+
+Expected: P's frame is not chosen as victim while P is under drain or in the
+draining-page table, the drain does not skip P's log entry while P is being
+evicted, and the media monitor never sees two writes to one line
+outstanding. The fence of P's epoch is acknowledged only after all of P's
+lines are acknowledged.
