@@ -1,0 +1,212 @@
+# ============================================================================
+# test_checks.py : each project check on good and bad inputs
+# ============================================================================
+
+import os
+import shutil
+import subprocess
+import sys
+import unittest
+
+SCRIPTS = os.path.dirname(os.path.abspath(__file__))
+REPO = os.path.dirname(SCRIPTS)
+CASES = os.path.join(REPO, "tests", "cases")
+sys.path.insert(0, SCRIPTS)
+
+import checklib  # noqa: E402
+
+OUT = os.path.join(checklib.BUILD_DIR, "test_checks")
+
+
+def run(script, *arguments):
+    """Exit code and output of one check."""
+    result = subprocess.run([sys.executable, os.path.join(SCRIPTS, script)] + list(arguments),
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=REPO)
+    return result.returncode, result.stdout
+
+
+def case(*parts):
+    return os.path.join(CASES, *parts)
+
+
+def patched_rtl(name, patch):
+    """A copy of rtl/ with one patch applied, in the build folder."""
+    root = os.path.join(OUT, name)
+    shutil.rmtree(root, ignore_errors=True)
+    shutil.copytree(os.path.join(REPO, "rtl"), os.path.join(root, "rtl"))
+    subprocess.run(["patch", "-s", "-p1", "-i", patch], cwd=root, check=True)
+    return root
+
+
+class CheckCase(unittest.TestCase):
+    def assertPasses(self, result):
+        code, output = result
+        self.assertEqual(code, checklib.PASS, output)
+        self.assertIn(": PASS", output)
+
+    def assertMisses(self, result, text):
+        code, output = result
+        self.assertEqual(code, checklib.MISS, output)
+        self.assertIn(text, output)
+
+    def assertCannotRun(self, result, text):
+        code, output = result
+        self.assertEqual(code, checklib.CANNOT_RUN, output)
+        self.assertIn("FAIL (cannot run)", output)
+        self.assertIn(text, output)
+
+
+# ----------------------------------------------------------------------------
+# Layout checks from a DEF
+# ----------------------------------------------------------------------------
+class CellMixTest(CheckCase):
+    def test_good(self):
+        self.assertPasses(run("cell_mix.py", "--def", case("cell_mix", "placed.def"),
+                              "--floorplan-def", case("cell_mix", "floorplan.def")))
+
+    def test_slvt_heavy(self):
+        self.assertMisses(run("cell_mix.py", "--def", case("cell_mix", "slvt_heavy.def"),
+                              "--floorplan-def", case("cell_mix", "floorplan.def")), "SLVT share 44.44 %")
+
+    def test_sparse_floorplan(self):
+        self.assertMisses(run("cell_mix.py", "--def", case("cell_mix", "placed.def"),
+                              "--floorplan-def", case("cell_mix", "floorplan_sparse.def")),
+                          "utilization at the floorplan 16.50 %")
+
+    def test_missing_def(self):
+        self.assertCannotRun(run("cell_mix.py", "--def", case("cell_mix", "none.def"),
+                                 "--floorplan-def", case("cell_mix", "floorplan.def")), "not found")
+
+
+class HoldShareTest(CheckCase):
+    def test_good(self):
+        self.assertPasses(run("hold_share.py", "--def", case("hold_share", "routed.def")))
+
+    def test_hold_heavy(self):
+        self.assertMisses(run("hold_share.py", "--def", case("hold_share", "hold_heavy.def")), "12.71 %")
+
+    def test_unknown_cell(self):
+        os.makedirs(OUT, exist_ok=True)
+        damaged = os.path.join(OUT, "hold_unknown_cell.def")
+        with open(case("hold_share", "routed.def")) as source, open(damaged, "w") as target:
+            target.write(source.read().replace("BUFx2_ASAP7_75t_R", "BUFx2_OTHER_KIT"))
+        self.assertCannotRun(run("hold_share.py", "--def", damaged), "no LEF size for BUFx2_OTHER_KIT")
+
+
+# ----------------------------------------------------------------------------
+# Timing checks on small placed layouts
+# ----------------------------------------------------------------------------
+class SmallLayouts(CheckCase):
+    layouts = {}
+
+    @classmethod
+    def setUpClass(cls):
+        platform = checklib.platform_dir()
+        folder = os.path.join(OUT, "small_layout")
+        os.makedirs(folder, exist_ok=True)
+        for name in ("good", "skewed_clock"):
+            path = os.path.join(folder, name + ".def")
+            env = dict(os.environ,
+                       SMALL_LEFS=" ".join(checklib.kit_lefs(platform)[:2]),
+                       SMALL_TRACKS=os.path.join(platform, "openRoad", "make_tracks.tcl"),
+                       SMALL_VERILOG=case("small_layout", name + ".v"),
+                       SMALL_DEF=path)
+            subprocess.run(["openroad", "-no_splash", "-no_init", "-exit", case("small_layout", "place.tcl")],
+                           env=env, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL, check=True, timeout=300)
+            cls.layouts[name] = path
+
+    # The small layouts stand for routed ones, so their clocks propagate.
+    def layout_run(self, script, layout, *sdc):
+        arguments = ["--def", self.layouts[layout], "--out", os.path.join(OUT, layout), "--clock-tree-built"]
+        for mode, name in sdc:
+            arguments += ["--sdc", "%s=%s" % (mode, case("small_layout", name))]
+        return run(script, *arguments)
+
+
+class ClockTreeTest(SmallLayouts):
+    def test_good(self):
+        self.assertPasses(self.layout_run("clock_tree.py", "good", ("func", "func.sdc"), ("shift", "shift.sdc")))
+
+    def test_skewed_clock(self):
+        result = self.layout_run("clock_tree.py", "skewed_clock", ("func", "func.sdc"))
+        self.assertMisses(result, "SS clk_media skew")
+        self.assertIn("FF clk_core to clk_media arrival difference", result[1])
+
+    def test_slew_limit(self):
+        self.assertMisses(self.layout_run("clock_tree.py", "good", ("func", "slew_limit.sdc")),
+                          "clock-tree pins over 5.0 ps")
+
+    def test_missing_constraints(self):
+        self.assertCannotRun(self.layout_run("clock_tree.py", "good", ("func", "none.sdc")), "not found")
+
+
+class TtTimingTest(SmallLayouts):
+    def test_good(self):
+        self.assertPasses(self.layout_run("tt_timing.py", "good", ("func", "func.sdc"), ("shift", "shift.sdc")))
+
+    def test_skewed_clock(self):
+        self.assertMisses(self.layout_run("tt_timing.py", "skewed_clock", ("func", "func.sdc")), "TT func hold slack")
+
+
+# ----------------------------------------------------------------------------
+# Simulations
+# ----------------------------------------------------------------------------
+class ScanShiftSimTest(CheckCase):
+    stitched = case("scan_chains", "stitched.v")
+
+    def damaged(self, name, instance, pin):
+        os.makedirs(OUT, exist_ok=True)
+        path = os.path.join(OUT, name + ".v")
+        subprocess.run([sys.executable, case("scan_chains", "damage.py"), self.stitched, path,
+                        "--instance", instance, "--pin", pin], check=True, stdout=subprocess.DEVNULL)
+        return path
+
+    def scan_run(self, netlist, name):
+        return run("scan_shift_sim.py", "--netlist", netlist, "--macro-models", "--name", name, "--out", OUT)
+
+    def test_good(self):
+        result = self.scan_run(self.stitched, "stitched")
+        self.assertPasses(result)
+        self.assertIn("pattern out after 3 cycles", result[1])
+
+    def test_cut_link(self):
+        self.assertMisses(self.scan_run(self.damaged("scan_cut", "u_buffered1", "SI"), "cut"),
+                          "chain 3 is broken")
+
+    def test_enable_tied_low(self):
+        self.assertMisses(self.scan_run(self.damaged("scan_no_enable", "u_cross2", "SE"), "no_enable"),
+                          "chain 1: 32 of 64 bits wrong")
+
+
+class XcheckSimTest(CheckCase):
+    def test_good(self):
+        self.assertPasses(run("xcheck_sim.py", "--root", case("xcheck_small"),
+                              "--design", case("xcheck_small", "design.json"), "--macro-models",
+                              "--name", "small", "--out", OUT))
+
+    def test_reset_removed(self):
+        root = patched_rtl("xcheck_no_reset", case("xcheck_no_reset", "dram_valid_no_reset.patch"))
+        self.assertMisses(run("xcheck_sim.py", "--root", root, "--name", "no_reset", "--out", OUT),
+                          "dram_req_valid is unknown")
+
+    def test_no_simulator(self):
+        self.assertCannotRun(run("xcheck_sim.py", "--root", case("xcheck_small"),
+                                 "--design", case("xcheck_small", "design.json"), "--macro-models",
+                                 "--simulator", "/nonexistent/simulator", "--name", "small", "--out", OUT),
+                             "could not start")
+
+
+class FifoLatencyTest(CheckCase):
+    def test_rtl(self):
+        result = run("fifo_latency.py", "--name", "rtl", "--out", OUT)
+        self.assertPasses(result)
+        self.assertIn("write_beat1", result[1])
+
+    def test_slow_hit_queue(self):
+        root = patched_rtl("fifo_latency_slow", case("fifo_latency_slow", "hit_queue_delay.patch"))
+        self.assertMisses(run("fifo_latency.py", "--root", root, "--name", "slow", "--out", OUT),
+                          "read takes 7 core cycles")
+
+
+if __name__ == "__main__":
+    unittest.main()

@@ -1,0 +1,4 @@
+{
+  "top": "pcc_slice",
+  "files": ["pcc_slice.sv"]
+}
