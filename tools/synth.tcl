@@ -34,8 +34,9 @@ read_rtl -top $top {*}$sources
 # ----------------------------------------------------------------------------
 # Register and gate policy
 # ----------------------------------------------------------------------------
-# Registers keep their names, values and polarity, so that the equivalence
-# and RTL checks pair them one to one and scan can swap them in place.
+# Registers keep their names, values and polarity, so that the sign-off RTL
+# check pairs them by name and scan can swap them in place. Only registers
+# that nothing reads are removed (ladder.txt in the stages lists them).
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
