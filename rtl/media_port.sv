@@ -197,7 +197,16 @@ module media_port (
     assign queue_word[i] = data_q;
   end
 
-  assign head_word  = queue_word[queue_head];
+  // head select, entry 0 for the unused code
+  always_comb begin
+    head_word = queue_word[0];
+    for (int i = 1; i < QUEUE_DEPTH; i++) begin
+      if (queue_head == 2'(i)) begin
+        head_word = queue_word[i];
+      end
+    end
+  end
+
   assign head_write = head_word[ENTRY_W-1];
   assign head_beat1 = head_word[ENTRY_W-2];
 
