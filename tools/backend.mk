@@ -1,0 +1,11 @@
+# ============================================================================
+# backend.mk : tool calls of the stages from clock tree on
+# ============================================================================
+
+# Stages from the clock tree on run on a fixed count of threads, so that
+# routing repeats whatever THREADS the earlier stages got.
+ROUTE_THREADS ?= 8
+PNR_BACKEND    = $(PNR_EXE) -threads $(ROUTE_THREADS) -no_splash -no_init -exit
+
+# Hooks of the flow's stages
+export ROUTE_ECO_TCL = $(abspath tools/route_eco.tcl)
