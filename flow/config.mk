@@ -84,6 +84,8 @@ export SCAN_DOMAINS       = pclk clk_link clk_core clk_media
 # Asynchronous inputs, whose first flops are synchronizer stages
 export RESET_PORTS        = rst_core_n rst_media_n rst_link_n rst_apb_n
 export SCAN_ASYNC_INPUTS  = $(RESET_PORTS)
+# Registers read in another domain, which no chain may end on
+export SCAN_END_AVOID     = u_host_link.u_req_fifo.g_entry* u_host_link.u_rsp_fifo.g_entry*
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -97,3 +99,95 @@ export MIN_CLK_ROUTING_LAYER = M4
 export DONT_USE_CELLS     = *x1p*_ASAP7* *xp*_ASAP7* ICG* DLL* DHL* \
                             DFFHQx4* DFFL* DFFASR* SDFH*_75t_R SDFH*_75t_SL
 export SETUP_SLACK_MARGIN = 0
+
+# ----------------------------------------------------------------------------
+# Timing corners and modes
+# ----------------------------------------------------------------------------
+# From the clock tree on, every stage times both modes at the slow and the
+# fast corner. The SRAMs have one typical view, read at both.
+ff_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_FF_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_FF_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_FF_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_FF_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_FF_nldm_211120.lib.gz
+tt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_TT_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_TT_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_TT_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_TT_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_TT_nldm_211120.lib.gz
+
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(PLACE_LIB_FILES)
+export FAST_LIB_FILES     = $(call ff_libs,LVT) $(call ff_libs,RVT) $(call ff_libs,SLVT)
+export TYPICAL_LIB_FILES  = $(call tt_libs,LVT) $(call tt_libs,RVT) $(call tt_libs,SLVT)
+export MODES              = func shift
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# LVT buffers only, with wires estimated on M5, where the trunks run.
+export CTS_BUF_LIST       = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                            BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUF       = BUFx24_ASAP7_75t_L
+export CTS_WIRE_LAYER     = M5
+# Skew budget of the tree builder in ps, half the specification's limit,
+# so that routing and repair have the rest
+export CTS_MAX_SKEW       = 40
+export CTS_CLUSTER_SIZE   = 24
+export CTS_CLUSTER_DIAMETER = 40
+# Insertion delay aimed at by every tree, in ps
+export CTS_INSERTION_TARGET = 280
+# The SRAMs' clock pin, hung on the register tree after it is built
+export MACRO_CLOCK_PIN    = clk
+export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+# A tree that ends more than half a pad buffer short of the target gets
+# buffers at its root
+export CLOCK_PAD_BUFFER   = BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# The HB delay cells are freed for hold repair only.
+export HOLD_CELLS         = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
+                            HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# Margins in ps. The hold margin covers the gap between estimated and
+# extracted wires at the fast corner.
+export CTS_SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 5
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Capacity held back on each layer. The tag strips block M1 to M4, so
+# traffic across them is horizontal on M6 alone and the upper layers keep
+# nearly all their tracks.
+export GRT_LAYER_ADJUSTMENTS = M2-M3 0.20 M4-M5 0.05 M6-M7 0.0
+export GRT_CONGESTION_ITERATIONS = 50
+export GRT_SETUP_SLACK_MARGIN = 0
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+export DROUTE_END_ITER    = 64
+# Wall time in seconds after which a route that does not converge stops
+export DROUTE_TIME_LIMIT  = 5400
+export DROUTE_SEED        = 0
+export RCX_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+export ECO_ROUNDS         = 3
+export ECO_SETUP_SLACK_MARGIN = 0
+export ECO_HOLD_SLACK_MARGIN  = 0
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+export FILL_CELLS         = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                              DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                              DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+export KLAYOUT_TECH_FILE  = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES          = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The kit has no layout of its SRAMs, which stay abstracts in the GDS.
+export GDS_ALLOW_EMPTY    = fakeram7_.*

@@ -24,12 +24,20 @@ source $::env(FLOW_SCRIPTS)/scan.tcl
 scan_stitch $reports/scan_chains.txt
 write_db $results/3_1_scan.odb
 
+# The bounds on the scan ports apply once the lockup latches exist, so the
+# constraints are read again before timing drives the placement.
+read_sdc $::env(SDC_FILE)
+
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -skip_initial_place \
   -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
+# Every switching port gets a buffer of its own, so that its pin sees one
+# known cell whatever the logic behind it. Ports under case analysis
+# (scan_en) are left to repair_design.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

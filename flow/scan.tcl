@@ -144,10 +144,19 @@ proc scan_stitch {report_file} {
   }
 
   # First stages of synchronizers: D straight from another domain or an
-  # asynchronous input. A chain may not end on one.
+  # asynchronous input. A chain may not end on one, nor on an entry of a
+  # FIFO that is read in another domain (SCAN_END_AVOID), since the scan
+  # output would then carry that entry out of its domain.
   array set first_stage {}
+  array set no_end {}
   foreach inst $flops {
     set first_stage($inst) 0
+    set no_end($inst) 0
+    foreach pattern $::env(SCAN_END_AVOID) {
+      if {[string match $pattern [$inst getName]]} {
+        set no_end($inst) 1
+      }
+    }
     set net [[$inst findITerm D] getNet]
     if {$net eq "NULL"} {
       continue
@@ -157,6 +166,9 @@ proc scan_stitch {report_file} {
       set first_stage($inst) 1
     } elseif {$kind eq "inst" && [info exists domain_of($source)] && $domain_of($source) ne $domain_of($inst)} {
       set first_stage($inst) 1
+    }
+    if {$first_stage($inst)} {
+      set no_end($inst) 1
     }
   }
 
@@ -186,20 +198,20 @@ proc scan_stitch {report_file} {
     set members [lrange $order $start [expr {$start + $length - 1}]]
     set start [expr {$start + $length}]
 
-    # A chain that would end on a first stage swaps its end with the
-    # nearest flop of the same domain that is none.
+    # A chain that would end on a first stage or a FIFO entry swaps its end
+    # with the nearest flop of the same domain that is neither.
     set last [lindex $members end]
-    if {$first_stage($last)} {
+    if {$no_end($last)} {
       for {set i [expr {[llength $members] - 2}]} {$i >= 0} {incr i -1} {
         set candidate [lindex $members $i]
-        if {!$first_stage($candidate) && $domain_of($candidate) eq $domain_of($last)} {
+        if {!$no_end($candidate) && $domain_of($candidate) eq $domain_of($last)} {
           set members [lreplace $members $i $i $last]
           set members [lreplace $members end end $candidate]
           break
         }
       }
-      if {$first_stage([lindex $members end])} {
-        error "scan: chain $chain can only end on a synchronizer's first stage"
+      if {$no_end([lindex $members end])} {
+        error "scan: chain $chain can only end on a synchronizer's first stage or a FIFO entry"
       }
     }
     lappend lists $members
