@@ -244,6 +244,7 @@ module dram_port
     end
     if (!rst_n) begin
       dram_req_valid <= 1'b0;
+      dram_req_write <= 1'b0;
       lock           <= LOCK_NONE;
       starve         <= '0;
       fill_first     <= 1'b0;

@@ -260,6 +260,13 @@ module rsp_merge
     end
   end
 
-  assign core_accept = tags_ready && !drop && !link_in_reset;
+  // accept level, from one flop because it crosses into clk_link
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_accept <= 1'b0;
+    end else begin
+      core_accept <= tags_ready && !drop && !link_in_reset;
+    end
+  end
 
 endmodule

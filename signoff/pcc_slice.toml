@@ -64,7 +64,7 @@ reason = "Gray count of dropped host transfers, which steps by one code a clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_tag_pipe.tags_ready", "u_rsp_merge.drop", "u_host_link.u_link_reset_core.stages"]
+from   = ["u_rsp_merge.core_accept"]
 to     = ["u_host_link.u_accept_sync.stage1"]
 reason = "level from the core that lets the host port accept requests"
 
@@ -105,3 +105,22 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement; scan_out is tied low in the RTL"
+
+# Netlist structure
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one at each change of clock domain, which hold the last bit of a domain for half a cycle in shift"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+          "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
+          "apb_pwdata[30]"]
+reason = "reserved bits of the APB registers: no register stores write data bits 14, 15 or 17 to 30, and they read as 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["host_req_hdr[4]", "host_req_hdr[5]"]
+reason = "reserved field of the host request header, which the slice ignores"
