@@ -999,8 +999,14 @@ measured within one epoch.
 
 WB_ENTRIES is planned at 64, and 32 to 64 is accepted. The value is set
 from the cell count of the first synthesis, to come nearest 50,000 placed
-cells, and is recorded in the run records. Section 8.5 gives the
-eviction and drain bounds at either end of that range.
+cells. The first full synthesis of the slice gave 56,804 cells at 64
+entries and 52,530 at 32, so one entry is worth about 130 cells, and the
+first routed layout at 64 entries placed 86,074 cells, hold buffers
+included. Every value in the range lies above 50,000, so WB_ENTRIES is set
+to 32, the nearest. The drain rate does not depend on it (section 8.5).
+Evictions keep one line every 4 core cycles for media write latencies up
+to about 146 ns at 32 entries, against 296 ns at 64. The run records give
+the counts and the runs that made them.
 
 9. Verification
 ===============

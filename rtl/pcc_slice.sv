@@ -5,7 +5,7 @@
 module pcc_slice
   import pcc_pkg::*;
 #(
-  parameter int WB_ENTRIES = 64
+  parameter int WB_ENTRIES = 32
 ) (
   // clocks and resets
   input  logic         clk_core,
