@@ -47,6 +47,7 @@ module dram_model
   logic [255:0] beat0_data = '0;
 
   int unsigned  read_count = 0;
+  longint       read_cycles [$];
   int unsigned  write_count = 0;
   int unsigned  response_beats = 0;
 
@@ -105,6 +106,7 @@ module dram_model
       fail($sformatf("DRAM read of %h between the beats of a write to %h", dram_req_addr, beat0_addr));
       have_beat0 = 1'b0;
     end
+    read_cycles.push_back(cycle);
     entry.due_cycle = cycle + latency_cycles;
     entry.addr      = dram_req_addr;
     entry.beat0     = stored(dram_req_addr, 1'b0);

@@ -31,6 +31,21 @@
     return real'(ps) / (core_period_ns * 1000.0);
   endfunction
 
+  // completion of a tag at or after a start time, first seen
+  longint first_fence_done_ps = 0;
+
+  function automatic bit fence_done_since(logic [15:0] tag, longint start);
+    bit done;
+    done = 1'b0;
+    if (scoreboard.last_done_ps.exists(tag) && (scoreboard.last_done_ps[tag] >= start)) begin
+      if (first_fence_done_ps < start) begin
+        first_fence_done_ps = scoreboard.last_done_ps[tag];
+      end
+      done = 1'b1;
+    end
+    return done;
+  endfunction
+
   task automatic wait_ns(real ns);
     #(ns);
   endtask
@@ -252,6 +267,7 @@
     logic [15:0] tag;
     scoreboard.response_times.delete();
     scoreboard.record_times = 1'b1;
+    dram.read_cycles.delete();
     for (int i = 0; i < count; i++) begin
       int page;
       page = $urandom_range(pages - 1);
@@ -263,7 +279,28 @@
     end
     wait_quiet();
     scoreboard.record_times = 1'b0;
-    print_rate(figure, count / 8);
+
+    // A read-only stream is timed by its DRAM reads, counted in core cycles.
+    // The host port runs on clk_link, so response times there are quantized
+    // to link cycles and carry about 0.001 cycle per line of error here.
+    if (write_percent == 0) begin
+      print_read_rate(figure, count / 8);
+      print_rate({"host_", figure}, count / 8);
+    end else begin
+      print_rate(figure, count / 8);
+    end
+  endtask
+
+  task automatic print_read_rate(string figure, int skip);
+    int count;
+    real value;
+    count = dram.read_cycles.size();
+    if (count < skip + 2) begin
+      fail($sformatf("%s: only %0d DRAM reads measured", figure, count));
+      return;
+    end
+    value = real'(dram.read_cycles[count - 1] - dram.read_cycles[skip]) / real'(count - 1 - skip);
+    $display("FIGURE %s %0.3f", figure, value);
   endtask
 
   task automatic print_drain_rate(string figure);
@@ -676,7 +713,9 @@
     fence(fence_tag);
     fence_start = now_ps();
     hits = 0;
-    while (scoreboard.tag_busy(fence_tag)) begin
+    // The fence's tag is free again once it completes, and a later read can
+    // take it, so the loop ends on the fence's own completion time.
+    while (!fence_done_since(fence_tag, fence_start)) begin
       int page;
       page = $urandom_range(7);
       rd(at(16'h420 + page, 220 + page, $urandom_range(63)), tag);
@@ -685,7 +724,7 @@
         break;
       end
     end
-    fence_end = scoreboard.tag_busy(fence_tag) ? now_ps() : scoreboard.last_done_ps[fence_tag];
+    fence_end = fence_done_since(fence_tag, fence_start) ? first_fence_done_ps : now_ps();
     $display("FIGURE fence_latency_under_hits_ns %0.1f", real'(fence_end - fence_start) / 1000.0);
     $display("FIGURE hit_cycles_per_line_during_drain %0.3f", cycles_of(fence_end - fence_start) / real'(hits > 0 ? hits : 1));
     // 256 lines at one DRAM read in four cycles, at most twice over, plus two write latencies
