@@ -1003,7 +1003,9 @@ cells. The first full synthesis of the slice gave 56,804 cells at 64
 entries and 52,530 at 32, so one entry is worth about 130 cells, and the
 first routed layout at 64 entries placed 86,074 cells, hold buffers
 included. Every value in the range lies above 50,000, so WB_ENTRIES is set
-to 32, the nearest. The drain rate does not depend on it (section 8.5).
+to 32, the nearest. The writeback buffer selects entries with an index
+of log2(WB_ENTRIES) bits, so the value must be a power of two (32 or 64).
+The drain rate does not depend on it (section 8.5).
 Evictions keep one line every 4 core cycles for media write latencies up
 to about 146 ns at 32 entries, against 296 ns at 64. The run records give
 the counts and the runs that made them.

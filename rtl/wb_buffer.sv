@@ -632,6 +632,7 @@ module wb_buffer
   logic [WB_ENTRIES-1:0]         sendable;
   logic                          send_any;
   logic [IW-1:0]                 send_idx;
+  logic [$clog2(WB_ENTRIES)-1:0] send_entry;
   logic                          launch_line;
   logic                          launch_fwd;
   logic                          push_slot;
@@ -656,16 +657,18 @@ module wb_buffer
     end
   end
 
-  assign send_ref    = page_ref[send_idx];
+  // entry select at the array's own width, so no read passes its end
+  assign send_entry  = send_idx[$clog2(WB_ENTRIES)-1:0];
+  assign send_ref    = page_ref[send_entry];
   assign send_page   = send_ref[3] ? vic_page[send_ref[1:0]] : {tbl_tag[send_ref[2:0]], tbl_set[send_ref[2:0]]};
   assign push_slot   = lf_valid[0] && !line_done;
   assign launch_fwd  = fwd_pend && !fwd_mode && (lf_valid == '0) && !lo_full && !lo_reading && !hi_full && !hi_reading && !lo_write && !hi_write;
-  assign launch_line = !fwd_pend && !fwd_mode && send_any && sendable[send_idx] && media_up && !lo_full && !lo_reading && !lo_write && !(lf_valid[0] && !head_beat) && !lf_valid[1];
+  assign launch_line = !fwd_pend && !fwd_mode && send_any && sendable[send_entry] && media_up && !lo_full && !lo_reading && !lo_write && !(lf_valid[0] && !head_beat) && !lf_valid[1];
   assign lo_launch   = launch_line || launch_fwd;
   assign lo_read_idx = launch_fwd ? fwd_pend_idx : send_idx;
   assign hi_launch   = launch_fwd || (lf_valid[0] && media_up && !cut && !fwd_mode && !hi_full && !hi_reading && !hi_write);
   assign hi_read_idx = launch_fwd ? fwd_pend_idx : lf_idx[0];
-  assign dtag_take   = launch_line && !is_evict[send_idx];
+  assign dtag_take   = launch_line && !is_evict[send_entry];
   assign fwd_busy    = fwd_pend || fwd_mode;
   assign fwd_valid   = fwd_mode && lo_full && hi_full;
   assign fwd_rsp_tag = fwd_pend_tag;
@@ -690,7 +693,7 @@ module wb_buffer
       fwd_pend_tag <= fwd_tag;
     end
     if (dtag_take) begin
-      dtag_owner[dtag_free_idx] <= page_ref[send_idx][TABLE_IDX_W-1:0];
+      dtag_owner[dtag_free_idx] <= page_ref[send_entry][TABLE_IDX_W-1:0];
     end
     if (!rst_n) begin
       send_from <= '1;
@@ -705,9 +708,9 @@ module wb_buffer
     end
     if (launch_line) begin
       lf_idx[push_slot]   <= send_idx;
-      lf_addr[push_slot]  <= {send_page, cfg_slice_id, line[send_idx]};
-      lf_tag[push_slot]   <= is_evict[send_idx] ? {MTAG_EVICT, 6'(send_idx)} : {1'b0, dtag_free_idx};
-      lf_evict[push_slot] <= is_evict[send_idx];
+      lf_addr[push_slot]  <= {send_page, cfg_slice_id, line[send_entry]};
+      lf_tag[push_slot]   <= is_evict[send_entry] ? {MTAG_EVICT, 6'(send_idx)} : {1'b0, dtag_free_idx};
+      lf_evict[push_slot] <= is_evict[send_entry];
     end
   end
 
@@ -897,7 +900,7 @@ module wb_buffer
         end
       end
       if (launch_line) begin
-        queued[send_idx] <= 1'b1;
+        queued[send_entry] <= 1'b1;
       end
       if (line_done && !cut && lf_evict[0]) begin
         sent[lf_idx[0]] <= 1'b1;
