@@ -38,7 +38,7 @@ model-test:
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
-ci: model-test bench flow-ci equiv early floorplan-check
+ci: model-test checks-test bench flow-ci equiv early floorplan-check floorplan-check-case
 
 # The whole sign-off, both modes at every corner, on the layout that make
 # rebuilds from the checkout. The project's own checks follow it, named in
@@ -46,7 +46,7 @@ ci: model-test bench flow-ci equiv early floorplan-check
 # so it runs alone.
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_DIR    ?= $(BUILD)/signoff/full
-SIGNOFF_CHECKS ?=
+SIGNOFF_CHECKS ?= own-checks
 
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(SIGNOFF_NETLIST) views final-picture
 	status=0; \
@@ -56,3 +56,44 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(SIGNOFF_NETLIST) views final-picture
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ----------------------------------------------------------------------------
+# Own checks on the routed layout
+# ----------------------------------------------------------------------------
+# What the sign-off command does not measure: scan shift, unknowns after
+# reset, hold-buffer share, tree skew and insertion per domain, core-media
+# arrival difference, SLVT share, TT timing and the FIFO-to-DRAM latency.
+PARASITICS ?= $(SIGNOFF_DIR)/parasitics
+MODE_SDCS   = --sdc func=constraints/func.sdc --sdc shift=constraints/shift.sdc
+OWN_CHECKS  = check-scan check-xcheck check-hold check-clock-tree check-cells check-tt check-latency
+
+.PHONY: checks-test own-checks $(OWN_CHECKS)
+
+checks-test:
+	$(PYTHON) -m unittest discover -s scripts -p 'test_*.py'
+
+own-checks:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+check-scan:
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_DIR)/$(DESIGN_NAME).v
+
+check-xcheck:
+	$(PYTHON) scripts/xcheck_sim.py
+
+check-hold:
+	$(PYTHON) scripts/hold_share.py --def $(FINAL_DEF)
+
+check-clock-tree:
+	$(PYTHON) scripts/clock_tree.py --def $(FINAL_DEF) $(MODE_SDCS) --clock-tree-built \
+	  --spef SS=$(PARASITICS)/SS.spef --spef TT=$(PARASITICS)/TT.spef --spef FF=$(PARASITICS)/FF.spef
+
+check-cells:
+	$(PYTHON) scripts/cell_mix.py --def $(FINAL_DEF) --floorplan-def $(FLOORPLAN_DEF)
+
+check-tt:
+	$(PYTHON) scripts/tt_timing.py --def $(FINAL_DEF) $(MODE_SDCS) --clock-tree-built --spef TT=$(PARASITICS)/TT.spef
+
+check-latency:
+	$(PYTHON) scripts/fifo_latency.py
+
