@@ -1,0 +1,35 @@
+.. ===========================================================================
+.. README.rst : table of layout and sign-off runs
+.. ===========================================================================
+
+=======================
+Pumice-PCC slice runs
+=======================
+
+1. Run table
+============
+
+Each run that decided something is listed below, with the tree it ran on
+and the stage it reached. Timing figures are the flow's own at the SS
+corner (setup) and FF corner (hold) unless the stage column names the
+sign-off command. WNS and TNS are for clk_core, the binding clock; the
+records give every clock.
+
+===== ================= ============= ========= ======== ========= ========== ======= ============= ===============
+Run   Tree              Stage         WNS (ps)  TNS (ps) Hold (ps) Overflow   DRC     Cell area um2 Record
+===== ================= ============= ========= ======== ========= ========== ======= ============= ===============
+R1    before ec0fe80    placement     -6.8      -9.8     n/a       0          n/a     13,202        r1_first_placement.rst
+R2    before ec0fe80    sign-off      +36       0        +2        0          147     12,928        r2_first_route.rst
+R3    4d44d00           equivalence   n/a       n/a      n/a       n/a        n/a     n/a           r3_equivalence.rst
+R4    eec7efd           bench         n/a       n/a      n/a       n/a        n/a     n/a           r4_writeback_entries.rst
+===== ================= ============= ========= ======== ========= ========== ======= ============= ===============
+
+"before ec0fe80" marks runs on the working tree while the core units were
+still being written, before they were first committed. Their RTL is close
+to that commit but not equal to it. The DRC column of R2 counts the kit
+deck's markers that a stock block does not have (two rules, see the
+record). R1's figures leave out paths from and to the scan ports, which
+were not yet bounded at placement (see the record).
+
+The sign-off figures that the record check compares are kept in
+signoff.csv once a whole run has been recorded.
