@@ -171,14 +171,21 @@ module host_link_if (
   end
 
   // ready for the beat after next
+  logic req_ready_q;
+
   always_ff @(posedge clk_link) begin
     if (!link_rst_n) begin
-      host_req_ready <= 1'b0;
+      req_ready_q <= 1'b0;
     end else begin
-      host_req_ready <= core_rst_link_n && !req_write_stopped && core_accept_link
-                        && (req_write_used + FIFO_PTR_W'(push) <= FIFO_PTR_W'(FIFO_DEPTH - 2));
+      req_ready_q <= core_rst_link_n && !req_write_stopped && core_accept_link
+                     && (req_write_used + FIFO_PTR_W'(push) <= FIFO_PTR_W'(FIFO_DEPTH - 2));
     end
   end
+
+  // Ready falls in the cycle that the core reset reaches this domain, as it
+  // does for the link reset. A beat taken a cycle later would be dropped
+  // behind the stopped FIFO writer.
+  assign host_req_ready = req_ready_q && core_rst_link_n;
 
   // --------------------------------------------------------------------------
   // Request FIFO
@@ -187,10 +194,7 @@ module host_link_if (
   logic [FIFO_PTR_W-1:0] req_fifo_count;
   logic                  req_head_write0;
   logic                  req_take;
-  logic                  req_mid_pair;
 
-  // The reader does not stop for a link reset between the two beats of a
-  // write, so beat 1 always follows a beat 0 that the core has taken.
   async_fifo #(
     .WIDTH (HOST_HDR_W + BEAT_W),
     .DEPTH (FIFO_DEPTH)
@@ -208,7 +212,7 @@ module host_link_if (
     .write_stopped    (req_write_stopped),
     .read_clk         (clk_core),
     .read_rst_n       (core_rst_n),
-    .read_peer_rst_n  (link_rst_core_n || req_mid_pair),
+    .read_peer_rst_n  (link_rst_core_n),
     .read_pop         (req_take),
     .read_valid       (req_fifo_valid),
     .read_count       (req_fifo_count),
@@ -219,17 +223,9 @@ module host_link_if (
   // A write's beat 0 is offered only once its beat 1 is visible too.
   assign req_head_write0 = (req_hdr[HDR_OP_LSB +: 3] == OP_WRITE) && !req_hdr[HDR_BEAT_BIT];
   assign req_valid       = req_fifo_valid
-                           && (link_rst_core_n || req_mid_pair)
+                           && link_rst_core_n
                            && (!req_head_write0 || (req_fifo_count >= FIFO_PTR_W'(2)));
   assign req_take        = req_valid && req_ready;
-
-  always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      req_mid_pair <= 1'b0;
-    end else if (req_take) begin
-      req_mid_pair <= req_head_write0;
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Framing error count
@@ -277,11 +273,11 @@ module host_link_if (
   // --------------------------------------------------------------------------
   // Response FIFO
   // --------------------------------------------------------------------------
-  logic         rsp_fifo_valid;
-  logic         rsp_read_stopped;
-  logic [31:0]  rsp_head_hdr;
-  logic [255:0] rsp_head_data;
-  logic         rsp_pop;
+  logic                  rsp_fifo_valid;
+  logic [FIFO_PTR_W-1:0] rsp_fifo_count;
+  logic [31:0]           rsp_head_hdr;
+  logic [255:0]          rsp_head_data;
+  logic                  rsp_pop;
 
   async_fifo #(
     .WIDTH (RSP_HDR_W + BEAT_W),
@@ -303,70 +299,61 @@ module host_link_if (
     .read_peer_rst_n  (core_rst_link_n),
     .read_pop         (rsp_pop),
     .read_valid       (rsp_fifo_valid),
-    .read_count       (),
+    .read_count       (rsp_fifo_count),
     .read_data        ({rsp_head_hdr, rsp_head_data}),
-    .read_stopped     (rsp_read_stopped)
+    .read_stopped     ()
   );
 
   // --------------------------------------------------------------------------
   // Response port registers
   // --------------------------------------------------------------------------
-  logic              rsp_load;
-  logic              rsp_head_read0;
-  logic              rsp_head_lone;
-  logic              rsp_owed;
-  logic              rsp_owed_cut;
-  logic              rsp_error_beat;
-  logic [TAG_W-1:0]  rsp_owed_tag;
-  logic [31:0]       rsp_error_hdr;
+  logic rsp_load;
+  logic rsp_head_read0;
+  logic rsp_head_lone;
+  logic rsp_owed;
+  logic rsp_start;
+  logic rsp_follow;
+  logic rsp_withdraw;
 
   // host_rsp_ready is used in the same cycle, because a registered copy would
   // repeat every beat that the host takes.
   assign rsp_load       = !host_rsp_valid || host_rsp_ready;
   assign rsp_head_read0 = (rsp_head_hdr[RSP_KIND_LSB +: 2] == KIND_READ_DATA) && !rsp_head_hdr[RSP_BEAT_BIT];
-  assign rsp_error_beat = rsp_owed && (rsp_owed_cut || rsp_read_stopped);
 
   // A read beat 1 without its beat 0 can only be left from before a link
   // reset. It is dropped to keep the two beats together on the host port.
   assign rsp_head_lone  = (rsp_head_hdr[RSP_KIND_LSB +: 2] == KIND_READ_DATA) && rsp_head_hdr[RSP_BEAT_BIT] && !rsp_owed;
-  assign rsp_pop        = (rsp_load && !rsp_error_beat) || rsp_head_lone;
 
-  always_comb begin
-    rsp_error_hdr                                = '0;
-    rsp_error_hdr[RSP_TAG_LSB +: TAG_W]          = rsp_owed_tag;
-    rsp_error_hdr[RSP_KIND_LSB +: 2]             = KIND_READ_DATA;
-    rsp_error_hdr[RSP_STATUS_LSB +: 2]           = STATUS_MEDIA_ERR;
-    rsp_error_hdr[RSP_BEAT_BIT]                  = 1'b1;
-  end
+  // A read starts only with its beat 1 visible, so beat 1 is loaded at the
+  // edge that takes beat 0 and a core reset can no longer cut the read. No
+  // response starts once the core reset is seen here, one cycle before the
+  // FIFO's own stop, and a start beat not yet taken is then withdrawn.
+  assign rsp_start      = rsp_load && !rsp_owed && rsp_fifo_valid && !rsp_head_lone && core_rst_link_n
+                          && (!rsp_head_read0 || (rsp_fifo_count >= FIFO_PTR_W'(2)));
+  assign rsp_follow     = rsp_load && rsp_owed && rsp_fifo_valid;
+  assign rsp_withdraw   = host_rsp_valid && !host_rsp_ready && !host_rsp_hdr[RSP_BEAT_BIT] && !core_rst_link_n;
+  assign rsp_pop        = rsp_start || rsp_follow || rsp_head_lone;
 
   always_ff @(posedge clk_link) begin
     if (!link_rst_n) begin
       host_rsp_valid <= 1'b0;
       host_rsp_hdr   <= '0;
       rsp_owed       <= 1'b0;
-      rsp_owed_cut   <= 1'b0;
-    end else if (rsp_load && rsp_error_beat) begin
-      host_rsp_valid <= 1'b1;
-      host_rsp_hdr   <= rsp_error_hdr;
+    end else if (rsp_withdraw) begin
+      host_rsp_valid <= 1'b0;
       rsp_owed       <= 1'b0;
-      rsp_owed_cut   <= 1'b0;
-    end else if (rsp_load && rsp_fifo_valid && !rsp_head_lone) begin
+    end else if (rsp_start || rsp_follow) begin
       host_rsp_valid <= 1'b1;
       host_rsp_hdr   <= rsp_head_hdr;
-      rsp_owed       <= rsp_head_read0;
+      rsp_owed       <= rsp_start && rsp_head_read0;
     end else if (rsp_load) begin
       host_rsp_valid <= 1'b0;
-    end else if (rsp_read_stopped) begin
-      rsp_owed_cut   <= rsp_owed;
     end
   end
 
   always_ff @(posedge clk_link) begin
-    if (rsp_load && rsp_error_beat) begin
-      host_rsp_data <= '0;
-    end else if (rsp_load && rsp_fifo_valid && !rsp_head_lone) begin
+    if (rsp_start || rsp_follow) begin
       host_rsp_data <= rsp_head_data;
-      rsp_owed_tag  <= rsp_head_hdr[RSP_TAG_LSB +: TAG_W];
     end
   end
 
@@ -375,7 +362,12 @@ module host_link_if (
   // --------------------------------------------------------------------------
   beat1_follows_check : assert property (
     @(posedge clk_link) disable iff (!link_rst_n)
-    (rsp_load && rsp_owed && !rsp_error_beat && rsp_fifo_valid) |-> rsp_head_hdr[RSP_BEAT_BIT]
+    rsp_follow |-> rsp_head_hdr[RSP_BEAT_BIT]
+  );
+
+  beat1_held_check : assert property (
+    @(posedge clk_link) disable iff (!link_rst_n)
+    (rsp_owed && rsp_load) |-> rsp_fifo_valid
   );
 
 endmodule

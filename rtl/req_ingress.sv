@@ -159,9 +159,10 @@ module req_ingress
   // Slot offered to the tag pipeline
   // --------------------------------------------------------------------------
   // A write header in I1 is offered only while its beat 1 is visible, so the
-  // beat 1 pops in the cycle that the header is granted. A link reset stops
-  // new pops only. The host link keeps a taken write's beat 1 visible
-  // through the reset, so a request in I1 finishes like the others.
+  // beat 1 pops in the cycle that the header is granted. A link reset drops a
+  // write header still in I1, because its beat 1 is lost with the FIFO and
+  // the header can wait there for a fence longer than the reset lasts. Any
+  // other request in I1 finishes like those in the pipeline.
   typedef enum logic [1:0] {
     SRC_NONE,
     SRC_I1,
@@ -265,6 +266,8 @@ module req_ingress
     if (pop) begin
       i1_valid_next = 1'b1;
     end else if (i1_grant) begin
+      i1_valid_next = 1'b0;
+    end else if (link_in_reset && i1_header_write) begin
       i1_valid_next = 1'b0;
     end else begin
       i1_valid_next = i1_valid;
