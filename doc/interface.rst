@@ -100,8 +100,7 @@ Status      Cause
 OK          normal completion
 DATA_ERR    the set holds a poisoned way (uncorrectable tag), so the line cannot
             be served or placed
-MEDIA_ERR   a fence whose epoch holds a poisoned frame, or a read whose
-            response was cut by a core reset
+MEDIA_ERR   a fence whose epoch holds a poisoned frame
 DECODE_ERR  reserved op, or an address of another slice
 =========== ====================================================================
 
@@ -251,7 +250,9 @@ Reset       Effect on the other domains
 =========== ===================================================================
 rst_link_n  The core sides of both host FIFOs are held in reset. Requests
             still in the request FIFO are lost: a write there is not
-            applied, and a fence there closes no epoch. Requests that have
+            applied, and a fence there closes no epoch. A write whose
+            header has left the FIFO while its beat 1 is still in it is
+            lost too. Requests that have
             left the FIFO are finished in the core, and their responses are
             dropped. host_req_ready stays 0 until both sides have left
             reset and every one of those requests has finished. The host
@@ -260,8 +261,9 @@ rst_link_n  The core sides of both host FIFOs are held in reset. Requests
 rst_core_n  Both sides of both host FIFOs and the core side of the media
             port are held in reset. Host
             framing is kept in the link domain: a write cut by the reset is
-            dropped whole, and a read response whose beat 0 has been sent is
-            completed with beat 1 at status MEDIA_ERR and zero data. Media
+            dropped whole. A read response starts on the host port only
+            once both beats are held in the link domain, so a response
+            whose beat 0 has been sent is completed with its data. Media
             line framing is kept in the media domain, so a media write is
             presented whole or not at all, and a media write presented
             before the reset still completes on media. After release, new
@@ -450,12 +452,13 @@ Case Reset and transfer                  Outcome
 X1   rst_link_n between the beats of a   The write is dropped whole, without a response.
      host write
 X2   rst_link_n with requests in the     They are lost. A write there is not applied, and a
-     request FIFO                        fence there closes no epoch.
+     request FIFO                        fence there closes no epoch. So is a write whose
+                                         beat 1 is still there.
 X3   rst_link_n with requests past the   They finish. Their responses are dropped, and
      request FIFO                        host_req_ready stays 0 until they have.
 X4   rst_core_n between the beats of a   The write is dropped whole, without a response.
      host write
-X5   rst_core_n after beat 0 of a read   Beat 1 is sent with status MEDIA_ERR and zero data.
+X5   rst_core_n after beat 0 of a read   Beat 1 is sent with its data and status.
      response has been sent
 X6   rst_core_n with dirty lines not yet They are lost. Every line then reads the media's
      on media                            content.

@@ -660,9 +660,9 @@ rst_media_n fill reads not answered and held eviction lines are sent again,
             every table entry not being cleaned is walked again, and the
             drain tags and table counts are cleared. A line half presented
             to the media port is dropped and sent whole later.
-rst_link_n  I1 is cleared unless it holds a beat 1 whose header is in the
-            pipeline. Requests in the core finish, and their responses are
-            dropped (section 4.11).
+rst_link_n  A write header in I1 is dropped, because its beat 1 is lost
+            with the request FIFO. Other requests in I1 and in the core
+            finish, and their responses are dropped (section 4.11).
 =========== ==================================================================
 
 5. Memories

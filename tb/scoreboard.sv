@@ -524,8 +524,15 @@ module scoreboard
         undurable.delete(entry.order);
       end
     end
+    // A lost fence closed no epoch, so it bounds no later write either.
     if (entry.op == OP_FENCE) begin
       fence_need.delete(tag);
+      for (int i = 0; i < fence_orders.size(); i++) begin
+        if (fence_orders[i] == entry.order) begin
+          fence_orders.delete(i);
+          break;
+        end
+      end
     end
     outstanding.delete(tag);
     busy[tag] = 1'b0;
