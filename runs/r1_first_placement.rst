@@ -18,18 +18,18 @@ global placement with repair at SS, on 8 threads in about one minute.
 
 The figures below come from the flow's reports of this run.
 
-=============================== =============== ================
-Figure                          Value           Target
-=============================== =============== ================
-Synthesized cells               69,555          about 50,000 placed
+=============================== ======================================= ==========================
+Figure                          Value                                   Target
+=============================== ======================================= ==========================
+Synthesized cells               69,555                                  about 50,000 placed
 Registers                       20,849
-Synthesized cell area           10,956 um2      8,000 um2 (plan estimate)
-Die                             284.5 x 203.3 um 1.4:1
-Utilization at floorplan        51.98%          52%
+Synthesized cell area           10,956 um2                              8,000 um2 (plan estimate)
+Die                             284.5 x 203.3 um                        1.4:1
+Utilization at floorplan        51.98%                                  52%
 Placed cells (taps left out)    79,904
 Scan chains                     2,607 and 7 x 2,606, 3 lockup latches   8 equal chains
 Global route overflow           0 after 8 extra iterations
-=============================== =============== ================
+=============================== ======================================= ==========================
 
 Setup at SS after placement, with ideal clocks, is given below. The logic
 columns leave out paths from and to the scan ports.

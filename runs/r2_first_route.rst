@@ -19,24 +19,24 @@ The verdict was SIGNOFF FAIL: 20 checks passed and 9 failed.
 
 The sign-off figures of this run are listed below.
 
-================================ ============ ====================
-Figure                           Value        Limit or target
-================================ ============ ====================
-Setup slack, worst (func, SS)    +36 ps       >= 0
-Hold slack, worst (shift, FF)    +2 ps        >= 0
-Clock latency                    284 ps       <= 350 ps
-Clock skew                       44 ps        <= 80 ps
+================================ ====================================== ===============
+Figure                           Value                                  Limit
+================================ ====================================== ===============
+Setup slack, worst (func, SS)    +36 ps                                 >= 0
+Hold slack, worst (shift, FF)    +2 ps                                  >= 0
+Clock latency                    284 ps                                 <= 350 ps
+Clock skew                       44 ps                                  <= 80 ps
 Port skew                        15.5 ps
-Clock slew at registers (TT)     31.7 ps      <= 60 ps
-Static IR drop                   1.85%        <= 3%
+Clock slew at registers (TT)     31.7 ps                                <= 60 ps
+Static IR drop                   1.85%                                  <= 3%
 Power (workload)                 67.0 mW
 Placed cells                     86,074
 Cell area                        12,928 um2
 Utilization                      58.0%
 Router violations                0
-Hold buffers (flow report)       10,690 cells, 676 um2, 5.2% of cell area   <= 10%
-SLVT cells (flow report)         1,400, 1.6%  <= 28%
-================================ ============ ====================
+Hold buffers (flow report)       10,690 cells, 676 um2, 5.2% of area    <= 10%
+SLVT cells (flow report)         1,400, 1.6%                            <= 28%
+================================ ====================================== ===============
 
 The failing checks, as the sign-off report gave them, are listed below.
 
