@@ -9,7 +9,7 @@ THREADS    ?= 4
 CONFIG     := signoff/pcc_slice.toml
 PYTHON     ?= python3
 
-.PHONY: all ci bench model model-test flow-ci early floorplan-check signoff clean
+.PHONY: all ci deps bench model model-test flow-ci early floorplan-check signoff clean
 
 all: flow-ci
 
@@ -26,7 +26,11 @@ include flow/flow.mk
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
 
-model:
+# The Murphi models need rumur, from Debian's packages.
+deps:
+	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
+
+model: deps
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
 
 model-test:
