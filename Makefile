@@ -24,7 +24,7 @@ include flow/flow.mk
 # Verification
 # ----------------------------------------------------------------------------
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
 
 # The Murphi models need rumur, from Debian's packages.
 deps:
