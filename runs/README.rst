@@ -22,6 +22,7 @@ R1    before ec0fe80    placement     -6.8      -9.8     n/a       0          n/
 R2    before ec0fe80    sign-off      +36       0        +2        0          147     12,928        r2_first_route.rst
 R3    4d44d00           equivalence   n/a       n/a      n/a       n/a        n/a     n/a           r3_equivalence.rst
 R4    eec7efd           bench         n/a       n/a      n/a       n/a        n/a     n/a           r4_writeback_entries.rst
+R5    07797a9           bench         n/a       n/a      n/a       n/a        n/a     n/a           r5_bench_resets_mutants.rst
 ===== ================= ============= ========= ======== ========= ========== ======= ============= ===============
 
 "before ec0fe80" marks runs on the working tree while the core units were
