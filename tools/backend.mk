@@ -9,3 +9,7 @@ PNR_BACKEND    = $(PNR_EXE) -threads $(ROUTE_THREADS) -no_splash -no_init -exit
 
 # Hooks of the flow's stages
 export ROUTE_ECO_TCL = $(abspath tools/route_eco.tcl)
+
+# laypnr's repair_design buffers ports under case analysis (scan_en) only
+# with -case_ports.
+export REPAIR_DESIGN_ARGS = -case_ports
