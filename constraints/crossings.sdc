@@ -50,13 +50,14 @@ set_false_path -hold -from [get_clocks clk_core] -to [first_stages clk_link]
 # mux. An entry is used only after the pointer that publishes it has passed
 # its synchronizer, so it has been stable for two read periods by then. The
 # bound is one read period, which times the mux and the logic behind it
-# like any path of the reading domain. It ends at registers and SRAMs only,
-# so that a scan chain ending on an entry keeps the scan_out bound.
+# like any path of the reading domain. It ends at flops and SRAMs only, so
+# that a scan chain ending on an entry keeps the scan_out bound, and the
+# lockup latches of the chains stay under the scan bounds below.
 set request_entries  [get_cells {u_host_link.u_req_fifo.g_entry*.data_q*}]
 set response_entries [get_cells {u_host_link.u_rsp_fifo.g_entry*.data_q*}]
-set core_registers   [all_registers -cells -clock clk_core]
-set link_registers   [all_registers -cells -clock clk_link]
-set pclk_registers   [all_registers -cells -clock pclk]
+set core_registers   [all_registers -cells -edge_triggered -clock clk_core]
+set link_registers   [all_registers -cells -edge_triggered -clock clk_link]
+set pclk_registers   [all_registers -cells -edge_triggered -clock pclk]
 set_max_delay 1176 -ignore_clock_latency -from $request_entries -to $core_registers
 set_false_path -hold -from $request_entries -to $core_registers
 set_max_delay 1000 -ignore_clock_latency -from $response_entries -to $link_registers

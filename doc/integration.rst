@@ -136,12 +136,13 @@ scan_in    input     [7:0], one chain each
 scan_out   output    [7:0], one chain each
 ========== ========= ===================================================
 
-Chains are stitched by location and grouped by clock domain. A lockup
-latch sits at each change of domain, so a chain can be shifted with all
-four clock pins in phase even though the trees differ by up to their
-skew. Clock gates are transparent while ``scan_en`` is 1. The chain
-lengths come from the routed netlist and are recorded in the run records
-(open until the first routed run). Only the functional and shift modes
+Chains are stitched by location. Each takes its share of the pclk,
+clk_link and clk_media flops first and ends in clk_core flops, since the
+scan outputs are timed on clk_core. A lockup latch sits at each change
+of domain, so a chain can be shifted with all four clock pins in phase
+even though the trees differ by up to their skew. Clock gates are
+transparent while ``scan_en`` is 1. On the routed layout of run R6 the
+chains hold 2,313 and 2,312 flops with 10 lockup latches. Only the functional and shift modes
 are constrained in the hand-off, and a capture mode is not part of it.
 
 6. Power

@@ -852,9 +852,11 @@ fixed with delay cells placed next to the pins.
 
 Flops are swapped to SDFHx1 after the floorplan and stitched by location
 after global placement into 8 chains of equal length
-(``scan_in[7:0]``, ``scan_out[7:0]``). Chains are grouped by domain, and
-a DLLx1 lockup latch sits at each change of domain. No chain ends on the
-first stage of a synchronizer. Clock gates are ICGx1 behind
+(``scan_in[7:0]``, ``scan_out[7:0]``). Each chain takes an even share
+of the pclk, clk_link and clk_media flops first and ends in clk_core
+flops, because the scan outputs are timed on clk_core. A DLLx1 lockup
+latch sits at each change of domain. No chain ends on the first stage of
+a synchronizer or on a FIFO entry. Clock gates are ICGx1 behind
 ``clock_gate``, with SE driven by ``scan_en``, which has its own buffer
 tree. The scan ports are declared in the RTL, with outputs tied low until
 the chains are stitched.

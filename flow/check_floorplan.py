@@ -366,7 +366,29 @@ def check_scan(design, settings, misses):
             misses.add("%s has SE off %s" % (name, enable_port))
             break
 
-    # Chains
+    def clock_port(net):
+        """The input port that a clock net comes from, back through buffers and clock gates."""
+        for _ in range(32):
+            connections = design["nets"].get(net, [])
+            port = next((pin for comp, pin in connections if comp == "PIN"), None)
+            if port is not None:
+                return port
+            driver = next(((comp, pin) for comp, pin in connections
+                           if comp != "PIN" and pin in ("Y", "GCLK")), None)
+            if driver is None:
+                return None
+            master = components[driver[0]][0]
+            if master.startswith("ICG"):
+                net = pin_net.get((driver[0], "CLK"))
+            elif PASS_THROUGH.match(master):
+                net = pin_net.get((driver[0], "A"))
+            else:
+                return None
+        return None
+
+    # Chains. Where the settings name the clock domains, every chain ends in
+    # the last of them, which times the scan outputs.
+    end_domain = settings["SCAN_DOMAINS"].split()[-1] if settings.get("SCAN_DOMAINS") else None
     lengths = []
     seen = set()
     for chain in range(chains):
@@ -374,12 +396,17 @@ def check_scan(design, settings, misses):
         end = "%s[%d]" % (settings["SCAN_OUT_PORT"], chain)
         net = next((n for n, c in design["nets"].items() if ("PIN", start) in c), None)
         length = 0
+        last = None
         while net is not None:
             nets = [n for n, _ in through_buffers(net)]
             loads = [(comp, pin) for n in nets for comp, pin in design["nets"].get(n, [])
                      if comp != "PIN" and ((pin == "SI" and comp in flops)
                                           or (pin == "D" and components[comp][0].startswith(lockup_prefix)))]
             if any(("PIN", end) in design["nets"].get(n, []) for n in nets):
+                if end_domain and last is not None:
+                    domain = clock_port(pin_net.get((last, "CLK")))
+                    if domain != end_domain:
+                        misses.add("chain %d ends on %s, clocked by %s, not %s" % (chain, last, domain, end_domain))
                 break
             if len(loads) != 1:
                 misses.add("chain %d breaks after %d flops (%d scan loads)" % (chain, length, len(loads)))
@@ -393,6 +420,7 @@ def check_scan(design, settings, misses):
             seen.add(comp)
             if pin == "SI":
                 length += 1
+                last = comp
                 net = pin_net.get((comp, "QN"))
             else:
                 net = pin_net.get((comp, "Q"))

@@ -79,8 +79,10 @@ export SCAN_LOCKUP        = DLLx1_ASAP7_75t_L
 export SCAN_ENABLE_PORT   = scan_en
 export SCAN_IN_PORT       = scan_in
 export SCAN_OUT_PORT      = scan_out
-# Clock domains in chain order
-export SCAN_DOMAINS       = pclk clk_link clk_core clk_media
+# Clock domains in chain order. Every chain ends in the last one, clk_core,
+# on which the scan ports are timed, so that no scan output leaves the
+# slice from another domain.
+export SCAN_DOMAINS       = pclk clk_link clk_media clk_core
 # Asynchronous inputs, whose first flops are synchronizer stages
 export RESET_PORTS        = rst_core_n rst_media_n rst_link_n rst_apb_n
 export SCAN_ASYNC_INPUTS  = $(RESET_PORTS)

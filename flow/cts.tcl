@@ -59,7 +59,7 @@ report_clock_trees 4_1_tree
 # ----------------------------------------------------------------------------
 # scan_en is held constant in both modes, so it is buffered only when the
 # repair is told to take ports under case analysis too.
-repair_design -case_ports
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_SLACK_MARGIN)
 
 # Hold repair works on all four scenes at once: the fast corner of both

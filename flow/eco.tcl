@@ -13,18 +13,24 @@ set results $::env(RESULTS_DIR)
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-read_mode_constraints
+time_extracted_wires $results/5_3_route.spef
 report_scenes 5_3_before_eco
 
 # ----------------------------------------------------------------------------
-# Hold repair
+# Limits and hold repair
 # ----------------------------------------------------------------------------
 # Extracted wires leave some SRAM inputs and port paths short of hold at
 # the fast corner. The cells added for them are placed, routed
 # incrementally and extracted again.
-unset_dont_use $::env(HOLD_CELLS)
 global_route -start_incremental
+
+# The scan enable's tree was buffered on estimated wires, and its routed
+# wires can leave a branch over the slew limit.
+free_scan_enable
+repair_design
+read_mode_constraints
+
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
@@ -35,7 +41,7 @@ detailed_route \
   -droute_time_limit $::env(DROUTE_TIME_LIMIT) \
   -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
   -or_seed $::env(DROUTE_SEED)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+time_extracted_wires $results/5_3_hold.spef
 
 # ----------------------------------------------------------------------------
 # Routed repair
@@ -52,8 +58,7 @@ write_def $results/5_3_eco.def
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-read_mode_constraints
+time_extracted_wires $results/5_3_eco.spef
 report_clock_trees 5_3_eco
 report_scenes 5_3_eco
 report_stage 5_3_eco

@@ -31,9 +31,7 @@ write_db  $final/$top.odb
 write_def $final/$top.def
 write_verilog $final/$top.v
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $final/$top.spef
-read_mode_constraints
+time_extracted_wires $final/$top.spef
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -42,6 +40,9 @@ report_clock_trees 6_final
 report_scenes 6_final
 report_stage 6_final
 report_wire_length -summary
+
+free_scan_enable
+report_check_types -max_slew -max_capacitance -violators > $reports/6_final_drv_scan_enable.txt
 if {$violations > 0} {
   puts "final: the routed database has $violations router violations, see $reports/6_final_drc.rpt"
   exit 1

@@ -33,12 +33,16 @@ report_scenes 5_1_grt_before_repair
 # Repair
 # ----------------------------------------------------------------------------
 global_route -start_incremental
-repair_design -case_ports
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $::env(GRT_SETUP_SLACK_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
+
+# The update after repair gets the rounds of the first route. With the
+# three it takes by default, one gcell edge stayed a track over.
 global_route -end_incremental -allow_congestion \
+  -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
   -congestion_report_file $reports/5_1_congestion.rpt
 check_placement -report_file_name $reports/grt_check.txt
 

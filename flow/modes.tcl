@@ -24,6 +24,27 @@ proc read_mode_constraints {} {
 
 read_mode_constraints
 
+# Extraction alone leaves the timer on its estimates, so the result goes
+# through a SPEF file, one for both corners, and the port budgets are read
+# again on the new wires.
+proc time_extracted_wires {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  read_mode_constraints
+}
+
+# The timer gives a net under case analysis no slew, while sign-off
+# measures the scan enable's tree with the case taken off. Reading the mode
+# constraints again puts it back.
+proc free_scan_enable {} {
+  foreach mode $::env(MODES) {
+    set_mode $mode
+    unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+  }
+  set_mode [lindex $::env(MODES) 0]
+}
+
 set corner_libs [dict create \
   slow [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] \
   fast [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)]]

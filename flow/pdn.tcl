@@ -32,10 +32,14 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.0
 
 # V6 cuts need 78 nm and V8 cuts 114 nm, wider than the defaults, for the
-# spacing rules of the sign-off deck.
+# spacing rules of the sign-off deck. Each via of the M5 to M8 stack is held
+# to 8 rows, so that its M6 pad stays under the 640 nm that M6 may be tall
+# across its direction (600 nm here, where the M8 strap would give 1.5 um)
+# and the V6 array's M7 pad encloses every V7 cut by 11 nm at both ends.
+set stack_rows 8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
@@ -46,7 +50,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name sram -macro -cells {fakeram7_.*} -voltage_domains CORE -halo 1.0
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 pdngen
 

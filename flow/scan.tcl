@@ -112,10 +112,11 @@ proc scan_swap {} {
 # ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
-# Flops are taken domain by domain in SCAN_DOMAINS order, each domain in
-# serpentine bands over the die, and the sequence is cut into chains of equal
-# length. A chain that crosses domains gets a lockup latch, clocked like the
-# flop before it, at each change.
+# Each domain is ordered in serpentine bands over the die. Every chain takes
+# an even share of the domains listed before the last one in SCAN_DOMAINS,
+# in that order, and is filled up to the common length from the last
+# domain, whose clock times the scan outputs. A chain that crosses domains
+# gets a lockup latch, clocked like the flop before it, at each change.
 proc scan_stitch {report_file} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
@@ -173,7 +174,7 @@ proc scan_stitch {report_file} {
   }
 
   # Order
-  set order {}
+  array set order {}
   foreach domain $::env(SCAN_DOMAINS) {
     set keyed {}
     foreach inst $flops {
@@ -184,19 +185,36 @@ proc scan_stitch {report_file} {
         lappend keyed [list $row $key $inst]
       }
     }
+    set order($domain) {}
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      lappend order [lindex $item 2]
+      lappend order($domain) [lindex $item 2]
     }
   }
+  set out_domain [lindex $::env(SCAN_DOMAINS) end]
+  set lead {}
+  foreach domain [lrange $::env(SCAN_DOMAINS) 0 end-1] {
+    lappend lead {*}$order($domain)
+  }
+  set tail $order($out_domain)
 
   # Cut into chains
-  set total [llength $order]
+  set total [expr {[llength $lead] + [llength $tail]}]
+  set lead_total [llength $lead]
   set lists {}
-  set start 0
+  set lead_start 0
+  set tail_start 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set length [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
-    set members [lrange $order $start [expr {$start + $length - 1}]]
-    set start [expr {$start + $length}]
+    set lead_length [expr {$lead_total / $chains + ($chain < $lead_total % $chains ? 1 : 0)}]
+    set tail_length [expr {$length - $lead_length}]
+    if {$tail_length < 1} {
+      error "scan: chain $chain gets no $out_domain flop to end on"
+    }
+    set members [concat \
+      [lrange $lead $lead_start [expr {$lead_start + $lead_length - 1}]] \
+      [lrange $tail $tail_start [expr {$tail_start + $tail_length - 1}]]]
+    incr lead_start $lead_length
+    incr tail_start $tail_length
 
     # A chain that would end on a first stage or a FIFO entry swaps its end
     # with the nearest flop of the same domain that is neither.
