@@ -1,3 +1,6 @@
+// ============================================================================
+// pcc_tb.f : file list of the slice testbench
+// ============================================================================
 +incdir+tb
 rtl/pcc_pkg.sv
 rtl/sync_cell.sv

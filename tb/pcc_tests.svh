@@ -23,6 +23,17 @@
     end
   end
 
+  // first DRAM write of each line in page, while a fill is timed
+  bit          fill_watch = 1'b0;
+  longint      fill_write_ps [int];
+
+  always @(posedge clk_core) begin
+    if (fill_watch && dram_req_valid === 1'b1 && dram_req_ready === 1'b1 && dram_req_write === 1'b1
+        && !fill_write_ps.exists(int'(dram_req_addr[5:0]))) begin
+      fill_write_ps[int'(dram_req_addr[5:0])] = now_ps();
+    end
+  end
+
   function automatic line_t at(int page, int set, int line);
     return make_line(23'(page), 11'(set), slice_id, 6'(line));
   endfunction
@@ -534,6 +545,10 @@
     end
   endtask
 
+  // The design takes 97 cycles at the default latencies. The specification
+  // gives no figure, so the limit only guards against a stalled fill.
+  localparam real FILL_WRITE_LIMIT_CYCLES = 120.0;
+
   task automatic test_fill_evict();
     logic [15:0] tag;
     logic [31:0] evict_before;
@@ -548,6 +563,29 @@
     check_critical_first(16'h300, 100, 37);
     check_critical_first(16'h301, 101, 0);
     check_critical_first(16'h302, 102, 63);
+
+    // a clean fill writes each line to DRAM once its data is in
+    begin
+      real worst;
+      worst = 0.0;
+      fill_write_ps.delete();
+      fill_watch = 1'b1;
+      rd_sync(at(16'h370, 170, 20));
+      wait_fill_done();
+      fill_watch = 1'b0;
+      for (int line = 0; line < 64; line++) begin
+        if (!fill_write_ps.exists(line) || !media.read_done_ps.exists(at(16'h370, 170, line))) begin
+          fail($sformatf("clean fill: line %0d was not read from media and written to DRAM", line));
+        end else if (cycles_of(fill_write_ps[line] - media.read_done_ps[at(16'h370, 170, line)]) > worst) begin
+          worst = cycles_of(fill_write_ps[line] - media.read_done_ps[at(16'h370, 170, line)]);
+        end
+      end
+      note($sformatf("clean fill: media data to DRAM write within %0.1f core cycles", worst));
+      if (worst > FILL_WRITE_LIMIT_CYCLES) begin
+        fail($sformatf("clean fill: a line reached DRAM %0.1f core cycles after its media data (limit %0.0f)",
+                       worst, FILL_WRITE_LIMIT_CYCLES));
+      end
+    end
 
     // dirty evictions and forwarding from the writeback buffer
     reg_read(REG_EVICT_LINES, evict_before);
@@ -595,6 +633,39 @@
     #1000.0;
     media.record_writes = 1'b0;
     print_drain_rate("evict_cycles_per_line");
+
+    // forwarding from every writeback entry
+    // Each victim line takes its own entry, and a victim with two dirty
+    // chunks takes all 32 of them. The media holds their acks back until
+    // every line has been read, so none of the reads may go to media.
+    begin
+      int reads_before;
+      media.write_latency_ns = 8000.0;
+      for (int page = 0; page < 4; page++) begin
+        rd(at(16'h360 + page, 160, 0), tag);
+      end
+      wait_quiet();
+      for (int page = 0; page < 4; page++) begin
+        dirty_page(16'h360 + page, 160, 4'b0011, page);
+      end
+      wait_quiet();
+      reads_before = media.reads;
+      rd(at(16'h364, 160, 40), tag);
+      wait_quiet();
+      wait_fill_done();
+      for (int page = 0; page < 4; page++) begin
+        for (int line = 0; line < 32; line++) begin
+          rd(at(16'h360 + page, 160, line), tag);
+        end
+      end
+      wait_quiet();
+      if (media.reads != reads_before + 64) begin
+        fail($sformatf("reads of victim lines held in the writeback buffer made %0d media reads beside the fill",
+                       media.reads - reads_before - 64));
+      end
+      media.write_latency_ns = 300.0;
+      #9000.0;
+    end
 
     // eviction and fill during a full-rate drain, with read data ahead of acks
     media.write_latency_ns = 300.0;
@@ -1067,6 +1138,25 @@
       rd_sync(at(16'h791, 531, step));
     end
 
+    // core reset with drain writes open past the tag walk
+    // New media requests must wait until every old tag has been answered.
+    media.write_latency_ns = 5000.0;
+    dirty_page(16'h793, 533, 4'b1111, 0);
+    wait_quiet();
+    fence(tag);
+    seen = media.writes;
+    while (media.writes < seen + 4) begin
+      @(posedge clk_core);
+    end
+    pulse_reset(1, 0, 0, 0, RESET_MIN_NS);
+    wait_ready();
+    dirty_page(16'h794, 534, 4'b1111, 0);
+    wait_quiet();
+    fence_sync();
+    media.write_latency_ns = 300.0;
+    rd_sync(at(16'h793, 533, 0));
+    rd_sync(at(16'h794, 534, 0));
+
     // media reset swept over a media write line and a media read
     for (int step = 0; step < 8; step++) begin
       dirty_page(16'h792, 532, 4'b0011, step);
@@ -1192,6 +1282,38 @@
         rd(at(base + 8 + page, set + 20, 2), tag);
       end
       wait_quiet();
+    end
+
+    // two requests woken by the same fill
+    // The older one completes as a hit, so no later fill wakes the younger.
+    for (int trial = 0; trial < 2; trial++) begin
+      int page;
+      page = 16'h8C0 + 2 * trial;
+      rd(at(page, 640 + trial, 0), tag);
+      if (trial == 0) begin
+        rd(at(page, 640 + trial, 5), tag);
+      end else begin
+        wr(at(page, 640 + trial, 6), tag);
+      end
+      rd(at(page + 1, 642 + trial, 0), tag);
+      wait_quiet();
+      rd_sync(at(page + 1, 642 + trial, 1));
+    end
+
+    // a hit during a fill of the same page tag in a set that differs in bit 4
+    begin
+      logic [15:0] miss_tag;
+      logic [15:0] hit_tag;
+      rd_sync(at(16'h8D0, 656, 0));
+      wait_fill_done();
+      media.read_latency_ns = 400.0;
+      rd(at(16'h8D0, 640, 3), miss_tag);
+      rd(at(16'h8D0, 656, 5), hit_tag);
+      wait_quiet();
+      media.read_latency_ns = 100.0;
+      if (scoreboard.last_done_ps[hit_tag] > scoreboard.last_done_ps[miss_tag]) begin
+        fail("a hit in set 656 waited for the fill of the same page tag in set 640");
+      end
     end
 
     // a miss to the set of the page being drained
@@ -1332,6 +1454,26 @@
                "STATUS drain active and epoch during a drain");
     wait_quiet();
     media.write_latency_ns = 300.0;
+
+    // POISON registers written by software, and aliases with bit 9 set
+    // Sets 2040 to 2043 see no traffic in this run.
+    for (int i = 0; i < 4; i++) begin
+      reg_write(12'(REG_POISON0 + 4 * i), 32'h8000_0000 | (32'(i) << 12) | (32'd2040 + 32'(i)));
+    end
+    for (int i = 0; i < 4; i++) begin
+      reg_expect(12'(REG_POISON0 + 4 * i), 32'h8000_0000 | (32'(i) << 12) | (32'd2040 + 32'(i)),
+                 32'hFFFF_FFFF, "POISON written by software");
+    end
+    for (logic [12:0] addr = 13'h000; addr <= 13'h044; addr += 13'h004) begin
+      apb.access(1'b0, 12'(addr) | 12'h200, '0, data, err, ok);
+      if (!ok || !err || data !== 32'h0) begin
+        fail($sformatf("read of unmapped alias %h: pslverr %0d data %h", 12'(addr) | 12'h200, err, data));
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      reg_write(12'(REG_POISON0 + 4 * i), 32'h0);
+      reg_expect(12'(REG_POISON0 + 4 * i), 32'h0, 32'hFFFF_FFFF, "POISON cleared by software");
+    end
 
     // accesses while the core domain is in reset, which returns every
     // register to its reset value
