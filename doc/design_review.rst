@@ -24,10 +24,9 @@ run and pass, and each mutant named in the table fails as it should.
 Every testbench run named in the table passes on commit 07797a9 (the
 sign-off command's bench check, twelve runs). The FIFO-to-DRAM-request
 latency was measured by the project's own script (5 cycles for reads, 6
-for a write's beat 1). Of the layout measurements of DR-12, skew and the
-hold-buffer share come from the first routed layout (run R2: 44 ps of
-skew, 5.2% hold buffers). The core-to-media arrival difference has not
-yet been measured on a routed layout, so that cover is marked planned.
+for a write's beat 1). The layout measurements of DR-12 come from the routed layout of run R6:
+62.3 ps of skew at SS in clk_core, 6.04% hold buffers, and a core-to-media
+arrival difference at crossing flops of 35.4 ps at SS and 22.4 ps at FF.
 
 The findings are listed below. Severity is serious where the case loses
 data, breaks ordering, deadlocks or misses a target, and minor otherwise.
@@ -111,7 +110,7 @@ DR-11 A core reset after beat 0 of a media write serious Media line framing and 
 DR-12 An SRAM clock 50 ps early plus tree        serious SRAM clock pins are balanced with the    skew, crossing-difference
       mismatch exceeded the 80 ps core-to-media          flops. SRAM input hold is fixed with     and hold-buffer-share
       arrival difference at the fill and                 delay cells next to the pins, about 2%   scripts on the routed
-      writeback SRAMs, and left 30 ps of skew            of the cell area.                        database (crossing difference planned)
+      writeback SRAMs, and left 30 ps of skew            of the cell area.                        database
       for the rest of the core tree.
 
 DR-13 Pairing both write beats before I1 brought minor   The header goes down the pipeline with   FIFO-to-DRAM-request

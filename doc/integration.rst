@@ -142,7 +142,7 @@ scan outputs are timed on clk_core. A lockup latch sits at each change
 of domain, so a chain can be shifted with all four clock pins in phase
 even though the trees differ by up to their skew. Clock gates are
 transparent while ``scan_en`` is 1. On the routed layout of run R6 the
-chains hold 2,313 and 2,312 flops with 10 lockup latches. Only the functional and shift modes
+chains hold 2,311 and 2,310 flops with 10 lockup latches. Only the functional and shift modes
 are constrained in the hand-off, and a capture mode is not part of it.
 
 6. Power

@@ -1012,6 +1012,15 @@ Evictions keep one line every 4 core cycles for media write latencies up
 to about 146 ns at 32 entries, against 296 ns at 64. The run records give
 the counts and the runs that made them.
 
+8.7 RTL freeze
+--------------
+
+The RTL is frozen with WB_ENTRIES = 32. Synthesis gives 55,176 cells and
+the routed layout places 77,712 (run R6). At 52% utilization and 1.4:1
+the outline is a die of 276.21 x 197.37 um (54,516 um2) around a core of
+274.05 x 195.21 um (53,497 um2). A later RTL change needs a reason from a
+report, a review finding or a failing test.
+
 9. Verification
 ===============
 

@@ -23,6 +23,7 @@ R2    before ec0fe80    sign-off      +36       0        +2        0          14
 R3    4d44d00           equivalence   n/a       n/a      n/a       n/a        n/a     n/a           r3_equivalence.rst
 R4    eec7efd           bench         n/a       n/a      n/a       n/a        n/a     n/a           r4_writeback_entries.rst
 R5    07797a9           bench         n/a       n/a      n/a       n/a        n/a     n/a           r5_bench_resets_mutants.rst
+R6    cf0a983           sign-off      +22.0     0        +4.8      0          0       12,216        r6_signoff_pass.rst
 ===== ================= ============= ========= ======== ========= ========== ======= ============= ===============
 
 "before ec0fe80" marks runs on the working tree while the core units were
@@ -33,4 +34,4 @@ record). R1's figures leave out paths from and to the scan ports, which
 were not yet bounded at placement (see the record).
 
 The sign-off figures that the record check compares are kept in
-signoff.csv once a whole run has been recorded.
+signoff.csv, written by the sign-off command's --record option in run R6.
