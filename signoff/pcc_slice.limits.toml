@@ -98,3 +98,8 @@ max = 2.0
 [[goal]]
 figure = "bench_drain_cycles_per_line"
 max = 4.0
+
+# Outline fixed at RTL freeze: die 276.21 x 197.37 um at 52% utilization and 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 54516

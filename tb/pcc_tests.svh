@@ -1710,6 +1710,9 @@
     end_run();
   endtask
 
+  `include "model_cases.svh"
+  `include "mutant_cases.svh"
+
   // ==========================================================================
   // Dispatch
   // ==========================================================================
@@ -1739,6 +1742,8 @@
       "apb":          begin run_limit_ns = 60000.0;  test_apb();          end
       "random":       begin run_limit_ns = 600000.0; test_random();       end
       "review_cases": begin run_limit_ns = 100000.0; test_review();       end
+      "model_cases":  begin run_limit_ns = 200000.0; test_model_cases();  end
+      "mutant_cases": begin run_limit_ns = 200000.0; test_mutant_cases(); end
       default: begin
         fail($sformatf("unknown run '%s'", test_name));
         end_run();
