@@ -69,7 +69,7 @@ clean:
 # arrival difference, SLVT share, TT timing and the FIFO-to-DRAM latency.
 PARASITICS ?= $(SIGNOFF_DIR)/parasitics
 MODE_SDCS   = --sdc func=constraints/func.sdc --sdc shift=constraints/shift.sdc
-OWN_CHECKS  = check-scan check-xcheck check-hold check-clock-tree check-cells check-tt check-latency
+OWN_CHECKS  = check-scan check-xcheck check-hold check-clock-tree check-cells check-tt check-latency report-paths
 
 .PHONY: checks-test own-checks $(OWN_CHECKS)
 
@@ -101,3 +101,7 @@ check-tt:
 check-latency:
 	$(PYTHON) scripts/fifo_latency.py
 
+# Worst setup and hold path of each mode and corner, from the sign-off
+# command's own reports
+report-paths:
+	$(PYTHON) scripts/path_excerpt.py --timing $(SIGNOFF_DIR)/timing
