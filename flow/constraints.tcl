@@ -11,7 +11,19 @@ read_mode_constraints
 
 # The written constraints hold the reference pins of the port budgets that
 # the layout gave, so the top level can read them without the helper.
+# Their driving cells are written with the slow library's name, which a
+# session at another corner does not know, so the name is taken out and
+# the cell is found in whichever corner is loaded.
 file mkdir $::env(VIEWS_DIR)
 foreach mode $::env(MODES) {
-  write_sdc -mode $mode $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$mode.sdc
+  set path $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$mode.sdc
+  write_sdc -mode $mode $path
+
+  set file [open $path]
+  set text [read $file]
+  close $file
+  regsub -all -line {^set_driving_cell -library \S+ } $text {set_driving_cell } text
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
 }

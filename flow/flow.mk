@@ -42,6 +42,7 @@ VIEWS_DIR      := $(FLOW_DIR)/views
 VIEW_CORNERS   := slow typical fast
 VIEW_LIBS       = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
 VIEW_SDCS       = $(foreach mode,$(MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+VIEW_COPIES     = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.v .spef .gds)
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 DESIGN_TOP := $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
@@ -69,7 +70,7 @@ eco:       $(ECO_ODB)
 final:     $(FINAL_ODB) $(SIGNOFF_NETLIST)
 gds:       $(FINAL_GDS)
 final-picture: $(FINAL_PNG)
-views:     $(VIEW_LIBS) $(VIEW_SDCS) $(FINAL_GDS)
+views:     $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_COPIES)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -188,20 +189,28 @@ $(FINAL_GDS): $(STAMPS_DIR)/gds.sha
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# The LEF comes with the slow corner's model. Netlist and parasitics are
-# those of the final stage.
+# The LEF comes with the slow corner's model. The mode files source the
+# other constraint files, so the views depend on all of them.
 $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib
 
 $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib: VIEW_LIB_FILES = $(SLOW_LIB_FILES)
 $(VIEWS_DIR)/$(DESIGN_NAME)_typical.lib: VIEW_LIB_FILES = $(TYPICAL_LIB_FILES)
 $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib: VIEW_LIB_FILES = $(FAST_LIB_FILES)
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_ODB) $(SDC_FILE) flow/abstract.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_ODB) $(SDC_SOURCES) flow/abstract.tcl
 	@mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIB_FILES)" \
 	  $(PNR_BACKEND) flow/abstract.tcl 2>&1 | tee $(LOGS_DIR)/7_views_$*.log
 
-$(VIEW_SDCS) &: $(FINAL_ODB) $(SDC_FILE) $(SHIFT_SDC_FILE) flow/constraints.tcl
+$(VIEW_SDCS) &: $(FINAL_ODB) $(SDC_SOURCES) flow/constraints.tcl
 	$(PNR_BACKEND) flow/constraints.tcl 2>&1 | tee $(LOGS_DIR)/7_constraints.log
+
+# Netlist, parasitics and GDS go out as the final stages wrote them. The
+# kit has one set of extraction rules, so one SPEF serves every corner.
+$(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/$(DESIGN_NAME).spef: $(FINAL_ODB)
+
+$(VIEW_COPIES): $(VIEWS_DIR)/%: $(FINAL_DIR)/%
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 $(FINAL_PNG): $(FINAL_DEF) flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_LAYERS=routed \

@@ -93,6 +93,15 @@ class HoldShareTest(CheckCase):
         self.assertCannotRun(run("hold_share.py", "--def", damaged), "no LEF size for BUFx2_OTHER_KIT")
 
 
+class HoldClassesTest(CheckCase):
+    def test_hold_cell_drives_nothing(self):
+        self.assertCannotRun(run("hold_classes.py", "--def", case("hold_share", "routed.def"),
+                                 "--netlist", case("hold_classes", "hold_drives_nothing.v"),
+                                 "--sdc", "func=" + case("small_layout", "func.sdc"),
+                                 "--sdc", "shift=" + case("small_layout", "shift.sdc"), "--out", OUT),
+                             "hold cell hold1 drives nothing")
+
+
 # ----------------------------------------------------------------------------
 # Timing checks on small placed layouts
 # ----------------------------------------------------------------------------
@@ -206,6 +215,28 @@ class FifoLatencyTest(CheckCase):
         root = patched_rtl("fifo_latency_slow", case("fifo_latency_slow", "hit_queue_delay.patch"))
         self.assertMisses(run("fifo_latency.py", "--root", root, "--name", "slow", "--out", OUT),
                           "read takes 7 core cycles")
+
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+class ViewLoadTest(CheckCase):
+    def views_run(self, name, func_sdc):
+        folder = os.path.join(OUT, "views_" + name)
+        shutil.rmtree(folder, ignore_errors=True)
+        shutil.copytree(case("view_missing_pin"), folder)
+        shutil.copy(case("view_missing_pin", func_sdc), os.path.join(folder, "pcc_slice_func.sdc"))
+        return run("view_load.py", "--views", folder, "--top", case("view_missing_pin", "view_top.v"),
+                   "--out", folder)
+
+    def test_good(self):
+        self.assertPasses(self.views_run("good", "pcc_slice_func.sdc"))
+
+    def test_missing_pin(self):
+        code, output = self.views_run("missing_pin", "missing_pin.sdc")
+        self.assertEqual(code, checklib.CANNOT_RUN, output)
+        self.assertIn("view_load: FAIL", output)
+        self.assertIn("pin 'u_core_gone/D' not found", output)
 
 
 if __name__ == "__main__":
