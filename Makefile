@@ -19,6 +19,8 @@ all: flow-ci
 include tools/tools.mk
 include tools/backend.mk
 include flow/flow.mk
+include tests/faults.mk
+include tests/mutants.mk
 
 # ----------------------------------------------------------------------------
 # Verification
@@ -42,7 +44,7 @@ model-test:
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
-ci: model-test checks-test bench flow-ci equiv early floorplan-check floorplan-check-case
+ci: model-test checks-test model-faults mutant-kills bench flow-ci equiv early floorplan-check floorplan-check-case
 
 # The whole sign-off, both modes at every corner, on the layout that make
 # rebuilds from the checkout. The project's own checks follow it, named in
@@ -69,7 +71,7 @@ clean:
 # arrival difference, SLVT share, TT timing and the FIFO-to-DRAM latency.
 PARASITICS ?= $(SIGNOFF_DIR)/parasitics
 MODE_SDCS   = --sdc func=constraints/func.sdc --sdc shift=constraints/shift.sdc
-OWN_CHECKS  = check-scan check-xcheck check-hold check-clock-tree check-cells check-tt check-latency report-paths
+OWN_CHECKS  = check-scan check-xcheck check-hold check-hold-classes check-clock-tree check-cells check-tt check-latency check-views report-paths
 
 .PHONY: checks-test own-checks $(OWN_CHECKS)
 
@@ -88,6 +90,10 @@ check-xcheck:
 check-hold:
 	$(PYTHON) scripts/hold_share.py --def $(FINAL_DEF)
 
+check-hold-classes:
+	$(PYTHON) scripts/hold_classes.py --def $(FINAL_DEF) --netlist $(FINAL_DIR)/$(DESIGN_NAME).v $(MODE_SDCS) \
+	  --clock-tree-built --spef FF=$(PARASITICS)/FF.spef
+
 check-clock-tree:
 	$(PYTHON) scripts/clock_tree.py --def $(FINAL_DEF) $(MODE_SDCS) --clock-tree-built \
 	  --spef SS=$(PARASITICS)/SS.spef --spef TT=$(PARASITICS)/TT.spef --spef FF=$(PARASITICS)/FF.spef
@@ -105,3 +111,7 @@ check-latency:
 # command's own reports
 report-paths:
 	$(PYTHON) scripts/path_excerpt.py --timing $(SIGNOFF_DIR)/timing
+
+# Hand-off views read back in fresh timing sessions
+check-views:
+	$(PYTHON) scripts/view_load.py --views $(VIEWS_DIR)

@@ -98,7 +98,7 @@
       "+test=apb",
       "+test=random +seed=1",
       "+test=random +seed=2 +media_phase=1",
-      "+test=review_cases +media_phase=1"
+      "+test=directed +media_phase=1"
     ]
   },
   "spec": "doc/spec.rst",

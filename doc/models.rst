@@ -303,10 +303,59 @@ two media writes to one line, which M8 shows in the message model.
 Each counterexample is written below as a directed testbench case, with the
 stimulus and the outcome that the testbench must check. Pages P, Q and R
 share one set. The write count of a line is the data that the testbench
-writes, so that a stale copy is seen as a wrong value.
+writes, so that a stale copy is seen as a wrong value. Rule numbers refer to
+the ordering rules of the Pumice-PCC slice specification, section 4.4.
+
+Every case is a task of the bench run test=model_cases, and ``+case=N``
+runs case 5.N alone. Each case prints ``MODEL_CASE 5.N name PASS`` or
+``FAIL``. Besides the scoreboard and the checks of the media model (two
+writes to one line outstanding, a response not taken), the run watches the
+media port. It fails on a media read of a page while a write of one of its
+lines is unacknowledged, and it records when each host write's data is
+first written to media and first acknowledged there.
+
+The fault that the model found is written as a patch of the RTL in
+``tests/model_faults``, named after its case. ``make model-faults`` copies
+the RTL and the testbench, runs all cases on the copy as it is, then applies
+each patch to a fresh copy and runs its case with the four-state simulator.
+The design must pass every case, and every patched run must fail. The
+results of run R9 are listed below.
+
+The sign-off bench runs the cases in test=directed, after the design
+review cases and ahead of the mutant cases, with every domain reset
+between the groups and clk_media in its second alignment.
+``make model-faults`` also runs each patch in that arrangement. There
+every patch fails the run, seven of them already in an earlier case of
+the run, before their own case is reached.
+
+==== ================================ ===== =============================== ====== ==========================================
+Case Test                             Rules Fault patch                     Design Patched run
+==== ================================ ===== =============================== ====== ==========================================
+5.1  victim_requested_at_eviction_end 3, 5  01_read_ignores_held_victim     pass   fails, media read of P while its eviction
+                                                                                   line is unacknowledged
+5.2  hit_on_evicting_page             3, 4  02_no_evicting_compare          pass   fails, read of P returns R's data
+5.3  write_behind_waiting_fence       2     03_write_passes_fence           pass   fails, epoch order (W2 on media before W1)
+5.4  fence_behind_queued_write        2     04_fence_passes_write           pass   fails, fence acknowledged before the
+                                                                                   write is on media
+5.5  write_to_closed_epoch_page       8     05_write_joins_closed_epoch     pass   fails, epoch order (second write drained
+                                                                                   with the first epoch)
+5.6  media_reset_during_drain         11    06_no_redrain_after_media_reset pass   fails, fence acknowledged while P's lines
+                                                                                   are not acknowledged by media
+5.7  victim_larger_than_buffer        6     07_reserve_all_victim_lines     pass   fails, the fill never ends
+5.8  fill_data_ahead_of_acks          6     08_fill_read_without_slot       pass   fails, the fill never ends
+5.9  dirty_victim_younger_epoch       7, 10 09_dirty_victim_any_epoch       pass   fails, epoch order (Q evicted ahead of the
+                                                                                   older epoch)
+5.10 forward_from_freed_entry         5     10_forward_from_freed_entry     pass   fails, read of P returns another page's
+                                                                                   line
+5.11 drain_and_eviction_of_frame      7, 11 11_victim_in_table,             pass   both fail, two writes to one media line
+                                            11_drain_takes_evicting_frame          outstanding
+==== ================================ ===== =============================== ====== ==========================================
+
+Case 5.11 has two patches because M7 and M8 found two faults. Every other
+case has one.
 
 5.1 Victim page requested as the eviction ends (decision 4)
------------------------------------------------------------------
+-----------------------------------------------------------
 
 Found by the first pipeline run on the plan and again by P7. Ways 0 and 1
 hold P (line 0 dirty) and Q (clean). A read of R misses and evicts P. A read
@@ -320,6 +369,17 @@ Expected: the read of P returns P line 0's last write, either forwarded from
 the writeback buffer or from a new fill. No media read of P is issued while
 the eviction line of P is unacknowledged, and P is fetched at most once.
 
+Test. All four ways are dirty, so that P in way 0 is the victim, and the
+media write latency is 800 ns, so that P's lines are still held when the
+fill of R ends. Reads of P line 0 and of a clean line of P follow the miss
+at 0 to 6 link cycles, and at 300, 500 and 700 ns. The RTL has no hold of
+the evicting page after the tag write. Its fill cannot write its last line
+until every dirty line of the victim is in the writeback buffer, so the
+victim page is held in the page match long before the tag write. The patch
+therefore takes away the read's wait for a page with eviction lines held,
+which reopens the model's gap, and a read of P after the tag write then
+fetches P while its eviction lines are unacknowledged.
+
 5.2 Hit on the page being evicted
 ---------------------------------
 
@@ -328,6 +388,11 @@ its cycle 4. A read of P follows at spacings of 0 to 4 cycles.
 
 Expected: the read of P waits and returns P's data. It never returns R's
 data from the frame that the fill is overwriting.
+
+Test. P is the only clean way. A read and a write of P follow the miss at
+0 to 4 core cycles, and another pair 300 ns later, when the fill has
+overwritten part of the frame. The patch removes the live compare with
+the evicting page in T3.
 
 5.3 Write behind a waiting fence
 --------------------------------
@@ -343,6 +408,11 @@ acknowledgement. With media write latency set long and the drain of W1's
 page stalled, the testbench's media monitor must never see W2 written while
 W1 is missing.
 
+Test. W2 is sent 60 ns after F, while F still waits, and is followed by a
+second fence. The media write latency is 1.5 us. The run checks that W2's
+data first reaches media after W1's data is acknowledged. The patch lets a
+write pass a queued fence in T3 and removes the hold of writes at I1.
+
 5.4 Fence behind a queued write
 -------------------------------
 
@@ -351,6 +421,8 @@ it, and a fence follows.
 
 Expected: the fence is acknowledged only after the write's line has been
 acknowledged by the media.
+
+Test. As stated. The patch lets a fence pass a queued write.
 
 5.5 Write to a page dirty in a closed epoch
 -------------------------------------------
@@ -362,6 +434,11 @@ Expected: the second write waits until P's drain of the first epoch has been
 acknowledged. The media holds the first write's data before the second
 write's, and the fence acknowledgement comes before the second write's
 media write.
+
+Test. The writes go to lines 1 and 2 of P at a media write latency of
+1 us. The second write's acknowledgement must come after the media's
+acknowledgement of the first write's data. The patch removes the wait of a
+write that hits a page dirty in a closed epoch.
 
 5.6 Media reset during a drain
 ------------------------------
@@ -375,6 +452,15 @@ from DRAM, P stays dirty until its last acknowledgement, and the fence
 completes with status OK. A read of P after P is later evicted returns the
 last write.
 
+Test. P has four dirty chunks (64 lines), and the media write latency is
+2 us. The reset comes after 12 lines, while the drain still walks P, and in
+a second run after all 64 lines, when the walk is done. All 64 lines must
+be written and acknowledged again after the reset, and a write to P sent
+after the reset must complete after P's last acknowledgement. The patch
+keeps the draining-page table from walking its pages again after a media
+reset. It fails only in the second run, because a walk cut by the reset
+starts again anyway.
+
 5.7 Victim with more dirty lines than writeback entries
 -------------------------------------------------------
 
@@ -385,6 +471,15 @@ misses with P as the only possible victim.
 Expected: the fill completes and the read returns its data. Eviction lines
 are moved and acknowledged line by line, and the slice does not hang.
 
+Test. The testbench may not override parameters, so the case runs at the
+design's WB_ENTRIES = 32 only. P has one write in each chunk, and the other
+ways are dirty too, so that P in way 0 is the victim. All 64 lines of P
+must be acknowledged by media. In the RTL, eviction entries are freed by
+media acknowledgements and not by the fill, so moving every victim line
+before the first fill write does not hang. The patch makes the eviction
+take entries for all dirty lines of the victim before it moves the first,
+which can never happen for 64 lines in 32 entries.
+
 5.8 Fill data ahead of eviction acknowledgements
 ------------------------------------------------
 
@@ -393,6 +488,16 @@ the media model returns fill read data ahead of write acknowledgements.
 
 Expected: ``media_rsp_ready`` stays at 1, every response is taken in the
 cycle that it is presented, and every request completes.
+
+Test. A first eviction of 32 lines takes every writeback entry until its
+acknowledgements 6 us later. The next fill has a dirty victim, so its DRAM
+writes stop while its media reads run on, with read data returning far
+ahead of any acknowledgement. No drain runs in this case, because it would
+find no free entry either. Test=fill_evict covers the eviction and fill
+during a full-rate drain. The run counts media cycles with
+``media_rsp_ready`` low and requires 64 media reads of the page. The patch
+lets the fill send media reads without a free fill-buffer slot, and the fill
+then never ends.
 
 5.9 Dirty victim of a younger epoch
 -----------------------------------
@@ -405,6 +510,11 @@ Expected: the miss waits until every older epoch is acknowledged. No write
 of Q's epoch reaches media before the last acknowledgement of the older
 epoch.
 
+Test. Ways 0 to 2 are fully dirty in the closed epoch and held in the
+draining-page table at a media write latency of 2 us. No line of Q may
+reach media before the fence of the older epoch is acknowledged. The patch
+allows a dirty victim of any epoch.
+
 5.10 Forward from a freed writeback entry
 -----------------------------------------
 
@@ -415,6 +525,16 @@ entry in the same window.
 
 Expected: the read returns P line 1's last write, from the media through a
 fill, and never the data of the entry's new line.
+
+Test. P is fully dirty, so the fill of R ends with P's last 32 lines in all
+32 writeback entries. A fence then starts the drain of the other ways,
+whose lines take each entry as P's acknowledgements free it. Five reads of
+held lines of P in each of six sets are timed from the media model's due
+time of their acknowledgement, from 8.0 to 2.2 ns ahead of it in steps of
+0.2 ns. Media ready at 40% delays the forward while the entry takes its
+new line. The new line is a drain line, not an eviction line. The patch
+removes the check in T2 and T3 that the matched entry is still held, and
+in run R9 eight reads then returned another page's line.
 
 5.11 Drain and eviction of one frame
 ------------------------------------
@@ -428,3 +548,14 @@ draining-page table, the drain does not skip P's log entry while P is being
 evicted, and the media monitor never sees two writes to one line
 outstanding. The fence of P's epoch is acknowledged only after all of P's
 lines are acknowledged.
+
+Test. All four ways are dirty in one epoch at a media write latency of
+700 ns. In four runs the fence comes first and the miss follows at 0, 40,
+150 and 500 ns. In three runs the miss evicts P first and the fence follows
+at 0, 30 and 120 ns, so that the drain meets P's frame during the eviction.
+The RTL does not hold the drain at the log entry of an evicting frame. It
+skips the entry, and the epoch completes only when no eviction line is
+held, so the eviction alone writes P. Patch 11_victim_in_table lets the
+victim be a frame in the draining-page table (M8). Patch
+11_drain_takes_evicting_frame lets the drain take an evicting frame into
+the table (M7). Both give two writes to one media line outstanding.

@@ -22,7 +22,7 @@ module dram_model
   // --------------------------------------------------------------------------
   // Settings
   // --------------------------------------------------------------------------
-  int  latency_cycles = 16;
+  int  latency_cycles = plusarg_int("dram_latency", 16);
   int  ready_percent  = 100;
   int  grace_cycles   = 6;
   int  low_cycles     = 0;

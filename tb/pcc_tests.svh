@@ -9,6 +9,8 @@
   int unsigned write_number = 0;
   real         run_limit_ns = 150000.0;
   real         stall_limit_ns = 30000.0;
+  longint      run_start_ps = 0;
+  int unsigned parts_left = 0;
   bit          traffic_on = 1'b0;
   bit          traffic_running = 1'b0;
   line_t       traffic_lines [$];
@@ -61,6 +63,24 @@
     #(ns);
   endtask
 
+  // end of one part of a run that holds several
+  task automatic end_part();
+    if (parts_left == 0) begin
+      end_run();
+    end else begin
+      parts_left--;
+    end
+  endtask
+
+  // every reset for its minimum length, then a fresh start of the watchdog
+  task automatic restart_run();
+    wait_quiet();
+    pulse_reset(1, 1, 1, 1, 120.0);
+    #20.0;
+    wait_ready();
+    run_start_ps = now_ps();
+  endtask
+
   task automatic end_run();
     if (finishing) begin
       return;
@@ -84,7 +104,7 @@
     quiet_since = 0;
     forever begin
       #1000.0;
-      if (now_ps() > longint'(run_limit_ns * 1000.0)) begin
+      if (now_ps() - run_start_ps > longint'(run_limit_ns * 1000.0)) begin
         fail($sformatf("watchdog: the run is still going after %0.0f ns", run_limit_ns));
         end_run();
       end
@@ -545,9 +565,11 @@
     end
   endtask
 
-  // The design takes 97 cycles at the default latencies. The specification
-  // gives no figure, so the limit only guards against a stalled fill.
-  localparam real FILL_WRITE_LIMIT_CYCLES = 120.0;
+  // clean-fill bounds of the specification, section 4.8, in core cycles
+  localparam real FILL_WRITE_CYCLES    = 6.0;
+  localparam real FILL_ARRIVAL_CYCLES  = 4.0;
+  localparam real FILL_CRITICAL_CYCLES = 11.0;
+  localparam real FILL_RETURN_CYCLES   = 9.0;
 
   task automatic test_fill_evict();
     logic [15:0] tag;
@@ -566,8 +588,28 @@
 
     // a clean fill writes each line to DRAM once its data is in
     begin
+      real read_cycles;
+      real wait_limit;
+      real span_limit;
       real worst;
+      real span;
+      longint last_write;
+
+      read_cycles = media.read_latency_ns / core_period_ns;
+      wait_limit  = FILL_CRITICAL_CYCLES + 31.0 * (FILL_WRITE_CYCLES - FILL_ARRIVAL_CYCLES);
+      if (32.0 * FILL_WRITE_CYCLES - FILL_RETURN_CYCLES - read_cycles > wait_limit) begin
+        wait_limit = 32.0 * FILL_WRITE_CYCLES - FILL_RETURN_CYCLES - read_cycles;
+      end
+      span_limit = FILL_CRITICAL_CYCLES + 63.0 * FILL_WRITE_CYCLES;
+
+      // Media answers on a media edge, up to two core cycles after the latency.
+      if (read_cycles + 2.0 + FILL_RETURN_CYCLES > 32.0 * FILL_WRITE_CYCLES) begin
+        fail($sformatf("clean fill: the bounds need a media read latency of at most %0.0f ns, not %0.0f ns",
+                       (32.0 * FILL_WRITE_CYCLES - FILL_RETURN_CYCLES - 2.0) * core_period_ns, media.read_latency_ns));
+      end
+
       worst = 0.0;
+      last_write = 0;
       fill_write_ps.delete();
       fill_watch = 1'b1;
       rd_sync(at(16'h370, 170, 20));
@@ -576,14 +618,28 @@
       for (int line = 0; line < 64; line++) begin
         if (!fill_write_ps.exists(line) || !media.read_done_ps.exists(at(16'h370, 170, line))) begin
           fail($sformatf("clean fill: line %0d was not read from media and written to DRAM", line));
-        end else if (cycles_of(fill_write_ps[line] - media.read_done_ps[at(16'h370, 170, line)]) > worst) begin
-          worst = cycles_of(fill_write_ps[line] - media.read_done_ps[at(16'h370, 170, line)]);
+        end else begin
+          if (cycles_of(fill_write_ps[line] - media.read_done_ps[at(16'h370, 170, line)]) > worst) begin
+            worst = cycles_of(fill_write_ps[line] - media.read_done_ps[at(16'h370, 170, line)]);
+          end
+          if (fill_write_ps[line] > last_write) begin
+            last_write = fill_write_ps[line];
+          end
         end
       end
-      note($sformatf("clean fill: media data to DRAM write within %0.1f core cycles", worst));
-      if (worst > FILL_WRITE_LIMIT_CYCLES) begin
-        fail($sformatf("clean fill: a line reached DRAM %0.1f core cycles after its media data (limit %0.0f)",
-                       worst, FILL_WRITE_LIMIT_CYCLES));
+      span = 0.0;
+      if (media.read_done_ps.exists(at(16'h370, 170, 20))) begin
+        span = cycles_of(last_write - media.read_done_ps[at(16'h370, 170, 20)]);
+      end
+      note($sformatf("clean fill: media data to DRAM write within %0.1f core cycles (limit %0.1f), whole fill %0.1f (limit %0.1f)",
+                     worst, wait_limit, span, span_limit));
+      if (worst > wait_limit) begin
+        fail($sformatf("clean fill: a line reached DRAM %0.1f core cycles after its media data (limit %0.1f)",
+                       worst, wait_limit));
+      end
+      if (span > span_limit) begin
+        fail($sformatf("clean fill: the last line reached DRAM %0.1f core cycles after the critical line's media data (limit %0.1f)",
+                       span, span_limit));
       end
     end
 
@@ -625,13 +681,24 @@
     wait_quiet();
     media.write_times.delete();
     media.record_writes = 1'b1;
+
+    // The second miss of a set evicts the clean page that the first one
+    // filled, so both sets take their first miss before either takes its
+    // second. The two dirty victims then leave back to back, and no fill
+    // without evictions falls inside the timed span.
     for (int set = 0; set < 2; set++) begin
       rd(at(16'h328 + set, 130 + set, 1), tag);
+    end
+    for (int set = 0; set < 2; set++) begin
       rd(at(16'h32A + set, 130 + set, 2), tag);
     end
     wait_quiet();
     #1000.0;
     media.record_writes = 1'b0;
+    if (media.write_times.size() != 128) begin
+      fail($sformatf("eviction burst: media took %0d lines, expected the 128 of two dirty victims",
+                     media.write_times.size()));
+    end
     print_drain_rate("evict_cycles_per_line");
 
     // forwarding from every writeback entry
@@ -1707,7 +1774,7 @@
     wr_sync(at(16'hB42, 942, 4));
     rd_sync(at(16'hB42, 942, 4));
     fence_sync();
-    end_run();
+    end_part();
   endtask
 
   `include "model_cases.svh"
@@ -1742,7 +1809,21 @@
       "apb":          begin run_limit_ns = 60000.0;  test_apb();          end
       "random":       begin run_limit_ns = 600000.0; test_random();       end
       "review_cases": begin run_limit_ns = 100000.0; test_review();       end
-      "model_cases":  begin run_limit_ns = 200000.0; test_model_cases();  end
+      "directed":     begin
+        // The review, model and mutant cases share one run, after a reset of
+        // every domain between them, since the bench is held to twelve runs.
+        parts_left = 2;
+        run_limit_ns = 100000.0;
+        test_review();
+        restart_run();
+        test_model_cases();
+        page_read_watch = 1'b0;
+        media_defaults();
+        restart_run();
+        run_limit_ns = 200000.0;
+        test_mutant_cases();
+      end
+      "model_cases":  begin run_limit_ns = 400000.0; test_model_cases();  end
       "mutant_cases": begin run_limit_ns = 200000.0; test_mutant_cases(); end
       default: begin
         fail($sformatf("unknown run '%s'", test_name));
