@@ -199,12 +199,21 @@ Port             Behaviour relied on
 ================ ============================================================
 DRAM cache       Requests are executed in order, so a read after a write to
                  one address returns the written data, and read data
-                 returns in request order. Full hit rate needs a read
-                 latency of at most 64 core cycles, and a drain alone at
-                 most 128.
+                 returns in request order. Beat 0 of a read is
+                 transferred at most 61 core cycles after its request for
+                 full hit rate, and at most 116 for a drain alone, with
+                 beat 1 in the next cycle.
 Media            A write is stored once its second beat is accepted.
                  Responses to different requests may come in any order,
                  and the slice takes each one when it is presented. While
                  rst_media_n is asserted, outstanding requests are dropped
                  without responses.
 ================ ============================================================
+
+The DRAM read latency is counted at the slice's own port registers, so
+every register stage that the top level places between the slice and the
+DRAM-cache controller adds one cycle to it in each direction. With two
+stages each way, for example, the controller must return beat 0 within
+57 core cycles of taking the request for full hit rate. The bound comes
+from the 32 reads that the slice tracks at a time, and is derived in the
+Pumice-PCC slice interface, section 3.

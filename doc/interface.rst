@@ -117,6 +117,31 @@ given, so a read after a write to the same address returns the written data,
 and read data returns in request order. The slice holds dram_rsp_ready at 1
 except while the core domain is in reset or its response path is full.
 
+The slice reaches its rates only if the DRAM cache returns read data
+within the latencies below. The read latency is counted from the cycle in
+which a read request is transferred to the cycle in which its beat 0 is
+transferred, and beat 1 must be transferred in the next cycle. A longer
+latency is legal and lowers the rate only.
+
+=========================== ============================ ===================
+Traffic                     Rate                         Read latency
+=========================== ============================ ===================
+Read hits                   one line every 2 core cycles at most 61 cycles
+Drain alone                 one line every 4 core cycles at most 116 cycles
+=========================== ============================ ===================
+
+The slice tracks 32 DRAM reads at a time. A read holds a tracking entry
+from its request transfer to its beat 1, which is the latency plus one
+cycle, and an entry freed in one cycle serves a request transferred two
+cycles later. Each entry therefore turns over in the latency plus 3
+cycles. At one read every two cycles, 32 entries cover 64 cycles, which
+leaves 61 for the latency. Beyond it, hits run at (latency + 3) / 32
+core cycles per line. A drain line also holds one of the 32 writeback
+entries from its DRAM read request until the media port takes it, which
+is the latency plus 12 cycles with reuse. At one line every four cycles
+these entries cover 128 cycles, which leaves 116. The Pumice-PCC slice
+specification, section 8.4, gives the rates measured at other latencies.
+
 4. Media port
 =============
 

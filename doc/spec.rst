@@ -22,9 +22,10 @@ array and is served from the DRAM cache, from the writeback buffer, or on
 a miss by a fill of its whole page from media, critical line first. A
 64-byte line moves in two 32-byte beats on every port.
 
-The slice is one flat level in ASAP7 with about 50,000 placed cells and 8
-SRAM macros, signed off at 850 MHz at the slow corner (SS, 0.63 V,
-100 C). It has no hardened sub-blocks.
+The slice is one flat level in ASAP7 with 8 SRAM macros. The plan's
+estimate was about 50,000 placed cells, and the routed layout places
+77,712 (section 8.7). It is signed off at 850 MHz at the slow corner
+(SS, 0.63 V, 100 C), and has no hardened sub-blocks.
 
 1.1 Throughput
 --------------
@@ -36,17 +37,23 @@ measures each of them, and section 8 derives them.
 Traffic                                  Rate
 ======================================== =====================================
 Read hits, no miss, fill or drain        one line every 2 core cycles, for
-                                         DRAM read latencies up to 64 core
+                                         DRAM read latencies up to 61 core
                                          cycles
 Read hits during a full-rate drain       one line every 4 core cycles
 Drain of one epoch                       one line every 4 core cycles, for
-                                         media write latencies up to 600 ns
-                                         and DRAM read latencies up to 128
-                                         core cycles
-Evictions (WB_ENTRIES = 64)              one line every 4 core cycles, for
-                                         media write latencies up to 296 ns
-Host FIFO output to DRAM request         5 core cycles, read or write, without
-                                         contention (limit 6)
+                                         media write latencies up to 579 ns
+                                         (about 477 ns for pages with one
+                                         dirty chunk) and DRAM read
+                                         latencies up to 116 core cycles
+Evictions behind misses (WB_ENTRIES =    one line every 6 core cycles at
+32)                                      best, since each fill's reads share
+                                         the media port, for media write
+                                         latencies up to about 160 ns; each
+                                         miss adds about the media read
+                                         latency plus 45 core cycles
+Host FIFO output to DRAM request         5 core cycles for a read and 6 for a
+                                         write's beat 1, without contention
+                                         (limit 6)
 ======================================== =====================================
 
 2. Clocks, modes and resets
@@ -378,13 +385,19 @@ engine's victim and fill registers are loaded at the same T3 edge and are
 compared live by the next T3, which gives the effect of an evicting flag
 on the in-flight entry.
 
-The victim register stays set for three cycles after the fill's tag
-write, and a request to the victim page waits during them. This is
-needed because the writeback page match is taken in cycle 2. A request
-that was at the tag read when the victim's last line entered the
-writeback buffer does not see that line, and without the hold it would
-miss in T3 and fetch the page again while its dirty line is still held.
-A hold of two cycles was shown to fail by the pipeline model.
+The victim register is cleared when the fill's tag write leaves T3. The
+writeback page match is taken in cycle 2, so a request that was at the
+tag read when the victim's last dirty line entered the writeback buffer
+does not see that line. This cannot coincide with the end of the fill,
+because the fill writes its last line into DRAM only after the DRAM read
+of every dirty victim line has been issued (rule 6), and the tag write
+follows that last line. Every request that reaches T3 after the register
+is cleared has therefore seen the victim's held lines in its page match,
+and waits or is answered from the buffer under rule 5. The pipeline
+model takes the page match without that order and needs the victim
+register held for three cycles after the tag write instead (Pumice-PCC
+slice: model check, decision 4). The testbench case of that
+counterexample passes on the design (test=directed, case 5.1).
 
 4.4 Ordering rules
 ------------------
@@ -396,9 +409,9 @@ meet on one address or resource is listed in the Pumice-PCC slice
 interface, section 7.
 
 A page is *under fill* from its miss until the fill's tag write. The
-fill's victim page is *evicting* from the miss until three cycles after
-that tag write, and then *has eviction lines held* until its last eviction
-line is acknowledged by media. A page is *under drain* while the drain
+fill's victim page is *evicting* from the miss until that tag write
+leaves T3, and *has eviction lines held* from the DRAM read of its first
+eviction line until its last eviction line is acknowledged by media. A page is *under drain* while the drain
 walks its lines, and *draining* while it has an entry in the
 draining-page table, from the drain's lookup of its frame until the
 clean that follows its last media acknowledgement.
@@ -597,6 +610,36 @@ is clean or its DRAM read has been issued, and the hits queued before the
 fill have been issued. After the 64th line is in the DRAM request
 register, the fill asks for its tag write and ends when that leaves T3.
 
+The fill buffer is a single-port SRAM. While media data streams in, a
+beat arrives in every second core cycle and takes the SRAM for that
+cycle, so the two reads that move a line to the out register fall in the
+cycles between, and a line leaves for DRAM every 6 core cycles. Without
+media data a line leaves every 4, and the media response channel
+delivers a line every 4. A clean fill with no other DRAM traffic and an
+idle host response path therefore keeps the two bounds below, where t_r
+is the media read latency in core cycles. Both need t_r + 11 <= 192 (read
+latencies up to 212 ns), so that the 32 slots cover a read's round trip.
+
+1. A line's DRAM beat 0 is transferred at most max(73, 183 - t_r) core
+   cycles after its beat 1 is presented at the media port. The critical
+   line takes 11 cycles, 3 in the media response register, 4 to read it
+   from the fill buffer and 4 to pass it to the host and load the DRAM
+   request register. Each of the next 31 lines, read back to back, falls
+   6 - 4 = 2 cycles further behind, which gives 11 + 31 x 2 = 73. Every
+   later line is read 3 cycles after the DRAM beat 0 of the line 32
+   places ahead, and its beat 1 is presented at least t_r + 6 cycles
+   after that, 4 in the media port and 2 behind beat 0. The 32 lines up to
+   and including it leave 6 cycles apart, so it waits at most
+   32 x 6 - 3 - 6 - t_r = 183 - t_r.
+2. The DRAM beat 0 of the 64th line is transferred at most
+   11 + 63 x 6 = 389 core cycles after the critical line's beat 1 is
+   presented, because no line waits for its data and the lines leave at
+   most 6 cycles apart.
+
+At the testbench's read latency of 100 ns (t_r = 85.0) the bounds are
+98.0 and 389 core cycles, and test=fill_evict checks both on a clean
+fill. Run R8 measured 97.0 and 359.
+
 4.9 Epochs and drain
 --------------------
 
@@ -609,11 +652,11 @@ that turned dirty, and bits 31:17 are 0. The 256-entry ring is full when
 The drain walks the log entries of the oldest closed epoch and looks up
 each frame through the tag port. A frame that still holds a dirty page
 of that epoch is allocated in the draining-page table, and a poisoned
-frame is skipped and marks the epoch's fence MEDIA_ERR. The walk does not
-pass the log entry of a frame whose page is being evicted. It waits until
-the fill has written the tag, by which time every dirty line of the
-victim is held and counted in the writeback buffer, so the page is never
-written to media by both the drain and the eviction. The oldest epoch
+frame is skipped and marks the epoch's fence MEDIA_ERR. The lookup of a
+frame whose page is being evicted finds no match, so its log entry is
+skipped, and the page's dirty lines go to media as eviction lines of the
+same epoch instead. The page is therefore never written to media by both
+the drain and the eviction. The oldest epoch
 completes when its entries are walked, the table is empty, no eviction
 line is held or left to read, and no eviction started in the cycle
 before. Its fence is then acknowledged, in epoch order.
@@ -955,46 +998,160 @@ cycles, which is half of the response channel, so hits run at one line
 every four cycles during a drain. Rule 12 guarantees the drain one request
 in every four cycles under any hit stream.
 
-DRAM reads are tracked 32 at a time (DRAM_TRACK = 32). At one read every
-two cycles, from hits alone or from hits and a drain together, full rate
-therefore holds for DRAM read latencies up to 64 core cycles, and a drain
-alone at one read every four cycles holds for up to 128. A tracker of 64
-would double both figures for about 1,200 more cells (estimate).
+The DRAM read latency is counted here from the cycle in which a read
+request is transferred to the cycle in which its beat 0 is transferred,
+with beat 1 in the next cycle. DRAM reads are tracked 32 at a time
+(DRAM_TRACK = 32). A read holds its tracker entry from its request
+transfer to its beat 1, which is the latency plus one cycle, and the freed
+entry serves a request transferred two cycles later, because the count is
+registered and the request passes the request register. An entry
+therefore turns over in the latency plus 3 cycles, and full rate holds
+while
+
+   DRAM_TRACK x cycles per read >= DRAM read latency + 3 cycles.
+
+At one read every two cycles, from hits alone or from hits and a drain
+together, this allows read latencies up to 61 core cycles. Above that, hits
+run at (latency + 3) / 32 core cycles per line. A drain alone, at one read
+every four cycles, is allowed 125 cycles by the tracker, but the
+writeback entries bind first at 116 (section 8.5). The Pumice-PCC slice
+interface, section 3, states both figures as requirements on the DRAM
+cache. A tracker of 64 would raise the tracker's figures to 125 and 253
+cycles for about 1,200 more cells (estimate).
+
+The read hit rate of test=workload against the read latency is given
+below (run R8).
+
+================= =========================
+DRAM read latency Read hits, cycles per line
+================= =========================
+17 (testbench)    2.000
+57                2.000
+61                2.000
+62                2.030
+63                2.060
+64                2.089
+65                2.119
+73                2.358
+81                2.596
+================= =========================
 
 8.5 Drain and evictions
 -----------------------
 
 The drain is bound by the media port, which accepts one beat per media
-cycle, that is one line every four core cycles (4.71 ns). A drain line
-holds a writeback data slot from its DRAM read until media accepts its
-second beat, which is the DRAM read latency plus about ten core cycles.
-The slots therefore keep the full rate while
+cycle, that is one line every four core cycles (4.70 ns). Each drain line
+also holds three other resources for a while, and each of them keeps the
+full rate only while
 
-   WB_ENTRIES x 4 cycles >= DRAM read latency + 10 cycles,
+   entries x lines per entry x 4 cycles >= hold time.
 
-which allows DRAM read latencies up to 246 core cycles at 64 entries and
-up to 118 at 32. The read tracker (section 8.4) lowers the first figure to
-128. Unacknowledged drain writes are counted in the draining-page table. A
-page there has at least one dirty 1 KB chunk (16 lines), so its 8 entries
-hold at least 128 lines, and the pool of drain tags also holds 128 tags.
-At 128 x 4.71 ns = 602 ns, the drain keeps its full rate within an epoch
-for media write latencies up to 600 ns, independent of WB_ENTRIES.
+The hold times are given below. Each includes the cycles before a freed
+entry is given out again.
 
-An eviction line keeps its slot until the media acknowledgement, so full
-rate needs
+=================== ======= ============================================ ====================
+Resource            Entries Hold time, in core cycles                    Full rate up to
+=================== ======= ============================================ ====================
+Writeback entries   32      DRAM read latency + 12, from the DRAM read   DRAM read latency
+                            request until the media port takes beat 1    116 cycles
+Drain tags          128     media write latency + 19, from the launch    media write latency
+                            toward media until the acknowledgement       579 ns
+                            reaches the core (16) and the tag is free
+Draining-page table 8       media write latency + about 106 for a page   media write latency
+                            of one dirty chunk (16 lines), from its      about 477 ns
+                            lookup to its clean
+=================== ======= ============================================ ====================
 
-   WB_ENTRIES x 4.71 ns >= media write latency + 2 media cycles (4.7 ns),
+A page in the table has at least one dirty 1 KB chunk (16 lines), so the
+table holds at least 128 lines, and with all four chunks dirty it holds
+512 and never binds. The drain tags then bind at
 
-which is 296 ns at 64 entries and 146 ns at 32. At 300 ns evictions run
-at about 4.05 core cycles per line with 64 entries.
+   128 x 4 cycles >= media write latency / 1.176 ns + 19 cycles,
+
+that is for media write latencies above 579 ns. Beyond the bound a tag
+turns over in the media write latency plus 19 cycles, so at 600 ns the
+drain runs at (510 + 19) / 128 = 4.13 core cycles per line once the pool
+is in use. The epoch of test=drain has 1,024 lines and starts with a
+free pool, so its first 128 lines go at full rate and it takes
+7 x 530 + 127 x 4 cycles, which is 4.123 core cycles per line, the
+figure measured (run R8). An epoch of pages with one dirty chunk each is
+bound by the table instead, from about 477 ns. The drain rates measured
+in run R8 are given below. The rate target (four core cycles per line at
+300 ns) is met in every case.
+
+================================ ============= =========================
+Epoch                            Media write   Drain, cycles per line
+                                 latency
+================================ ============= =========================
+16 pages, all chunks dirty       300 ns        4.000
+(test=drain)                     580 ns        4.000
+                                 590 ns        4.055
+                                 600 ns        4.123
+                                 700 ns        4.698
+64 pages, one dirty chunk each   300 ns        4.000
+                                 450 ns        4.000
+                                 480 ns        4.041
+                                 500 ns        4.151
+                                 600 ns        4.739
+16 pages, all chunks dirty, DRAM 300 ns        4.000 at 116 cycles,
+read latency 101 to 129 cycles                 4.121 at 119, 4.424 at 129
+================================ ============= =========================
+
+Evictions that follow misses share the media port with the fills of the
+same misses. For a fully dirty victim the port carries 64 lines of two
+beats and the fill's 64 reads of one beat, 384 core cycles in all, which
+is 6 core cycles for each evicted line. One fill runs at a time, and a
+fill ends only once the data of its last read has returned and its tag
+is written, so each miss adds about the media read latency plus 45 core
+cycles in which no eviction line is sent (514 core cycles a miss at a
+read latency of 100 ns, run R8). A run of such misses therefore averages
+at least
+
+   (384 + media read latency / 1.176 ns + 45) / 64
+
+core cycles per evicted line, which is 8.0 at 100 ns, however many
+writeback entries there are.
+
+An eviction line holds its writeback entry from its DRAM read request
+until its acknowledgement reaches the core. When the line does not wait
+for the port, that is the media write latency plus the DRAM read latency
+plus about 40 core cycles (308 cycles at 296 ns with a DRAM read latency
+of 17). The entries therefore keep the port's rate while
+
+   WB_ENTRIES x 6 cycles >= media write latency / 1.176 ns + DRAM read latency + 40 cycles,
+
+which allows media write latencies up to about 160 ns at 32 entries and
+about 385 ns at 64, with a DRAM read latency of 17 cycles. Beyond that the
+entries set the rate, about 9.6 core cycles per line at 296 ns with 32
+entries, and the lines of one victim that still wait for their
+acknowledgements also hold back the evictions of the next fill.
+
+The rates measured in run R8 for misses that each evict a fully dirty
+page are given below, counted from the first to the last eviction write.
+Two victims include one boundary between fills, and four include three.
+The figure ``evict_cycles_per_line`` of test=fill_evict is the entry at
+296 ns with 32 entries and two victims.
+
+============= ========== ===================== =====================
+Media write   WB_ENTRIES Two victims, cycles   Four victims, cycles
+latency                  per line              per line
+============= ========== ===================== =====================
+100 ns        32         6.535                 7.318
+146 ns        32         6.598                 7.145
+200 ns        32         7.244                 7.545
+296 ns        32         9.228                 9.953
+296 ns        64         6.598                 7.882
+============= ========== ===================== =====================
 
 Rule 10 issues the writes of an epoch only after every write of older
-epochs is acknowledged, so the media port idles for one media write
-latency at each epoch boundary (255 core cycles at 300 ns). An epoch of
-N dirty lines drains in about N x 4 core cycles plus one DRAM read
-latency plus one media write latency. Four small epochs in a row
-therefore drain at about half rate. The drain-rate target is defined and
-measured within one epoch.
+epochs is acknowledged, so the media port idles at each epoch boundary
+for one media write latency and the acknowledgement's return, the
+epoch's completion and the next epoch's first DRAM read. The widest gap
+between two media writes in test=drain is 310 core cycles at 300 ns (255
+of them the write latency, run R8). An epoch of N dirty lines therefore
+drains in about N x 4 core cycles plus one DRAM read latency plus one
+media write latency, and four small epochs in a row drain at about half
+rate. The drain-rate target is defined and measured within one epoch.
 
 8.6 Writeback entries
 ---------------------
@@ -1007,10 +1164,12 @@ first routed layout at 64 entries placed 86,074 cells, hold buffers
 included. Every value in the range lies above 50,000, so WB_ENTRIES is set
 to 32, the nearest. The writeback buffer selects entries with an index
 of log2(WB_ENTRIES) bits, so the value must be a power of two (32 or 64).
-The drain rate does not depend on it (section 8.5).
-Evictions keep one line every 4 core cycles for media write latencies up
-to about 146 ns at 32 entries, against 296 ns at 64. The run records give
-the counts and the runs that made them.
+The drain rate depends on it only through the DRAM read latency that the
+drain tolerates, 116 core cycles at 32 entries (section 8.5). Evictions
+that follow misses keep the media port's rate of one line every 6 core
+cycles for media write latencies up to about 160 ns at 32 entries,
+against about 385 ns at 64. The run records give the counts and the runs
+that made them.
 
 8.7 RTL freeze
 --------------
@@ -1058,9 +1217,21 @@ test=hazard       requests meeting on one line, page or set at spacings of 0
                   to 4 cycles; both alignments of clk_media
 test=apb          register map, slave errors, counters
 test=random       random traffic against the reference model
-test=review_cases one directed case for each design review finding and each
-                  counterexample of the models
+test=directed     three groups of directed cases, with every domain reset
+                  between them: one case for each of the design review
+                  findings DR-14 to DR-18 (review_cases); one case for each
+                  counterexample of the models (model_cases, the
+                  Pumice-PCC slice: model check, section 5), each seen to
+                  fail on a copy of the RTL with the model's fault; and
+                  the mutant cases (mutant_cases): writeback victim slots
+                  held while single lines wait for late media
+                  acknowledgements, the slot at an eviction's last line,
+                  and the poison log with only POISON2 free
 ================= ============================================================
+
+The bench is held to twelve runs, so the three groups share one run.
+Each group can also be run alone by its own name, and ``+case=N`` runs
+one model case alone.
 
 Sign-off runs in both modes at SS, TT and FF with extracted parasitics.
 The project's own scripts measure the targets that the sign-off command
@@ -1068,6 +1239,5 @@ does not: utilization, skew, insertion delay, the clk_core to clk_media
 arrival difference, the hold-buffer share, the SLVT share, the latency
 from the host FIFO to the DRAM request register, a scan shift simulation
 through every chain, and a four-state simulation in which no control
-output is unknown after reset. None of these has been run on a routed
-database yet, and no figure in this specification comes from a run.
-Measured figures are kept in the run records.
+output is unknown after reset. Figures in this specification that come
+from a run name it, and the run records keep the rest.

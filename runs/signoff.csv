@@ -2,7 +2,7 @@ name,figure,value
 pcc_slice,bench_drain_cycles_per_line,4
 pcc_slice,bench_drain_cycles_per_line_600ns,4.123
 pcc_slice,bench_epoch_gap_cycles,310
-pcc_slice,bench_evict_cycles_per_line,11.764
+pcc_slice,bench_evict_cycles_per_line,9.228
 pcc_slice,bench_fence_latency_under_hits_ns,2893
 pcc_slice,bench_hit_cycles_per_line,2
 pcc_slice,bench_hit_cycles_per_line_during_drain,2.523
