@@ -217,21 +217,32 @@ and the RTL must follow them.
     tag write is not bypassed (run P6), so that bypass is not required for
     correctness.
 
+The RTL meets decisions 4 and 9 in another way, which the models do not
+contain, and the Pumice-PCC slice specification, sections 4.3 and 4.9,
+describes it. The evicting page register ends with the fill's tag write,
+with no hold, because the fill writes its last line only after the DRAM
+read of every dirty victim line has been issued, long before the tag
+write, so a later request sees those lines in its page match. The drain
+skips the log entry of a frame under eviction instead of waiting, and the
+page's dirty lines reach media as eviction lines of the same epoch,
+whose completion waits for them. Cases 5.1 and 5.11 pass on the RTL, and
+their fault patches (which remove those two mechanisms) make them fail.
+
 4. Results
 ==========
 
 4.1 Runs of the models as kept
 ------------------------------
 
-Both models pass. The figures below come from one ``make -C model`` run
-(rumur 2025.02.02, gcc 12.4, 4 verifier threads, build folder
-``build/model``).
+Both models pass. The figures below come from ``make model`` in run R14
+on commit 7624776 (rumur 2025.02.02, gcc 12.4, 4 verifier threads), which
+found the same state counts as the first run of the models as kept.
 
 ========== =========== ============ ======= ==================
 Model      States      Rules fired  Time    Deadlock check
 ========== =========== ============ ======= ==================
-messages   8,306,364   31,681,592   77 s    no rule enabled
-tag_pipe   27,438,604  70,860,510   166 s   state only repeats
+messages   8,306,364   31,681,592   74 s    no rule enabled
+tag_pipe   27,438,604  70,860,510   143 s   state only repeats
 ========== =========== ============ ======= ==================
 
 Each model is generated with ``rumur --threads 4 --deadlock-detection MODE``

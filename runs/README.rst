@@ -25,6 +25,13 @@ R4    eec7efd           bench         n/a       n/a      n/a       n/a        n/
 R5    07797a9           bench         n/a       n/a      n/a       n/a        n/a     n/a           r5_bench_resets_mutants.rst
 R6    cf0a983           sign-off      +22.0     0        +4.8      0          0       12,216        r6_signoff_pass.rst
 R7    34ed7c3           sign-off      +22.0     0        +4.8      0          0       12,216        r6_signoff_pass.rst
+R8    686f75e           bench         n/a       n/a      n/a       n/a        n/a     n/a           r8_bench_rates.rst
+R9    686f75e           bench         n/a       n/a      n/a       n/a        n/a     n/a           r9_model_cases.rst
+R10   686f75e           bench         n/a       n/a      n/a       n/a        n/a     n/a           r10_mutants.rst
+R11   layout of R13     measurement   n/a       n/a      n/a       n/a        n/a     12,216        r11_hold_classes.rst
+R12   layout of R13     views         n/a       n/a      n/a       n/a        n/a     12,216        r12_views.rst
+R13   1821a15           sign-off      +22.0     0        +4.8      0          0       12,216        r13_closure_signoff.rst
+R14   7624776           model check   n/a       n/a      n/a       n/a        n/a     n/a           doc/models.rst, 4.1
 ===== ================= ============= ========= ======== ========= ========== ======= ============= ===============
 
 "before ec0fe80" marks runs on the working tree while the core units were
@@ -43,3 +50,10 @@ SIGNOFF PASS, and its record check found all 27 recorded figures equal to
 those of R6 within 2% (they came out identical), so the build repeats.
 Its own checks were still running when this record was written; on the
 same layout in R6 they all passed.
+The own checks of R7's layout were then run in R13, which rebuilt the same
+layout from a fresh clone of commit 1821a15 and passed the sign-off with
+the outline goal and every own check of that commit.
+
+R8 to R10 were run on the working tree that was then committed as
+686f75e. R11 and R12 measure the layout of R6, which R7 and R13 rebuilt
+identically.
