@@ -53,10 +53,11 @@ ci: model-test checks-test model-faults mutant-kills bench flow-ci equiv early f
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_DIR    ?= $(BUILD)/signoff/full
 SIGNOFF_CHECKS ?= own-checks
+SIGNOFF_FLAGS  ?=
 
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(SIGNOFF_NETLIST) views final-picture
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) || status=$$?; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=$$?; \
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1;) \
 	exit $$status
 

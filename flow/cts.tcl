@@ -7,6 +7,7 @@ read_db $::env(RESULTS_DIR)/3_place.odb
 source $::env(FLOW_SCRIPTS)/modes.tcl
 source $::env(FLOW_SCRIPTS)/reports.tcl
 source $::env(FLOW_SCRIPTS)/clocks.tcl
+source $::env(FLOW_SCRIPTS)/scan_order.tcl
 
 set block   [ord::get_db_block]
 set results $::env(RESULTS_DIR)
@@ -30,6 +31,14 @@ clock_tree_synthesis \
   -no_inverters
 
 attach_macro_clocks $sram_clocks
+
+# ----------------------------------------------------------------------------
+# Scan chains by leaf
+# ----------------------------------------------------------------------------
+# The chains were stitched before the trees existed. Flops of one leaf net
+# are made neighbours here, ahead of any repair, since a shift path between
+# two leaves needs hold cells and one within a leaf does not.
+scan_order $reports/scan_order.txt
 
 # ----------------------------------------------------------------------------
 # Port budgets behind the tree
