@@ -11,16 +11,16 @@ pcc_slice,bench_host_to_dram_read_cycles,8.95
 pcc_slice,bench_host_to_dram_write_cycles,10.22
 pcc_slice,bench_miss_mix_cycles_per_line,3.875
 pcc_slice,bench_mixed_cycles_per_line,1.704
-pcc_slice,cell_area_um2,12215.9
+pcc_slice,cell_area_um2,11810
 pcc_slice,core_area_um2,53497.3
 pcc_slice,die_area_um2,54515.6
 pcc_slice,excepted_endpoints,1754
 pcc_slice,exceptions,26
-pcc_slice,hold_slack_ns,0.004825
+pcc_slice,hold_slack_ns,0.006414
 pcc_slice,max_delays_ns,6.176
 pcc_slice,period_ns,1.176
-pcc_slice,power_mw,65.7875
-pcc_slice,setup_slack_ns,0.021971
+pcc_slice,power_mw,65.7691
+pcc_slice,setup_slack_ns,0.017435
 pcc_slice,synth_cells,55176
 pcc_slice,timed_endpoints,77728
-pcc_slice,wire_length_um,798371
+pcc_slice,wire_length_um,819392
