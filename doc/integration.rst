@@ -12,36 +12,107 @@ Pumice-PCC slice integration notes
 ``pcc_slice`` is one slice of the persistent DRAM-cache controller. The
 controller places four instances, interleaved by 4 KB page, and gives each
 its slice number through the CONTROL register (Pumice-PCC slice interface,
-section 5). The slice is a hard block in ASAP7 with a 1.4:1 outline, long
-edge north, a core of about 267 x 191 um and 8 SRAM macros inside. Its
-function and ports are specified in the Pumice-PCC slice specification
-and the Pumice-PCC slice interface.
+section 5). The slice is a hard block in ASAP7 with a die of
+276.21 x 197.37 um (1.4:1, long edge north) around a core of
+274.05 x 195.21 um, with 8 SRAM macros inside. Its function and ports are
+specified in the Pumice-PCC slice specification and the Pumice-PCC slice
+interface.
+
+Every figure in these notes comes from the release database of release
+1.0, which ``make signoff`` rebuilt from a fresh clone of commit 1d5aa44
+in run R17, unless another run is named.
 
 2. Hand-off views
 =================
 
-The Makefile builds the views below from the routed database. None of
-them is kept in the repository.
+2.1 Contents
+------------
 
-================= ======================================= =====================
-View              Contents                                Modes and corners
-================= ======================================= =====================
-GDS               layout with the macros merged           one
-Netlist           Verilog of the routed design, with      one
-                  scan, clock trees and repair cells
-Constraints       SDC, one set for each mode              func, shift
-LEF               abstract with pins, blockages on M1     one
-                  to M7 and the M8 and M9 supply straps
-Liberty           timing model of the block, clock        SS, TT, FF in func
-                  insertion included in its arcs
-SPEF              parasitics of the routed design         one (the kit has a
-                                                          single RC set)
-================= ======================================= =====================
+``make views`` builds the views below from the routed database into
+``build/flow/views``. None of them is kept in the repository.
 
-The measured hold-buffer share and clk_core to clk_media arrival
-difference are handed over with the views, from the run records of the
-release database. No release database exists yet, so these figures are
-open.
+===================== ============================================ ============ ==========================================
+File                  Contents                                     Mode, corner Leaves out
+===================== ============================================ ============ ==========================================
+pcc_slice.gds         layout with the standard cells merged        one          the SRAMs' layout: the kit's SRAM views
+                                                                                are abstracts, so the 8 macros are empty
+                                                                                cells
+pcc_slice.v           routed netlist with scan, clock trees,       one          nothing
+                      repair, tap and filler cells
+pcc_slice.spef        extracted parasitics at nominal RC           every corner per-corner RC (the kit has one set of
+                                                                                extraction rules)
+pcc_slice.lef         abstract with the signal pins, the M9 supply one          timing
+                      pins and blockages on M1 to M9
+pcc_slice_slow.lib    timing model at SS (0.63 V, 100 C)           func         shift timing, exceptions with -through
+pcc_slice_typical.lib timing model at TT                           func         or -to, the on-chip variation derate of
+pcc_slice_fast.lib    timing model at FF                           func         the clock-to-output arcs
+pcc_slice_func.sdc    constraints of func as timed on the layout,  func         nothing from the sign-off installation
+                      reference pins resolved
+pcc_slice_shift.sdc   constraints of shift, as above               shift        as above
+===================== ============================================ ============ ==========================================
+
+Each Liberty model is written in a session of its own, with only its
+corner's libraries loaded, from the constraints without their driving
+cells, so that no other corner's delays and no port driver enter its
+arcs. Paths through the SRAMs rest on the kit's typical-only SRAM views
+at every corner, so their figures are estimates.
+
+2.2 Loading the views
+---------------------
+
+``make check-views`` reads each view back in fresh timing sessions as the
+top level would (``scripts/view_load.py``): the LEF and each Liberty model
+with the kit's views under a small top that instantiates the block
+(``tests/cases/view_top``), and the netlist with its SPEF and each mode's
+SDC at SS, TT and FF. In run R17 every session loaded with no unresolved
+object, and the model's worst port slacks agreed with flat timing within
+0.7 ps in every port group.
+
+A flat session reads the kit's technology and cell LEFs, the SRAM LEFs,
+the kit's cell Liberty of the corner first (so that times are in ps), the
+SRAM Liberty, ``pcc_slice.v``, ``link_design pcc_slice``,
+``pcc_slice.spef`` and one of the two SDC files. A session with the model
+reads the same LEFs with ``pcc_slice.lef``, the cell and SRAM Liberty and
+``pcc_slice_CORNER.lib``, and then the top's netlist and constraints.
+
+The model's arcs count from the block's clock pins and hold the clock
+insertion. To agree with flat timing the top level must do three things:
+
+1. propagate its clocks,
+2. launch and capture each slice port at the clock arrival of the port's
+   reference register (section 3.2), the late arrival for ``-max`` budgets
+   and the early one for ``-min``,
+3. apply the slice's own derates to the instance
+   (``set_timing_derate -cell_delay -early 0.95`` and ``-late 1.05``).
+
+Read with ideal clocks, the timer takes the model's shortest clock path
+for setup and its longest for hold, and in run R17 it read the ports up
+to 76 ps too optimistic for setup and 58 ps for hold. Without the
+derates, the outputs read 24 to 36 ps too optimistic for setup and 12 to
+13 ps for hold.
+
+In shift mode OpenSTA finds no path on the host and media ports in the
+SDC view. Their budgets count from a clk_link and a clk_media reference
+register behind clock gates that scan_en holds open, and OpenSTA passes
+no clock edge through a gate whose enable is held at 1. The sign-off
+command times those ports and passes them (run R17).
+
+The model's worst port slacks of run R17, read as above, are compared
+with flat timing below (ps, setup at SS and hold at FF, func).
+
+========= ========= ====== ====== ====== ====== ====== ======
+Clock     Direction Setup  Setup  Diff   Hold   Hold   Diff
+                    model  flat          model  flat
+========= ========= ====== ====== ====== ====== ====== ======
+clk_core  in        127.3  128.0  -0.7   50.9   50.9   0.0
+clk_core  out       152.2  152.2  +0.1   39.3   39.1   +0.1
+clk_link  in        13.9   14.3   -0.4   62.0   62.0   0.0
+clk_link  out       132.1  132.6  -0.5   38.7   38.9   -0.2
+clk_media in        471.0  470.5  +0.4   77.9   77.9   +0.1
+clk_media out       868.4  869.0  -0.6   48.8   48.9   0.0
+pclk      in        4243.8 4244.2 -0.4   6.8    7.0    -0.2
+pclk      out       4496.7 4497.3 -0.5   57.5   57.7   -0.2
+========= ========= ====== ====== ====== ====== ====== ======
 
 3. Clocks and port timing
 =========================
@@ -50,7 +121,8 @@ open.
 ----------
 
 The four clocks enter on the south edge and each drives its own tree
-inside the slice. Their relation at the pins is given below.
+inside the slice. What the top level must provide at the pins is given
+below.
 
 ========== ========== ======================================================
 Clock      Period     What the top level must provide
@@ -63,31 +135,61 @@ pclk       10.0 ns    APB clock, asynchronous
 ========== ========== ======================================================
 
 The paths between clk_core and clk_media are timed inside the slice with
-both clocks arriving at their pins at the same time. The slice balances
-its two trees to at most 80 ps of arrival difference at the crossing
-flops (aim 30 ps). Any difference between the two pins at the top level
-adds to that figure, so the top level must deliver both pins from one
-point with matched delay, or time the crossing paths flat.
+both clocks arriving at their pins at the same time. The slice holds the
+arrival difference of its two trees at the crossing flops to at most
+80 ps, and run R17 measured 40.1 ps at SS and 27.6 ps at FF. Any
+difference between the two pins at the top level adds to that figure, so
+the top level must deliver both pins from one point with matched delay,
+or time the crossing paths flat.
 
 In shift mode the tester drives all four clock pins at 100 MHz in phase.
 The four trees are built to one insertion delay, so they line up at the
 flops within the skew of each tree.
 
-3.2 Reference edge of the port budgets
+3.2 Clock trees
+---------------
+
+The insertion delay and skew of each tree, over every sink (SRAM clock
+pins and lockup latches included), are given below from run R17
+(``scripts/clock_tree.py``, late arrivals with the 5% derate, in ps).
+
+=========== ======================== ======================== ========================
+Clock       SS min / max / skew      TT min / max / skew      FF min / max / skew
+=========== ======================== ======================== ========================
+clk_core    276.4 / 338.6 / 62.2     209.7 / 262.3 / 52.6     167.1 / 219.9 / 52.8
+clk_link    294.2 / 317.3 / 23.1     218.4 / 237.6 / 19.2     175.0 / 195.3 / 20.2
+clk_media   292.1 / 320.0 / 27.9     217.7 / 244.6 / 26.9     175.3 / 201.8 / 26.5
+pclk        304.9 / 309.4 / 4.5      226.0 / 230.0 / 4.0      179.0 / 183.0 / 4.0
+=========== ======================== ======================== ========================
+
+The latest sink of clk_core is the clock pin of a tag SRAM, whose own
+clock buffer stands beside its leaf buffer and about 95 um from the pin.
+The sign-off command reports the clock latency as the mean arrival at the
+port registers of the clock with the largest mean, which is pclk at SS
+(288.5 ps in run R17).
+
+3.3 Reference edge of the port budgets
 --------------------------------------
 
-Port delays count from the mean clock arrival at the slice's port
-registers of each interface, not from the clock pin. The insertion delay
-from a clock pin to those registers is about 280 ps and at most 350 ps
-(the specification's limit), and the Liberty model gives it at each
-corner. The top level must launch every input and capture every output
-relative to that point. In practice the top's registers that talk to a
-slice port are clocked about 280 ps later than the slice's clock pin, or
-the top's timing uses the Liberty model, which carries the insertion
-delay in its arcs. The port registers of one interface are clocked within
-30 ps of their mean.
+Port delays count from the clock arrival at one reference register of
+each clock, chosen at the mean arrival of that clock's port registers,
+not from the clock pin. The written SDC names each reference register's
+clock pin with ``-reference_pin``. The top level must launch every input
+and capture every output relative to that arrival, given below from run
+R17 (early and late arrival, in ps).
 
-The budgets below are the specification's, counted from that reference.
+=========== ================= ================= =================
+Clock       SS early / late   TT early / late   FF early / late
+=========== ================= ================= =================
+clk_core    245.3 / 287.5     186.3 / 217.3     153.0 / 177.5
+clk_link    255.7 / 301.3     192.5 / 225.3     156.6 / 182.2
+clk_media   252.0 / 297.5     190.0 / 222.8     155.6 / 181.5
+pclk        269.5 / 306.1     200.0 / 227.0     159.0 / 180.0
+=========== ================= ================= =================
+
+The port registers of each clock lie within 22.6 ps of their
+mean (the sign-off command's port-skew check, run R17). The budgets
+below are the specification's, counted from that reference.
 
 ========= ========== =========== =========== ============ ============
 Interface Clock      Input max   Input min   Output max   Output hold
@@ -112,16 +214,33 @@ mode.
 The four reset pins are active low and may be asserted asynchronously,
 alone or together, at any time. Each must be held low for at least
 100 ns. The slice synchronizes each pin in every domain that uses it, so
-the top level needs no reset synchronizer of its own for the slice. The
-effect of each reset on the ports and the other domains is specified in
-the Pumice-PCC slice interface, section 6.
+the top level needs no reset synchronizer of its own for the slice.
 
-After ``rst_core_n`` is released, the slice walks its 2,048 tag sets,
-which takes 2,048 core cycles (2.4 us), and holds ``host_req_ready`` at
-0 until the walk ends. Configuration (CONTROL.slice_id) returns to 0 with
-a core reset, so software must write it again before host traffic. Until
-then every request decodes as slice 0, and requests of the other three
-slices are answered with DECODE_ERR.
+What a reset of one domain alone does is given below. The Pumice-PCC
+slice interface, section 6, gives the full effect on each port.
+
+=========== ================================================================
+Reset       Effect when asserted alone
+=========== ================================================================
+rst_link_n  The host port stops and its framing is cleared. Requests still
+            in the request FIFO are lost. Requests that have left it are
+            finished in the core and their responses dropped, and
+            host_req_ready stays 0 until they have finished.
+rst_core_n  Requests in the core are lost without a response, and the
+            DRAM cache's content is lost with the tags, so dirty data not
+            yet on media is lost. After release the slice walks its 2,048
+            tag sets (2,048 core cycles, 2.4 us) with host_req_ready at 0.
+            CONTROL.slice_id returns to 0, so software must write it again
+            before host traffic. A read response whose beat 0 has been
+            sent is completed, and a media write already presented
+            completes on media.
+rst_media_n Outstanding media requests are lost. After release the fill's
+            reads and the held eviction lines are sent again, every page in
+            the draining-page table is drained again from DRAM, and fences
+            then complete normally. Host requests are accepted throughout.
+rst_apb_n   An APB access in progress is done whole or not at all.
+            Configuration and counters keep their values.
+=========== ================================================================
 
 5. Scan
 =======
@@ -136,26 +255,35 @@ scan_in    input     [7:0], one chain each
 scan_out   output    [7:0], one chain each
 ========== ========= ===================================================
 
-Chains are stitched by location. Each takes its share of the pclk,
+The chains hold 2,311, 2,311 and six times 2,310 flops (18,482 in all)
+with 10 lockup latches, in run R17. Each takes its share of the pclk,
 clk_link and clk_media flops first and ends in clk_core flops, since the
-scan outputs are timed on clk_core. A lockup latch sits at each change
-of domain, so a chain can be shifted with all four clock pins in phase
-even though the trees differ by up to their skew. Clock gates are
-transparent while ``scan_en`` is 1. On the routed layout of run R6 the
-chains hold 2,311 and 2,310 flops with 10 lockup latches. Only the functional and shift modes
-are constrained in the hand-off, and a capture mode is not part of it.
+scan outputs are timed on clk_core. A lockup latch sits at each change of
+domain, so a chain can be shifted with all four clock pins in phase even
+though the trees differ by up to their skew. Within each domain the flops
+of one clock-tree leaf are neighbours in the chain. Clock gates are
+transparent while ``scan_en`` is 1. The shift-mode SDC holds ``scan_en``
+at 1 by case analysis and clocks all four pins at 10 ns. Only the
+functional and shift modes are constrained in the hand-off, and a capture
+mode is not part of it.
 
 6. Power
 ========
 
-The block's supply pins are its M9 straps, one set for VDD and one for
-VSS. The top level connects its own grid to them on M9. The strap
-pitch and width are open until the power-grid script is final, and the
-LEF gives them.
+The block's supply pins are its M9 straps, 13 shapes for VDD and
+13 for VSS, 1.6 um wide at a pitch of 21.6 um. M8 straps of the
+same width and pitch lie under them, and M5 stripes of 0.12 um at a pitch
+of 10.8 um feed the rails on M1 and M2, with a finer M5 grid over the
+SRAMs. The top level connects its own grid to the M9 straps.
 
-For IR analysis the macro powers below are counted. The standard-cell
-power comes from the activity of the testbench's sustained workload and
-is open until that run is made.
+In run R17 the static IR drop of the slice, fed from its M9 pins, was
+1.79% on VDD and 1.74% on VSS, against the slice's share of 3%
+of the supply (the specification's limit). The drops of the levels add,
+so the top level must hold the drop of its own grid down to the slice's
+M9 pins within the rest of the chip's budget. The power of run R17 was
+65.8 mW at TT from the activity of the testbench's sustained workload.
+Of it, 44.9 mW is the SRAMs', from their Liberty views and the stated
+powers below, so the power and the IR drop are estimates.
 
 ================== ========================= ===== ===========
 Macro              Instances                 Each  Total
@@ -166,28 +294,65 @@ fakeram7_256x32    u_log                     1.5   1.5 mW
 **Total**                                          **25.5 mW**
 ================== ========================= ===== ===========
 
-The slice keeps its static IR drop within 3% of the supply on each rail
-(the specification's limit), measured from its M9 supply pins. The drops
-of the levels add, so that 3% is the slice's share only. The top level
-must hold the drop of its own grid down to the slice's M9 pins within
-the rest of the chip's budget.
-
 7. Pins
 =======
 
-The 1,724 pins of the six wide interfaces are on the north edge, west to
-east in the port order of the slice hub: host request, host response,
-DRAM request, DRAM response, media request, media response. Within an
-interface the ports follow their declaration order, and each bus runs
-from bit 0 upward. The pins alternate between M5 and M7 at an average
-spacing of 155 nm. The host pins take about the west 95 um, the DRAM
-pins the next 83 um and the media pins the east 89 um. The slice hub
-must route to them in the same order, so that no bus crosses another.
+The 1,724 pins of the six wide interfaces are on the north edge, and
+the 106 pins of APB, clocks, resets and scan on the south edge. Both
+edges alternate their pins between M5 and M7 (862 on each layer in the
+north, 54 and 52 in the south), at an average spacing of 155 nm in the
+north. The order from west to east and the span of each group, from the
+routed DEF of run R17, are given below (um from the west edge of the
+die).
 
-APB, clocks, resets and scan are on the south edge. The exact pin
-coordinates are those of the LEF.
+=========== ============================================ ================
+Edge        Ports, west to east                          Span
+=========== ============================================ ================
+North       host_req\_ (valid, ready, data, hdr)         4.1 to 54.0
+North       host_rsp\_ (valid, ready, data, hdr)         54.2 to 99.2
+North       dram_req\_ (valid, ready, write, addr, data) 99.3 to 142.4
+North       dram_rsp\_ (valid, ready, data)              142.5 to 182.5
+North       media_req\_ (valid, ready, write, addr, tag, 182.7 to 230.6
+            data)
+North       media_rsp\_ (valid, ready, ack, tag, data)   230.7 to 272.1
+South       apb\_ and pclk, rst_apb_n                    22.4 to 32.9
+South       scan_en, scan_in, scan_out, clk_link,        59.6 to 61.9
+            rst_link_n
+South       clk_core, rst_core_n                         138.1 to 138.2
+South       clk_media, rst_media_n                       243.0 to 243.2
+=========== ============================================ ================
 
-8. DRAM cache and media controllers
+Within an interface the ports follow their declaration order, and each
+bus runs from bit 0 upward. The slice hub must route to them in the same
+order, so that no bus crosses another. The exact pin shapes are those of
+the LEF.
+
+8. Hold buffers
+===============
+
+Hold buffers take 2.73% of the standard-cell area (4,808
+cells, run R17, specification limit 10%). Each is counted below against
+the class of the endpoint it serves (``scripts/hold_classes.py``, FF
+parasitics, worst FF hold slack of the class in each mode).
+
+================================ ========= ===== ======== ====== ======= =======
+Class                            Endpoints Cells Area um2 Share  Func ps Shift ps
+================================ ========= ===== ======== ====== ======= =======
+SRAM inputs                      376       583   50.37    0.43%  16.3    16.3
+Port inputs                      757       1,305 99.11    0.84%  6.4     6.4
+Port outputs                     207       281   17.31    0.15%  43.9    74.4
+clk_core and clk_media crossings 830       919   54.16    0.46%  25.4    25.4
+Shift paths within a tree        873       1,150 68.32    0.58%  16.0    17.5
+Shift paths between trees        6         8     0.51     0.00%  \-      42.4
+Other functional paths           279       562   33.07    0.28%  20.6    20.1
+**Total**                        3,328     4,808 322.86   2.73%
+================================ ========= ===== ======== ====== ======= =======
+
+Most port-input cells serve shift mode, in which every port has a
+minimum input delay of 0 against 40 to 60 ps in func, and the kit's scan
+flop keeps its data-pin hold check with scan_en at 1 (run record R11).
+
+9. DRAM cache and media controllers
 ===================================
 
 The slice relies on the behaviour below from the controllers on its
@@ -207,7 +372,8 @@ Media            A write is stored once its second beat is accepted.
                  Responses to different requests may come in any order,
                  and the slice takes each one when it is presented. While
                  rst_media_n is asserted, outstanding requests are dropped
-                 without responses.
+                 without responses. The port carries one beat per media
+                 cycle, one line every four core cycles.
 ================ ============================================================
 
 The DRAM read latency is counted at the slice's own port registers, so

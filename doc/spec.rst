@@ -24,7 +24,7 @@ a miss by a fill of its whole page from media, critical line first. A
 
 The slice is one flat level in ASAP7 with 8 SRAM macros. The plan's
 estimate was about 50,000 placed cells, and the routed layout places
-77,712 (section 8.7). It is signed off at 850 MHz at the slow corner
+70,729 (section 8.7). It is signed off at 850 MHz at the slow corner
 (SS, 0.63 V, 100 C), and has no hardened sub-blocks.
 
 1.1 Throughput
@@ -898,7 +898,10 @@ after global placement into 8 chains of equal length
 (``scan_in[7:0]``, ``scan_out[7:0]``). Each chain takes an even share
 of the pclk, clk_link and clk_media flops first and ends in clk_core
 flops, because the scan outputs are timed on clk_core. A DLLx1 lockup
-latch sits at each change of domain. No chain ends on the first stage of
+latch sits at each change of domain. Once the clock trees are built, the
+flops of each domain segment are re-ordered so that the flops of one
+tree leaf are neighbours, because a shift path between two leaves needs
+hold buffers and one within a leaf does not. No chain ends on the first stage of
 a synchronizer or on a FIFO entry. Clock gates are ICGx1 behind
 ``clock_gate``, with SE driven by ``scan_en``, which has its own buffer
 tree. The scan ports are declared in the RTL, with outputs tied low until
@@ -972,20 +975,30 @@ mean needs a small delay cell.
 ----------------
 
 Hold buffers may take at most 10% of the standard-cell area, measured on
-the routed database (the specification's limit). The expected shares are
-below. All are estimates until the routed database is measured.
+the routed database (the specification's limit). The shares expected
+before layout are given below against those measured on the routed
+database, with the scan chains in location order (run R13, measured in
+run R11) and ordered by tree leaf (run R17). Each hold buffer is counted
+against the class of the endpoint that it serves.
 
-====================================================== =========
-Source                                                 Share
-====================================================== =========
-SRAM inputs, 1,042 pins with 0.050 ns hold             about 2%
-Wide outputs on early port registers, at FF            about 0.5%
-Wide inputs, counted from the mean arrival             none
-clk_core and clk_media crossings, balanced to 80 ps    about 1%
-Shift paths between trees, lockup latches at changes   about 0.5%
-Short paths within a domain                            about 1%
-**Total**                                              **about 5%**
-====================================================== =========
+====================================================== ============ ========= =========
+Source                                                 Estimate     R13       R17
+====================================================== ============ ========= =========
+SRAM inputs, 1,042 pins with 0.050 ns hold             about 2%     0.42%     0.43%
+Wide outputs on early port registers, at FF            about 0.5%   0.13%     0.15%
+Wide inputs, counted from the mean arrival             none         0.68%     0.84%
+clk_core and clk_media crossings, balanced to 80 ps    about 1%     0.29%     0.46%
+Shift paths between trees, lockup latches at changes   about 0.5%   0.003%    0.004%
+Short paths within a domain: shift paths               about 1%     4.33%     0.58%
+Short paths within a domain: functional paths                       0.19%     0.28%
+**Total**                                              **about 5%** **6.04%** **2.73%**
+====================================================== ============ ========= =========
+
+The wide inputs need hold buffers in shift mode, where every port has a
+minimum input delay of 0 and the scan flop keeps its data-pin hold check
+with scan_en at 1. The shift paths within a domain ran between tree
+leaves while the chains were stitched by location before the trees were
+built, and fell to 0.58% once the chains were ordered by leaf.
 
 8.4 Hits and the DRAM port
 --------------------------
@@ -1174,8 +1187,9 @@ that made them.
 8.7 RTL freeze
 --------------
 
-The RTL is frozen with WB_ENTRIES = 32. Synthesis gives 55,176 cells and
-the routed layout places 77,712 (run R6). At 52% utilization and 1.4:1
+The RTL is frozen with WB_ENTRIES = 32. Synthesis gives 55,176 cells, and
+the routed layout placed 77,712 (run R6) and, with the scan chains ordered
+by tree leaf, 70,729 (run R17). At 52% utilization and 1.4:1
 the outline is a die of 276.21 x 197.37 um (54,516 um2) around a core of
 274.05 x 195.21 um (53,497 um2). A later RTL change needs a reason from a
 report, a review finding or a failing test.

@@ -32,6 +32,9 @@ R11   layout of R13     measurement   n/a       n/a      n/a       n/a        n/
 R12   layout of R13     views         n/a       n/a      n/a       n/a        n/a     12,216        r12_views.rst
 R13   1821a15           sign-off      +22.0     0        +4.8      0          0       12,216        r13_closure_signoff.rst
 R14   7624776           model check   n/a       n/a      n/a       n/a        n/a     n/a           doc/models.rst, 4.1
+R15   38ef93a + change  sign-off part +17.4     0        +6.4      0          0       11,810        r15_scan_order.rst
+R16   f9ad668           sign-off      +17.4     0        +6.4      0          0       11,810        r16_record_run.rst
+R17   1d5aa44           sign-off      +17.4     0        +6.4      0          0       11,810        r17_release.rst
 ===== ================= ============= ========= ======== ========= ========== ======= ============= ===============
 
 "before ec0fe80" marks runs on the working tree while the core units were
@@ -57,3 +60,9 @@ the outline goal and every own check of that commit.
 R8 to R10 were run on the working tree that was then committed as
 686f75e. R11 and R12 measure the layout of R6, which R7 and R13 rebuilt
 identically.
+
+R15 ran the slack, electrical, crossings and structure checks of the
+sign-off command on the layout with leaf-ordered scan chains, built from
+commit 38ef93a with that change, which was then committed as f9ad668.
+R16 is the whole sign-off of f9ad668 with ``--record``, and R17 is the
+release run of release 1.0 on commit 1d5aa44.
