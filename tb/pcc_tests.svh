@@ -565,7 +565,7 @@
     end
   endtask
 
-  // clean-fill bounds of the specification, section 4.8, in core cycles
+  // clean-fill bounds in core cycles
   localparam real FILL_WRITE_CYCLES    = 6.0;
   localparam real FILL_ARRIVAL_CYCLES  = 4.0;
   localparam real FILL_CRITICAL_CYCLES = 11.0;
