@@ -82,8 +82,10 @@ The limitations below are known at this release.
 6. The slice places 70,729 cells against the plan's estimate of about
    50,000, and the worst setup slack at SS is +17.4 ps.
 7. Mutant 97 of the sign-off command's draw (``fw_beat1_pending`` stuck at
-   0) survives. It only slows a fill within the specification's fill bound,
-   so no test that the specification supports can kill it. Four other
-   survivors are argued equivalent in run record R10, without a proof.
+   0) survives the release's testbench, because it only slows a fill within
+   the specification's fill bound. A case added after the release, on the
+   fill pace that the specification, section 4.8, now states, kills it
+   (run R18). Four other survivors are argued equivalent in run record
+   R10, without a proof.
 8. The model mutants were run once when the models were written and not
    since.

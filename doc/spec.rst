@@ -610,15 +610,46 @@ is clean or its DRAM read has been issued, and the hits queued before the
 fill have been issued. After the 64th line is in the DRAM request
 register, the fill asks for its tag write and ends when that leaves T3.
 
-The fill buffer is a single-port SRAM. While media data streams in, a
-beat arrives in every second core cycle and takes the SRAM for that
-cycle, so the two reads that move a line to the out register fall in the
-cycles between, and a line leaves for DRAM every 6 core cycles. Without
-media data a line leaves every 4, and the media response channel
-delivers a line every 4. A clean fill with no other DRAM traffic and an
-idle host response path therefore keeps the two bounds below, where t_r
-is the media read latency in core cycles. Both need t_r + 11 <= 192 (read
-latencies up to 212 ns), so that the 32 slots cover a read's round trip.
+The fill buffer is a single-port SRAM, read one beat at a time into the
+out register, which passes the critical line to the host and every line
+to the DRAM request register. Beat 0 of the next line is read once the
+request register holds beat 0 of the line ahead (``fw_beat1_pending``),
+and beat 1 once the request register has taken beat 1 and the out
+register is free.
+
+Lines of a clean fill that wait in the fill buffer leave for DRAM at one
+line every 4 core cycles, counted between the transfers of their DRAM
+beat 0. This rate holds while no media data arrives, no hit, drain or
+eviction request waits at the DRAM port and ``dram_req_ready`` is 1. The
+cycles from one beat 0 transfer to the next are listed below.
+
+===== ================================== ======================================
+Cycle DRAM request register              Fill buffer and out register
+===== ================================== ======================================
+1     beat 0 transferred, beat 1 loaded  beat 0 of the next line read, beat 1
+                                         of the line ahead passed on
+2     beat 1 transferred                 beat 1 read, beat 0 into the out
+                                         register
+3     empty                              beat 1 into the out register
+4     empty, beat 0 of the next line     line offered to the DRAM port
+      loaded
+===== ================================== ======================================
+
+Beat 1 cannot be read before cycle 2, and its SRAM read, the out
+register, the request register and the transfer then take one cycle
+each, which gives 4. Because beat 0 is read during cycle 1, it adds no
+cycle of its own. Test=mutant_cases holds ``dram_req_ready`` at 0 until
+32 lines of a clean fill wait, and then checks that each of them after
+the first follows the line ahead by at most 4 core cycles.
+
+While media data streams in, a beat arrives in every second core cycle
+and takes the SRAM for that cycle, so the two reads that move a line to
+the out register fall in the cycles between, and a line leaves for DRAM
+every 6 core cycles. The media response channel delivers a line every 4.
+A clean fill with no other DRAM traffic and an idle host response path
+therefore keeps the two bounds below, where t_r is the media read latency
+in core cycles. Both need t_r + 11 <= 192 (read latencies up to 212 ns),
+so that the 32 slots cover a read's round trip.
 
 1. A line's DRAM beat 0 is transferred at most max(73, 183 - t_r) core
    cycles after its beat 1 is presented at the media port. The critical
@@ -1240,7 +1271,8 @@ test=directed     three groups of directed cases, with every domain reset
                   the mutant cases (mutant_cases): writeback victim slots
                   held while single lines wait for late media
                   acknowledgements, the slot at an eviction's last line,
-                  and the poison log with only POISON2 free
+                  the poison log with only POISON2 free, and the pace of
+                  fill lines that wait for the DRAM port
 ================= ============================================================
 
 The bench is held to twelve runs, so the three groups share one run.

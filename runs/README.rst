@@ -35,6 +35,7 @@ R14   7624776           model check   n/a       n/a      n/a       n/a        n/
 R15   38ef93a + change  sign-off part +17.4     0        +6.4      0          0       11,810        r15_scan_order.rst
 R16   f9ad668           sign-off      +17.4     0        +6.4      0          0       11,810        r16_record_run.rst
 R17   1d5aa44           sign-off      +17.4     0        +6.4      0          0       11,810        r17_release.rst
+R18   f7fade6 + change  bench         n/a       n/a      n/a       n/a        n/a     n/a           r10_mutants.rst
 ===== ================= ============= ========= ======== ========= ========== ======= ============= ===============
 
 "before ec0fe80" marks runs on the working tree while the core units were
@@ -65,4 +66,6 @@ R15 ran the slack, electrical, crossings and structure checks of the
 sign-off command on the layout with leaf-ordered scan chains, built from
 commit 38ef93a with that change, which was then committed as f9ad668.
 R16 is the whole sign-off of f9ad668 with ``--record``, and R17 is the
-release run of release 1.0 on commit 1d5aa44.
+release run of release 1.0 on commit 1d5aa44. R18 ran the bench and the
+mutants check with the case that kills mutant 97, added after the
+release.

@@ -13,7 +13,8 @@ The mutants check of run R6 caught 28 of 30 mutants over all modules and
 14 of 20 in control logic, and left the eight survivors listed in
 section 2. Each was read in the RTL. Three are answered by the new bench
 run test=mutant_cases, four are argued equivalent in section 4, and one
-changes only the pace of a fill (section 5).
+changes only the pace of a fill. That one was answered later by a fourth
+case, once the specification stated the pace (section 5).
 
 The tree was commit 1821a15 with ``tb/mutant_cases.svh``, the patches and
 runner in ``tests/mutants/``, ``tests/mutants.mk`` and the design.json
@@ -30,6 +31,23 @@ and then on a copy of rtl/ with each patch of ``tests/mutants/`` applied.
 It passes only if the unpatched run passes and every patched run fails,
 and took 3.5 s. The second builds the bench with Verilator and lets the
 command draw and judge its own mutants. It took 10.5 minutes.
+
+The fourth case was run at commit f7fade6 (run R18), with the case in
+``tb/mutant_cases.svh``, the patch
+``tests/mutants/97_fill_write_overlap.patch`` and the fill pace of the
+specification, section 4.8, not yet committed. The same two runs were
+made again, the first with the simulator on two threads.
+
+::
+
+    make mutant-kills BUILD=/var/cache/pcc_build/h7
+    signoff run signoff/pcc_slice.toml --only design,bench,mutants -j 4 --out /var/cache/pcc_build/h7/mut
+
+The first took 17 s for both arrangements and the second 11.5 minutes
+(design 22 s, bench 184 s, mutants 486 s). Its draw was again the same as
+R6's. An unused variable of the case was removed after the second run.
+The first run and the command's bench check (``--only bench``) were then
+repeated on the final text and gave the same lines.
 
 2. Survivors
 ============
@@ -48,7 +66,7 @@ Mutant Place                           Change                                   
                                        ``vic_release`` inverted
 96     ``apb_regs.sv:274``             for POISON2, ``!write_poison`` inverted in the   poison_log_in_last_free_register
                                        choice of the log register
-97     ``dram_port.sv:215``            ``fw_beat1_pending`` stuck at 0                  fill pace only (5)
+97     ``dram_port.sv:215``            ``fw_beat1_pending`` stuck at 0                  fill_lines_released_together (5)
 100    ``media_port.sv:353``           ``media_up`` stuck at 1 in ``mrsp_valid``        equivalent (4.3)
 101    ``wb_buffer.sv:713``            ``lf_evict[1]`` written at every line launch     equivalent (4.4)
 ====== =============================== ================================================ ===========================
@@ -215,8 +233,8 @@ eviction line events and the ``sent`` mark). While slot 1 is full no
 launch happens, so the mutant never overwrites a value in use. A media
 reset empties slot 1 without moving values.
 
-5. Fill pace (97)
-=================
+5. Fill lines held back by the DRAM port (97)
+=============================================
 
 ``fw_beat1_pending`` lets the fill engine read beat 0 of its next line
 from the fill buffer while the DRAM port sends beat 1 of the current one.
@@ -224,7 +242,7 @@ Stuck at 0, the read waits until beat 1 has gone. Every line still goes
 to DRAM with the same data, in the same order and under the same hazard
 rules, so only the time of the fill's DRAM writes and of the fill's end
 changes. A scratch run of a clean 64-line fill gave the spans of its DRAM
-writes below.
+writes below, all within the whole-fill bound of 389 core cycles.
 
 =================== ================ ================
 Media read latency  Design (cycles)  Mutant (cycles)
@@ -234,31 +252,73 @@ Media read latency  Design (cycles)  Mutant (cycles)
 450 ns              580              585
 =================== ================ ================
 
-Test=fill_evict's media-to-DRAM figure stays at 97.0 core cycles with the
-mutant. The specification states no rate for a fill, so a test could fail
-this mutant only against a figure that the specification does not give.
-It stays a survivor.
+While media data streams in, the SRAM cycles it takes hide most of the
+difference. Without media data the difference is one cycle in every line.
+The specification, section 4.8, now states that pace, derived from the
+fill engine and the DRAM port: lines of a clean fill that wait in the
+fill buffer leave for DRAM one every 4 core cycles, counted between DRAM
+beat 0 transfers, while no media data arrives and the DRAM port serves
+only the fill. The SRAM read of beat 1, the out register, the request
+register and the transfer take one cycle each, and the beat 0 read falls
+in the cycle in which beat 0 of the line ahead is transferred. With the
+mutant that read takes a cycle of its own, which gives 5.
+
+The case fill_lines_released_together, the last of test=mutant_cases,
+holds ``dram_req_ready`` at 0 from a read miss in set 880 until media has
+answered 32 fill reads, so that 32 lines wait in the fill buffer with the
+critical line in the DRAM request register. It then sets the media read
+latency to 1 us, so that no media data arrives while those lines leave,
+and lets the DRAM port go. The fill's writes are picked out by the set in
+the DRAM address. All 64 lines must be written in order from the critical
+line, and each of the 32 waiting lines after the first must follow the
+line ahead by at most 4 core cycles. The case also fails if the port was
+not held with 32 reads made and no DRAM write taken, or if a media beat
+arrives before the 32 lines have left, so it cannot pass without
+reaching its state. The unpatched design gives 4.0 cycles for all 31
+gaps, and the mutant 5.0.
+
+::
+
+    ERROR 353767710 ps [directed] queued fill: 31 of 31 waiting lines reached DRAM more than 4 core cycles after the line ahead, first line 41 after 5.0
+
+The line is from the command's Verilator run of mutant 97. The four-state
+run of the patch fails with the same line at the same time in the bench's
+directed run, and at 106,787,710 ps in test=mutant_cases alone.
 
 6. Figures
 ==========
 
-The command's mutant figures before and after are listed below.
+The command's mutant figures before and after are listed below. The
+last column is the run of the fourth case (section 1).
 
-================================ ================== ==================
-Figure                           R6                 R10
-================================ ================== ==================
-All modules, caught              28 of 30           28 of 30
-All modules, proved equivalent   2 (19, 26)         2 (19, 26)
-Control logic, caught            14 of 20           17 of 20
-Survivors                        13, 14, 91, 92,    13, 14, 97, 100,
+================================ ================== ================== ==================
+Figure                           R6                 R10                Fourth case
+================================ ================== ================== ==================
+All modules, caught              28 of 30           28 of 30           28 of 30
+All modules, proved equivalent   2 (19, 26)         2 (19, 26)         2 (19, 26)
+Control logic, caught            14 of 20           17 of 20           18 of 20
+Survivors                        13, 14, 91, 92,    13, 14, 97, 100,   13, 14, 100, 101
                                  96, 97, 100, 101   101
-Bench runs                       12                 14
-================================ ================== ==================
+Bench runs                       12                 14                 12
+================================ ================== ================== ==================
 
-The control figure is 85% against a bar of 70%, and the figure over all
-modules 93.3% against 85%. Mutants 91, 92 and 96 are caught by
-test=mutant_cases. Test=mutant_cases ends at 104 us of simulated time and
-takes 0.6 s under Verilator.
+In the run of the fourth case the control figure is 90% against a bar of
+70%, and the figure over all modules 93.3% against 85%. Mutants 91, 92,
+96 and 97 are caught by the bench's directed run, which now holds
+test=mutant_cases, and the design and bench checks pass. Mutant 97 was
+drawn for the control figure only, so the figure over all modules does
+not change. Test=mutant_cases alone ends at about 106 us of simulated
+time. The fourth case adds about 2.3 us.
+
+The command's lines of the run are below.
+
+::
+
+    PASS  design       14 of 14 items passed, 22 s
+    PASS  bench        18 of 18 items passed, 184 s
+    PASS  mutants      2 of 2 items passed, 486 s
+    93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+    90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
 
 7. Not done
 ===========
@@ -268,7 +328,9 @@ The points below failed or were not checked.
 * The design check of the same run fails with ``bench/runs: 14 runs (at
   most 12)``, because design.json now lists test=model_cases and
   test=mutant_cases. Two runs must be merged, or one moved to an extra
-  bench of the sign-off configuration, before the check can pass.
+  bench of the sign-off configuration, before the check can pass. In the
+  run of the fourth case they are merged into the directed run, and the
+  design check passes.
 * The four equivalence arguments are read from the RTL and the models.
   They are not proofs, and the command's own proof did not decide these
   mutants within its time.
@@ -278,4 +340,9 @@ The points below failed or were not checked.
   reaching its state. No port shows whether the coincidence occurred.
 * The runner leaves the simulator's thread count at its default, because
   the simulator's options stay in ``tools/``.
-* Mutant 97 is open until the specification gives a fill rate.
+* The fourth case checks the pace of waiting lines only without media
+  data. The pace of 6 core cycles while media data streams in is checked
+  only through the whole-fill bound of test=fill_evict, which the mutant
+  meets.
+* The fourth case picks out the fill's DRAM writes by set, and relies on
+  no other DRAM traffic to that set during the fill.

@@ -1,5 +1,5 @@
 // ============================================================================
-// mutant_cases.svh : directed cases for victim slots and poison log
+// mutant_cases.svh : directed cases for victim slots, poison log and fill pace
 // ============================================================================
 
   // ==========================================================================
@@ -325,6 +325,133 @@
   endtask
 
   // ==========================================================================
+  // Fill lines held back by the DRAM port
+  // ==========================================================================
+  // The DRAM port holds ready at 0 from the miss until all 32 fill-buffer
+  // slots hold lines, and then takes every request. With no media data and
+  // no other DRAM traffic, each waiting line must follow the one ahead by at
+  // most FILL_QUEUED_CYCLES. Media reads sent after the release return after
+  // 1 us, well after the 32 waiting lines have left.
+  localparam int FILL_QUEUED_CYCLES = 4;
+
+  // beat 0 of each DRAM write to the watched set
+  bit          queued_watch = 1'b0;
+  logic [10:0] queued_set = '0;
+  bit          queued_beat1_next = 1'b0;
+  longint      queued_beat0_ps [$];
+  int          queued_line [$];
+  int          queued_media_beats = 0;
+
+  always @(posedge clk_core) begin
+    if (queued_watch && dram_req_valid === 1'b1 && dram_req_ready === 1'b1 && dram_req_write === 1'b1
+        && dram_req_addr[18:8] == queued_set) begin
+      if (!queued_beat1_next) begin
+        queued_beat0_ps.push_back(now_ps());
+        queued_line.push_back(int'(dram_req_addr[5:0]));
+      end
+      queued_beat1_next = !queued_beat1_next;
+    end
+  end
+
+  always @(posedge clk_media) begin
+    if (queued_watch && media_rsp_valid === 1'b1 && media_rsp_ack === 1'b0 && media_rsp_tag[7:6] == 2'b11) begin
+      queued_media_beats++;
+    end
+  end
+
+  task automatic fill_lines_released_together();
+    int set;
+    int page;
+    int critical;
+    int reads;
+    int slow;
+    int first_slow;
+    longint start;
+    longint release_ps;
+    real gap;
+    real widest;
+    real first_gap;
+
+    set      = 880;
+    page     = 16'hC00;
+    critical = 40;
+    media.read_latency_ns = 100.0;
+    queued_beat0_ps.delete();
+    queued_line.delete();
+    queued_beat1_next = 1'b0;
+    queued_set        = 11'(set);
+    queued_watch      = 1'b1;
+
+    // 32 lines in the fill buffer, DRAM port held
+    wait_quiet();
+    wait_fill_done();
+    dram.ready_percent = 0;
+    rd_sync(at(page, set, critical));
+    start = now_ps();
+    while (!media.read_done_ps.exists(at(page, set, (critical + 31) % 64)) && now_ps() - start < 64'd5_000_000) begin
+      @(posedge clk_core);
+    end
+    wait_ns(100.0);
+    reads = media.page_reads.exists(page_of(at(page, set, 0))) ? media.page_reads[page_of(at(page, set, 0))] : 0;
+    if (reads != 32 || queued_beat0_ps.size() != 0) begin
+      fail($sformatf("queued fill: %0d media reads and %0d DRAM writes with the DRAM port held, expected 32 and 0, so the case does not reach its state",
+                     reads, queued_beat0_ps.size()));
+    end
+
+    // release with no media data due
+    media.read_latency_ns = 1000.0;
+    queued_media_beats    = 0;
+    release_ps            = now_ps();
+    dram.ready_percent    = 100;
+    start = now_ps();
+    while (queued_beat0_ps.size() < 32 && now_ps() - start < 64'd5_000_000) begin
+      @(posedge clk_core);
+    end
+    if (queued_media_beats != 0 || queued_beat0_ps.size() < 32) begin
+      fail($sformatf("queued fill: %0d media beats arrived and %0d lines reached DRAM in the first %0.0f ns after the release, expected 0 and 32, so the case does not reach its state",
+                     queued_media_beats, queued_beat0_ps.size(), real'(now_ps() - release_ps) / 1000.0));
+    end
+    wait_fill_done();
+    queued_watch          = 1'b0;
+    media.read_latency_ns = 100.0;
+
+    // order and pace of the 32 waiting lines
+    if (queued_beat0_ps.size() != 64) begin
+      fail($sformatf("queued fill: %0d DRAM writes to set %0d, expected 64", queued_beat0_ps.size(), set));
+      return;
+    end
+    for (int k = 0; k < 64; k++) begin
+      if (queued_line[k] != (critical + k) % 64) begin
+        fail($sformatf("queued fill: DRAM write %0d went to line %0d, expected line %0d", k, queued_line[k], (critical + k) % 64));
+        return;
+      end
+    end
+    slow       = 0;
+    first_slow = 0;
+    first_gap  = 0.0;
+    widest     = 0.0;
+    for (int k = 1; k < 32; k++) begin
+      gap = cycles_of(queued_beat0_ps[k] - queued_beat0_ps[k - 1]);
+      if (gap > widest) begin
+        widest = gap;
+      end
+      if ($rtoi(gap + 0.5) > FILL_QUEUED_CYCLES) begin
+        if (slow == 0) begin
+          first_slow = queued_line[k];
+          first_gap  = gap;
+        end
+        slow++;
+      end
+    end
+    note($sformatf("queued fill: 31 waiting lines left for DRAM at most %0.1f core cycles apart (limit %0d)",
+                   widest, FILL_QUEUED_CYCLES));
+    if (slow != 0) begin
+      fail($sformatf("queued fill: %0d of 31 waiting lines reached DRAM more than %0d core cycles after the line ahead, first line %0d after %0.1f",
+                     slow, FILL_QUEUED_CYCLES, first_slow, first_gap));
+    end
+  endtask
+
+  // ==========================================================================
   // Run: mutant_cases
   // ==========================================================================
   // The slot cases come first, because the first one counts writeback
@@ -334,5 +461,6 @@
     victim_slot_held_by_late_ack();
     victim_slot_kept_at_last_line();
     poison_log_in_last_free_register();
+    fill_lines_released_together();
     end_run();
   endtask
