@@ -1203,17 +1203,16 @@ rate. The drain-rate target is defined and measured within one epoch.
 WB_ENTRIES is planned at 64, and 32 to 64 is accepted. The value is set
 from the cell count of the first synthesis, to come nearest 50,000 placed
 cells. The first full synthesis of the slice gave 56,804 cells at 64
-entries and 52,530 at 32, so one entry is worth about 130 cells, and the
-first routed layout at 64 entries placed 86,074 cells, hold buffers
-included. Every value in the range lies above 50,000, so WB_ENTRIES is set
+entries and 52,530 at 32 (run R4), so one entry is worth about 130 cells,
+and the first routed layout at 64 entries placed 86,074 cells, hold
+buffers included (run R2). Every value in the range lies above 50,000, so WB_ENTRIES is set
 to 32, the nearest. The writeback buffer selects entries with an index
 of log2(WB_ENTRIES) bits, so the value must be a power of two (32 or 64).
 The drain rate depends on it only through the DRAM read latency that the
 drain tolerates, 116 core cycles at 32 entries (section 8.5). Evictions
 that follow misses keep the media port's rate of one line every 6 core
 cycles for media write latencies up to about 160 ns at 32 entries,
-against about 385 ns at 64. The run records give the counts and the runs
-that made them.
+against about 385 ns at 64 (run R8).
 
 8.7 RTL freeze
 --------------
