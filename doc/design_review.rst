@@ -23,7 +23,7 @@ of test=directed by their group and number. The message model and the
 pipeline model, and their mutants (M1 to M8 and P1 to P10), are described
 in the Pumice-PCC slice: model check. The last column names the run on
 which each cover last passed. Every testbench run and project script
-named there passed in run R17, the release run. Both models passed in
+named there passed in run R19, the release run. Both models passed in
 run R14 (``make model``). The model mutants were run once each when the
 models were written, and each failed as it should. They have not been run
 again.
@@ -36,14 +36,14 @@ Id    Failing case                               Sev.    Fix, or reason for none
 ===== ========================================== ======= ======================================== ========================================
 DR-1  A drain line held its writeback entry      serious A drain line frees its data slot once    test=drain at 300 and 600 ns;
       until the media acknowledgement. At 300 ns         media accepts its second beat, since the test=fill_evict, eviction burst at 296
-      write latency an entry lives at least              line is still in DRAM. The page is       ns. Last passed in R17.
+      write latency an entry lives at least              line is still in DRAM. The page is       ns. Last passed in R19.
       304.7 ns, against 301.2 ns for 64 entries          tracked in an 8-entry draining-page
       at one line every four core cycles, so the         table until its last acknowledgement.
       drain ran at 4.05 to 4.2 cycles per line.          Eviction lines keep their data until the
                                                          acknowledgement.
 
 DR-2  The hazard decision used page matches made serious Cycle 4 compares against the live        test=hazard, spacings 0 to 4 cycles;
-      two cycles earlier. A read to page P in            evicting, fill and drain page registers  test=directed, model case 5.2 (R17);
+      two cycles earlier. A read to page P in            evicting, fill and drain page registers  test=directed, model case 5.2 (R19);
       cycle 2 did not see P chosen as victim by          of the engines, in-flight tag writes are pipeline model (R14), mutant P1.
       the read ahead in cycle 4, and hit lines           seen through a bypass, and such a
       that the fill overwrote, or fetched P              request waits and replays from the tag
@@ -51,37 +51,37 @@ DR-2  The hazard decision used page matches made serious Cycle 4 compares agains
 
 DR-3  A miss evicted page V from the frame that  serious Victim choice skips the frame under      test=hazard, miss to the set under
       the drain was walking. The drain then              drain, the page under drain is matched   drain; test=directed, model case 5.11
-      wrote the new page's data to V's media             like an evicting page, and the clean is  (R17); message model (R14), mutants M7
+      wrote the new page's data to V's media             like an evicting page, and the clean is  (R19); message model (R14), mutants M7
       address, and its clean could mark the new          a compare-and-write on tag and epoch.    and M8.
       page's entry as V.
 
 DR-4  With every writeback entry waiting for an  serious Fill reads are issued only against free  test=fill_evict, fill data ahead of
       acknowledgement, a full fill buffer                fill-buffer beats, so every media        acknowledgements; test=directed, model
-      dropped media_rsp_ready, and the                   response is taken in the cycle it is     case 5.8 (R17); message model (R14),
+      dropped media_rsp_ready, and the                   response is taken in the cycle it is     case 5.8 (R19); message model (R14),
       acknowledgements queued behind fill data           presented.                               mutant M3.
       never arrived.
 
 DR-5  Read hits at one every two cycles take the serious Drain, eviction and fill traffic gets at test=fence, fence under a hit stream
       whole DRAM response channel. With hits             least one DRAM request in every four     with the hit rate printed. Last passed
-      first, a fence was never acknowledged              cycles. The specification gives the hit  in R17.
+      first, a fence was never acknowledged              cycles. The specification gives the hit  in R19.
       under a steady hit stream.                         rate with and without a drain.
 
 DR-6  Requests that had to wait stalled the in-  serious A wait queue of 4 entries beside the     test=workload; test=fence, fence behind
       order pipeline. At 1% misses a second miss         pipeline, with replay from the tag read. a queued write; test=directed, model
-      behind a running fill blocked every hit            Same-page order is kept by a page match  case 5.4 (R17); mutants M5 and P4.
+      behind a running fill blocked every hit            Same-page order is kept by a page match  case 5.4 (R19); mutants M5 and P4.
       (2.6 to 3.6 cycles per hit), and a write           against the queue, and a fence never
       held for a closed epoch blocked a whole            passes a queued write.
       drain.
 
 DR-7  The epoch barrier idles the media port for serious None. The partition hand-off sheet gives test=drain over several epochs, gap
-      one write latency at each epoch boundary,          no order between media writes to         printed (R17); message model (R14),
+      one write latency at each epoch boundary,          no order between media writes to         printed (R19); message model (R14),
       so four small epochs drain at about half           different lines, so the barrier is what  mutant M4.
       rate.                                              makes a fence safe. The drain target is
                                                          defined within one epoch, and the
                                                          specification states the gap.
 
 DR-8  rst_link_n alone reset the request FIFO's  serious Each reset is synchronized into the      test=reset_alone; test=reset_min. Last
-      write pointer while its read pointer kept          other domains of its FIFOs and ports.    passed in R17.
+      write pointer while its read pointer kept          other domains of its FIFOs and ports.    passed in R19.
       its value. The core replayed finished              Both sides and the pairing are held in
       entries, and a held write beat 0 paired            reset while either reset is asserted,
       with the first request after the reset.            and ready rises only after both sides
@@ -89,37 +89,37 @@ DR-8  rst_link_n alone reset the request FIFO's  serious Each reset is synchroni
 
 DR-9  With the phase of clk_media unknown, a     serious A clk_media toggle flop sampled in       test=hazard and test=random, each at
       media register was captured at both core           clk_core gives the phase. Core-to-media  both alignments of clk_media. Last
-      edges of one media cycle, so every                 data changes only in the core cycle that passed in R17.
+      edges of one media cycle, so every                 data changes only in the core cycle that passed in R19.
       acknowledgement counted twice and a fence          ends on a media edge, and media data is
       completed early.                                   taken once in each media cycle.
 
 DR-10 A double error in the tag entry of a page  serious The frame is poisoned and logged over    test=ecc, single and double errors on
       dirty in a closed epoch lost its tag. The          APB, and kept out of hit and victim      clean and dirty entries, with and
       drain could not finish the epoch, so its           choice until cleared. Misses in the set  without a fence pending. Last passed in
-      fence and every later fence never                  complete with DATA_ERR, the drain skips  R17.
+      fence and every later fence never                  complete with DATA_ERR, the drain skips  R19.
       completed.                                         the frame, and the epoch's fence
                                                          completes with MEDIA_ERR.
 
 DR-11 A core reset after beat 0 of a media write serious Media line framing and the outstanding   test=reset_alone, core reset in each
       let media take the next fill read as beat          count live in the media domain, and a    cycle of a media line; test=reset_min.
-      1, and a late acknowledgement of an old            line is presented only with both beats   Last passed in R17.
+      1, and a late acknowledgement of an old            line is presented only with both beats   Last passed in R19.
       tag was credited to a new request.                 held there. After a core reset, new
                                                          media requests wait until every old
                                                          response has returned and been dropped.
 
 DR-12 An SRAM clock 50 ps early plus tree        serious SRAM clock pins are balanced with the    clock_tree, hold_share and hold_classes
       mismatch exceeded the 80 ps core-to-media          flops. SRAM input hold is fixed with     scripts on the routed layout. Last
-      arrival difference at the fill and                 delay cells next to the pins, about 2%   passed in R17.
+      arrival difference at the fill and                 delay cells next to the pins, about 2%   passed in R19.
       writeback SRAMs, and left 30 ps of skew            of the cell area.
       for the rest of the core tree.
 
 DR-13 Pairing both write beats before I1 brought minor   The header goes down the pipeline with   fifo_latency script, reads and writes.
-      a write to the DRAM request register in            beat 0, and beat 1 joins it at the DRAM  Last passed in R17.
+      a write to the DRAM request register in            beat 0, and beat 1 joins it at the DRAM  Last passed in R19.
       cycle 6, and in cycle 7 with the reserved          request build.
       transport register.
 
 DR-14 Write W1 to a page dirty in a closed epoch serious While a fence waits, no younger write    test=fence; test=directed, review case
-      waits in the queue, and fence F waits              enters the tag pipeline. Older queued    and model case 5.3 (R17); mutants M6 and
+      waits in the queue, and fence F waits              enters the tag pipeline. Older queued    and model case 5.3 (R19); mutants M6 and
       behind it. A younger write W2 that hits            requests still replay, and drain and     P3.
       went ahead and marked its page dirty in            fill accesses go on.
       the epoch that F had not yet closed, so W2
@@ -129,40 +129,40 @@ DR-14 Write W1 to a page dirty in a closed epoch serious While a fence waits, no
 
 DR-15 Reserving writeback entries for all of a   serious Entries are reserved line by line. A     test=fill_evict at WB_ENTRIES = 32 with
       victim's dirty lines before the fill's             fill line is written to DRAM once the    a fully dirty victim; test=directed,
-      first DRAM write can never complete when           victim's line at that position is clean  model case 5.7 (R17); message model
+      first DRAM write can never complete when           victim's line at that position is clean  model case 5.7 (R19); message model
       WB_ENTRIES is below the victim's dirty             or held in the writeback buffer.         (R14), mutant M2.
       line count (48 entries and 64 dirty
       lines), and the slice hangs.
 
 DR-16 The drain cleared a page's dirty bits      serious Dirty bits are cleared only at the       test=reset_alone, media reset during a
       before its acknowledgements. A media reset         page's last acknowledgement, and writes  drain; test=directed, model case 5.6
-      then lost the writes, the repeated fence           to the page and its eviction wait until  (R17); mutants M1 and P8.
+      then lost the writes, the repeated fence           to the page and its eviction wait until  (R19); mutants M1 and P8.
       passed, and the page was later dropped as          then. After a media reset every page in
       clean with old data on media.                      the draining-page table is drained
                                                          again.
 
 DR-17 A read with tag 5 stayed in the core       serious After a link reset, host_req_ready stays test=reset_alone; test=directed, review
-      through a link reset. Its data later               0 until every request accepted before it case. Last passed in R17.
+      through a link reset. Its data later               0 until every request accepted before it case. Last passed in R19.
       answered a new read with the same tag, and         has finished in the core, and their
       a second response followed.                        responses are dropped.
 
 DR-18 Across a core reset the link layer held    serious Host request and response framing is     test=reset_alone; test=reset_min, core
       beat 1 of a write, and the cleared pairing         kept in the link domain. The rest of a   reset in each cycle of a host transfer;
       took it as the first beat of a new                 split request is dropped. A response     test=directed, review case. Last passed
-      request. A response cut after beat 0 was           starts only when both its beats are held in R17.
+      request. A response cut after beat 0 was           starts only when both its beats are held in R19.
       completed by the next response's first             in the link domain, so a core reset
       beat.                                              cannot cut it.
 
 DR-19 Counted from the clock pin, port delays    serious Port delays count from the mean clock    sign-off port budgets and port-register
       ignored the 280 ps insertion delay. The            arrival at the port registers. The       skew (clocks check); hold_classes
-      847 wide inputs would each need about 250          constraints and the integration notes    script, wide inputs. Last passed in R17.
+      847 wide inputs would each need about 250          constraints and the integration notes    script, wide inputs. Last passed in R19.
       ps of hold delay (about 8.5% of cell area,         state this, and the top level launches
       10.5% with the SRAM inputs), and host              and captures port signals relative to
       outputs would keep about 240 ps.                   it.
 
 DR-20 A read of the victim page that was at the  serious The fill writes its last line into DRAM  test=hazard, read of the victim stepped
       tag read when the victim's last line               only after the DRAM read of every dirty  over 0 to 6 cycles; test=directed, model
-      entered the writeback buffer missed that           victim line is issued, and its tag write case 5.1 (R17); pipeline model, first
+      entered the writeback buffer missed that           victim line is issued, and its tag write case 5.1 (R19); pipeline model, first
       line in its cycle 2 match. With the victim         follows, so a request that reaches T3    run and mutant P7.
       register cleared at the fill's tag write,          after the victim register clears has
       it missed in T3 and fetched the page again         seen the held lines in its page match.

@@ -19,8 +19,8 @@ specified in the Pumice-PCC slice specification and the Pumice-PCC slice
 interface.
 
 Every figure in these notes comes from the release database of release
-1.0, which ``make signoff`` rebuilt from a fresh clone of commit 1d5aa44
-in run R17, unless another run is named.
+1.0, which ``make signoff`` rebuilt from a fresh clone of commit 18dd833
+in run R19, unless another run is named.
 
 2. Hand-off views
 =================
@@ -64,7 +64,7 @@ at every corner, so their figures are estimates.
 top level would (``scripts/view_load.py``): the LEF and each Liberty model
 with the kit's views under a small top that instantiates the block
 (``tests/cases/view_top``), and the netlist with its SPEF and each mode's
-SDC at SS, TT and FF. In run R17 every session loaded with no unresolved
+SDC at SS, TT and FF. In run R19 every session loaded with no unresolved
 object, and the model's worst port slacks agreed with flat timing within
 0.7 ps in every port group.
 
@@ -86,7 +86,7 @@ insertion. To agree with flat timing the top level must do three things:
    (``set_timing_derate -cell_delay -early 0.95`` and ``-late 1.05``).
 
 Read with ideal clocks, the timer takes the model's shortest clock path
-for setup and its longest for hold, and in run R17 it read the ports up
+for setup and its longest for hold, and in run R19 it read the ports up
 to 76 ps too optimistic for setup and 58 ps for hold. Without the
 derates, the outputs read 24 to 36 ps too optimistic for setup and 12 to
 13 ps for hold.
@@ -95,9 +95,9 @@ In shift mode OpenSTA finds no path on the host and media ports in the
 SDC view. Their budgets count from a clk_link and a clk_media reference
 register behind clock gates that scan_en holds open, and OpenSTA passes
 no clock edge through a gate whose enable is held at 1. The sign-off
-command times those ports and passes them (run R17).
+command times those ports and passes them (run R19).
 
-The model's worst port slacks of run R17, read as above, are compared
+The model's worst port slacks of run R19, read as above, are compared
 with flat timing below (ps, setup at SS and hold at FF, func).
 
 ========= ========= ====== ====== ====== ====== ====== ======
@@ -137,7 +137,7 @@ pclk       10.0 ns    APB clock, asynchronous
 The paths between clk_core and clk_media are timed inside the slice with
 both clocks arriving at their pins at the same time. The slice holds the
 arrival difference of its two trees at the crossing flops to at most
-80 ps, and run R17 measured 40.1 ps at SS and 27.6 ps at FF. Any
+80 ps, and run R19 measured 40.1 ps at SS and 27.6 ps at FF. Any
 difference between the two pins at the top level adds to that figure, so
 the top level must deliver both pins from one point with matched delay,
 or time the crossing paths flat.
@@ -150,7 +150,7 @@ flops within the skew of each tree.
 ---------------
 
 The insertion delay and skew of each tree, over every sink (SRAM clock
-pins and lockup latches included), are given below from run R17
+pins and lockup latches included), are given below from run R19
 (``scripts/clock_tree.py``, late arrivals with the 5% derate, in ps).
 
 =========== ======================== ======================== ========================
@@ -166,7 +166,7 @@ The latest sink of clk_core is the clock pin of a tag SRAM, whose own
 clock buffer stands beside its leaf buffer and about 95 um from the pin.
 The sign-off command reports the clock latency as the mean arrival at the
 port registers of the clock with the largest mean, which is pclk at SS
-(288.5 ps in run R17).
+(288.5 ps in run R19).
 
 3.3 Reference edge of the port budgets
 --------------------------------------
@@ -176,7 +176,7 @@ each clock, chosen at the mean arrival of that clock's port registers,
 not from the clock pin. The written SDC names each reference register's
 clock pin with ``-reference_pin``. The top level must launch every input
 and capture every output relative to that arrival, given below from run
-R17 (early and late arrival, in ps).
+R19 (early and late arrival, in ps).
 
 =========== ================= ================= =================
 Clock       SS early / late   TT early / late   FF early / late
@@ -188,7 +188,7 @@ pclk        269.5 / 306.1     200.0 / 227.0     159.0 / 180.0
 =========== ================= ================= =================
 
 The port registers of each clock lie within 22.6 ps of their
-mean (the sign-off command's port-skew check, run R17). The budgets
+mean (the sign-off command's port-skew check, run R19). The budgets
 below are the specification's, counted from that reference.
 
 ========= ========== =========== =========== ============ ============
@@ -256,7 +256,7 @@ scan_out   output    [7:0], one chain each
 ========== ========= ===================================================
 
 The chains hold 2,311, 2,311 and six times 2,310 flops (18,482 in all)
-with 10 lockup latches, in run R17. Each takes its share of the pclk,
+with 10 lockup latches, in run R19. Each takes its share of the pclk,
 clk_link and clk_media flops first and ends in clk_core flops, since the
 scan outputs are timed on clk_core. A lockup latch sits at each change of
 domain, so a chain can be shifted with all four clock pins in phase even
@@ -276,11 +276,11 @@ same width and pitch lie under them, and M5 stripes of 0.12 um at a pitch
 of 10.8 um feed the rails on M1 and M2, with a finer M5 grid over the
 SRAMs. The top level connects its own grid to the M9 straps.
 
-In run R17 the static IR drop of the slice, fed from its M9 pins, was
+In run R19 the static IR drop of the slice, fed from its M9 pins, was
 1.79% on VDD and 1.74% on VSS, against the slice's share of 3%
 of the supply (the specification's limit). The drops of the levels add,
 so the top level must hold the drop of its own grid down to the slice's
-M9 pins within the rest of the chip's budget. The power of run R17 was
+M9 pins within the rest of the chip's budget. The power of run R19 was
 65.8 mW at TT from the activity of the testbench's sustained workload.
 Of it, 44.9 mW is the SRAMs', from their Liberty views and the stated
 powers below, so the power and the IR drop are estimates.
@@ -302,7 +302,7 @@ the 106 pins of APB, clocks, resets and scan on the south edge. Both
 edges alternate their pins between M5 and M7 (862 on each layer in the
 north, 54 and 52 in the south), at an average spacing of 155 nm in the
 north. The order from west to east and the span of each group, from the
-routed DEF of run R17, are given below (um from the west edge of the
+routed DEF of run R19, are given below (um from the west edge of the
 die).
 
 =========== ============================================ ================
@@ -331,7 +331,7 @@ the LEF.
 ===============
 
 Hold buffers take 2.73% of the standard-cell area (4,808
-cells, run R17, specification limit 10%). Each is counted below against
+cells, run R19, specification limit 10%). Each is counted below against
 the class of the endpoint it serves (``scripts/hold_classes.py``, FF
 parasitics, worst FF hold slack of the class in each mode).
 

@@ -10,8 +10,8 @@ Pumice-PCC slice release notes
 ==============
 
 Release 1.0 hands ``pcc_slice`` to chip integration. Its database is the
-one that ``make signoff`` rebuilt from a fresh clone of commit 1d5aa44
-in run R17, with an empty build folder and 8 threads. The sign-off command
+one that ``make signoff`` rebuilt from a fresh clone of commit 18dd833
+in run R19, with an empty build folder and 8 threads. The sign-off command
 ended SIGNOFF PASS on it, every own check passed, and the pending list is
 empty.
 
@@ -34,19 +34,20 @@ LEF abstract                    ``build/flow/views/pcc_slice.lef``
 Liberty timing model            ``build/flow/views/pcc_slice_{slow,typical,fast}.lib``
 Specification and interface     ``doc/spec.rst``, ``doc/interface.rst``
 Integration notes               ``doc/integration.rst``
-Run records                     ``runs/``, R17 for this release
+Run records                     ``runs/``, R19 for this release
 =============================== ==================================================
 
 1.2 Main figures
 ----------------
 
-The main figures of run R17 are listed below. The README gives every
+The main figures of run R19 are listed below. The README gives every
 target against its measurement.
 
 =============================== ======================================
-Figure                          Run R17
+Figure                          Run R19
 =============================== ======================================
 Sign-off                        SIGNOFF PASS, 29 checks, pending empty
+Mutants caught, all / control   28 of 30 / 18 of 20
 Worst setup slack, SS           +17.4 ps (func)
 Worst hold slack, FF            +6.4 ps (func and shift)
 Placed cells, cell area         70,729 cells, 11,810 um2
@@ -81,11 +82,8 @@ The limitations below are known at this release.
    sign-off command, with no devices extracted.
 6. The slice places 70,729 cells against the plan's estimate of about
    50,000, and the worst setup slack at SS is +17.4 ps.
-7. Mutant 97 of the sign-off command's draw (``fw_beat1_pending`` stuck at
-   0) survives the release's testbench, because it only slows a fill within
-   the specification's fill bound. A case added after the release, on the
-   fill pace that the specification, section 4.8, now states, kills it
-   (run R18). Four other survivors are argued equivalent in run record
-   R10, without a proof.
+7. Four survivors of the sign-off command's mutant draw (13, 14, 100 and
+   101) are argued equivalent in run record R10, by reading the RTL and
+   the SRAM models, without a proof.
 8. The model mutants were run once when the models were written and not
    since.

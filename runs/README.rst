@@ -36,6 +36,7 @@ R15   38ef93a + change  sign-off part +17.4     0        +6.4      0          0 
 R16   f9ad668           sign-off      +17.4     0        +6.4      0          0       11,810        r16_record_run.rst
 R17   1d5aa44           sign-off      +17.4     0        +6.4      0          0       11,810        r17_release.rst
 R18   f7fade6 + change  bench         n/a       n/a      n/a       n/a        n/a     n/a           r10_mutants.rst
+R19   18dd833           sign-off      +17.4     0        +6.4      0          0       11,810        r19_release.rst
 ===== ================= ============= ========= ======== ========= ========== ======= ============= ===============
 
 "before ec0fe80" marks runs on the working tree while the core units were
@@ -65,7 +66,8 @@ identically.
 R15 ran the slack, electrical, crossings and structure checks of the
 sign-off command on the layout with leaf-ordered scan chains, built from
 commit 38ef93a with that change, which was then committed as f9ad668.
-R16 is the whole sign-off of f9ad668 with ``--record``, and R17 is the
-release run of release 1.0 on commit 1d5aa44. R18 ran the bench and the
+R16 is the whole sign-off of f9ad668 with ``--record``, R17 the run of
+the release candidate 1d5aa44, and R19 the release run of release 1.0 on
+commit 18dd833, which repeated R17's layout and figures. R18 ran the bench and the
 mutants check with the case that kills mutant 97, added after the
 release.

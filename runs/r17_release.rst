@@ -1,17 +1,20 @@
 .. ===========================================================================
-.. r17_release.rst : release 1.0 database, sign-off, checks and views
+.. r17_release.rst : release candidate database, sign-off, checks and views
 .. ===========================================================================
 
-================================================
-R17 Release 1.0: sign-off of the release commit
-================================================
+==================================================
+R17 Release candidate: sign-off of commit 1d5aa44
+==================================================
 
 1. Run
 ======
 
-Release 1.0 is commit 1d5aa44. It was cloned into an empty folder beside
-the reference documents, so that the lock check could compare, and the
-release database was built and judged with an empty build folder and a
+Commit 1d5aa44 was the first release candidate of release 1.0. Run R19
+repeated this run on the release commit, 18dd833, which adds a testbench
+case and documents only, and found the same layout and figures. The
+candidate was cloned into an empty folder beside the reference
+documents, so that the lock check could compare, and its database was
+built and judged with an empty build folder and a
 pinned thread count:
 
 ::
