@@ -21,6 +21,7 @@ include tools/backend.mk
 include flow/flow.mk
 include tests/faults.mk
 include tests/mutants.mk
+include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Verification

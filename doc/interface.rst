@@ -175,11 +175,13 @@ without apb_pslverr. Addresses are byte addresses of 32-bit registers.
 ======= ================ ====== ===================================================
 Offset  Name             Access Fields
 ======= ================ ====== ===================================================
-0x000   ID               RO     0x5043_0100
+0x000   ID               RO     0x5043_0101 (release 1.0: 0x5043_0100)
 0x004   CONTROL          RW     [1:0] slice_id, reset 0
 0x008   STATUS           RO     [0] tags ready, [7:4] current epoch,
                                 [10:8] closed epochs outstanding, [11] drain
-                                active, [12] fill active, [13] media up
+                                active, [12] fill active, [13] media up,
+                                [14] log full, [15] writeback full
+                                (release 1.0: bits 14 and 15 read 0)
 0x010   ECC_INJECT       RW     [5:0] bit A, [13:8] bit B, [16] double, [31] armed;
                                 armed clears when the error is written
 0x014   ECC_CORRECTED    RO     corrected tag entries written back, saturating
@@ -222,7 +224,37 @@ request answered with DECODE_ERR or DATA_ERR, count in neither HITS nor
 MISSES.
 
 STATUS.current epoch is the number of epochs closed since the last core
-reset, modulo 16. ECC_INJECT flips bit A (and bit B when double is 1) of
+reset, modulo 16.
+
+A read of STATUS returns its fields as they stand in one core cycle, the
+sample cycle. In the RTL it is the clk_core cycle that begins at the second
+rising edge of clk_core after the first rising edge of pclk that samples
+psel and penable both 1 (the end of the access phase's first cycle, with no
+earlier access still being acknowledged). In silicon the request
+synchronizer can resolve one edge later, so the sample cycle begins at the
+second or the third such edge. apb_prdata returns the sampled word when apb_pready
+rises, at least two pclk cycles after the sample cycle.
+
+STATUS.log full (bit 14) is 1 in each core cycle in which the epoch log is
+full, as the specification defines it (section 4.9, Epochs and drain): 256
+entries have been written and not yet walked by the drain. In those cycles
+a write that would turn a clean page dirty waits. The bit rises in the core
+cycle after the one in which the lookup that turns the 256th unwalked page
+dirty writes its log entry, and falls in the core cycle after the one in
+which the drain's lookup of a log entry completes, which walks it.
+
+STATUS.writeback full (bit 15) is 1 in each core cycle in which all 32
+writeback entries are allocated. The bit rises in the core cycle after the
+allocation that takes the last free entry (the cycle in which that line's
+DRAM read stands in the writeback buffer's read register), and falls in
+the core cycle after an entry is freed: a drain line's entry when the
+media port takes beat 1 of its write, an eviction line's entry when its
+media write is acknowledged and no read from the buffer still uses it, and
+a line cancelled by a media reset when both its beats are held.
+
+Release 1.0 reads STATUS bits 14 and 15 as 0 and ID as 0x5043_0100.
+
+ECC_INJECT flips bit A (and bit B when double is 1) of
 the 39-bit code word of the next tag entry that a host write or a fill
 writes. Bit numbers 0 to 31 are data bits and 32 to 38 check bits, and
 numbers 39 to 63 flip nothing, so a double injection with one such number
