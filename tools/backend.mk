@@ -13,3 +13,6 @@ export ROUTE_ECO_TCL = $(abspath tools/route_eco.tcl)
 # laypnr's repair_design buffers ports under case analysis (scan_en) only
 # with -case_ports.
 export REPAIR_DESIGN_ARGS = -case_ports
+
+# Repair of the paths of the functional ECO
+export ECO1_REPAIR_TCL = $(abspath tools/eco_repair.tcl)
