@@ -9,7 +9,7 @@ THREADS    ?= 4
 CONFIG     := signoff/pcc_slice.toml
 PYTHON     ?= python3
 
-.PHONY: all ci deps bench model model-test flow-ci early floorplan-check signoff clean
+.PHONY: all ci deps bench model model-test flow-ci early floorplan-check signoff signoff-1.0 signoff-1.1 views views-1.0 clean
 
 all: flow-ci
 
@@ -45,25 +45,42 @@ model-test:
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
-ci: model-test checks-test model-faults mutant-kills bench flow-ci equiv early floorplan-check floorplan-check-case
+ci: model-test checks-test model-faults mutant-kills bench eco-bench flow-ci equiv early floorplan-check floorplan-check-case
 
-# The whole sign-off, both modes at every corner, on the layout that make
-# rebuilds from the checkout. The project's own checks follow it, named in
-# SIGNOFF_CHECKS, and run even where the command fails. It needs about 36 GB,
-# so it runs alone.
-SIGNOFF_JOBS   ?= 8
-SIGNOFF_DIR    ?= $(BUILD)/signoff/full
-SIGNOFF_CHECKS ?= own-checks
-SIGNOFF_FLAGS  ?=
+# The whole sign-off of both releases, both modes at every corner, on the
+# layouts that make rebuilds from the checkout: release 1.0's database and
+# the release 1.1 ECO on it. The project's own checks follow each, named in
+# SIGNOFF_CHECKS, and run even where the command fails. A run needs about
+# 36 GB, so the two go one after the other and nothing else runs beside.
+SIGNOFF_JOBS        ?= 8
+SIGNOFF_DIR         ?= $(BUILD)/signoff/full
+ECO1_SIGNOFF_DIR    ?= $(BUILD)/signoff/eco1
+SIGNOFF_CHECKS      ?= own-checks
+ECO1_SIGNOFF_CHECKS ?= own-checks-eco1
+SIGNOFF_FLAGS       ?=
+ECO1_SIGNOFF_FLAGS  ?= $(SIGNOFF_FLAGS)
 
-signoff: $(FINAL_GDS) $(FINAL_DEF) $(SIGNOFF_NETLIST) views final-picture
+signoff: signoff-1.0 signoff-1.1
+
+signoff-1.0: $(FINAL_GDS) $(FINAL_DEF) $(SIGNOFF_NETLIST) views-1.0 final-picture
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=$$?; \
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1;) \
 	exit $$status
 
-clean:
-	rm -rf $(BUILD)/*
+signoff-1.1: eco-tree $(ECO1_GDS) $(ECO1_DEF) $(ECO1_SIGNOFF_NETLIST) views eco-picture
+	status=0; \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(ECO1_SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_DIR) || status=$$?; \
+	$(if $(strip $(ECO1_SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(ECO1_SIGNOFF_CHECKS) || status=1;) \
+	exit $$status
+
+# Hand-off views: release 1.1's from the ECO database, release 1.0's from
+# its own
+views: $(ECO1_ODB) $(ECO1_GDS)
+	$(MAKE) --no-print-directory view-files VIEWS_DIR=$(ECO1_VIEWS) VIEWS_SOURCE=$(ECO1_FINAL) VIEWS_LOGS=$(ECO1_LOGS)
+
+views-1.0: $(FINAL_ODB) $(FINAL_GDS)
+	$(MAKE) --no-print-directory view-files
 
 # ----------------------------------------------------------------------------
 # Own checks on the routed layout
@@ -71,11 +88,18 @@ clean:
 # What the sign-off command does not measure: scan shift, unknowns after
 # reset, hold-buffer share, tree skew and insertion per domain, core-media
 # arrival difference, SLVT share, TT timing and the FIFO-to-DRAM latency.
-PARASITICS ?= $(SIGNOFF_DIR)/parasitics
-MODE_SDCS   = --sdc func=constraints/func.sdc --sdc shift=constraints/shift.sdc
-OWN_CHECKS  = check-scan check-xcheck check-hold check-hold-classes check-clock-tree check-cells check-tt check-latency check-views report-paths
+PARASITICS    ?= $(SIGNOFF_DIR)/parasitics
+MODE_SDCS      = --sdc func=constraints/func.sdc --sdc shift=constraints/shift.sdc
+OWN_CHECKS     = check-scan check-xcheck check-hold check-hold-classes check-clock-tree check-cells check-tt check-latency check-views report-paths
 
-.PHONY: checks-test own-checks $(OWN_CHECKS)
+# The layout, design and views under check: release 1.0's by default
+CHECK_DEF     ?= $(FINAL_DEF)
+CHECK_NETLIST ?= $(FINAL_DIR)/$(DESIGN_NAME).v
+CHECK_DESIGN  ?= design.json
+CHECK_VIEWS   ?= $(VIEWS_DIR)
+export CHECKS_BUILD ?= $(abspath $(BUILD))/checks
+
+.PHONY: checks-test own-checks own-checks-eco1 $(OWN_CHECKS)
 
 checks-test:
 	$(PYTHON) -m unittest discover -s scripts -p 'test_*.py'
@@ -83,31 +107,36 @@ checks-test:
 own-checks:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
+own-checks-eco1:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) CHECK_DEF=$(ECO1_DEF) CHECK_NETLIST=$(ECO1_FINAL)/$(DESIGN_NAME).v \
+	  CHECK_DESIGN=$(ECO1_TREE)/design.json CHECK_VIEWS=$(ECO1_VIEWS) SIGNOFF_DIR=$(ECO1_SIGNOFF_DIR) \
+	  CHECKS_BUILD=$(ECO1_DIR)/checks
+
 check-scan:
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_DIR)/$(DESIGN_NAME).v
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(CHECK_NETLIST)
 
 check-xcheck:
-	$(PYTHON) scripts/xcheck_sim.py
+	$(PYTHON) scripts/xcheck_sim.py --design $(CHECK_DESIGN)
 
 check-hold:
-	$(PYTHON) scripts/hold_share.py --def $(FINAL_DEF)
+	$(PYTHON) scripts/hold_share.py --def $(CHECK_DEF)
 
 check-hold-classes:
-	$(PYTHON) scripts/hold_classes.py --def $(FINAL_DEF) --netlist $(FINAL_DIR)/$(DESIGN_NAME).v $(MODE_SDCS) \
+	$(PYTHON) scripts/hold_classes.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) $(MODE_SDCS) \
 	  --clock-tree-built --spef FF=$(PARASITICS)/FF.spef
 
 check-clock-tree:
-	$(PYTHON) scripts/clock_tree.py --def $(FINAL_DEF) $(MODE_SDCS) --clock-tree-built \
+	$(PYTHON) scripts/clock_tree.py --def $(CHECK_DEF) $(MODE_SDCS) --clock-tree-built \
 	  --spef SS=$(PARASITICS)/SS.spef --spef TT=$(PARASITICS)/TT.spef --spef FF=$(PARASITICS)/FF.spef
 
 check-cells:
-	$(PYTHON) scripts/cell_mix.py --def $(FINAL_DEF) --floorplan-def $(FLOORPLAN_DEF)
+	$(PYTHON) scripts/cell_mix.py --def $(CHECK_DEF) --floorplan-def $(FLOORPLAN_DEF)
 
 check-tt:
-	$(PYTHON) scripts/tt_timing.py --def $(FINAL_DEF) $(MODE_SDCS) --clock-tree-built --spef TT=$(PARASITICS)/TT.spef
+	$(PYTHON) scripts/tt_timing.py --def $(CHECK_DEF) $(MODE_SDCS) --clock-tree-built --spef TT=$(PARASITICS)/TT.spef
 
 check-latency:
-	$(PYTHON) scripts/fifo_latency.py
+	$(PYTHON) scripts/fifo_latency.py --design $(CHECK_DESIGN)
 
 # Worst setup and hold path of each mode and corner, from the sign-off
 # command's own reports
@@ -116,4 +145,4 @@ report-paths:
 
 # Hand-off views read back in fresh timing sessions
 check-views:
-	$(PYTHON) scripts/view_load.py --views $(VIEWS_DIR)
+	$(PYTHON) scripts/view_load.py --views $(CHECK_VIEWS)

@@ -21,7 +21,7 @@ ECO1_DEF      := $(ECO1_FINAL)/$(DESIGN_NAME).def
 ECO1_GDS      := $(ECO1_FINAL)/$(DESIGN_NAME).gds
 ECO1_PNG      := $(ECO1_FINAL)/$(DESIGN_NAME).png
 
-.PHONY: eco-tree eco-synth eco-edits eco eco-gds eco-bench
+.PHONY: eco-tree eco-synth eco-edits eco eco-gds eco-picture eco-bench
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -73,7 +73,7 @@ eco-edits: $(ECO1_EDITS)
 # ECO stage
 # ----------------------------------------------------------------------------
 ECO1_STAGE_INPUTS = $(ECO1_EDITS) $(FINAL_ODB) $(TIMING_INPUTS) flow/functional_eco.tcl $(ECO1_REPAIR_TCL)
-ECO1_STAGE_VARS   = $(TIMING_VARS) RCX_RULES HOLD_CELLS FILL_CELLS REPAIR_DESIGN_ARGS DROUTE_END_ITER \
+ECO1_STAGE_VARS   = $(TIMING_VARS) RCX_RULES HOLD_CELLS FILL_CELLS REPAIR_DESIGN_ARGS SCAN_OUT_PORT DROUTE_END_ITER \
                    DROUTE_TIME_LIMIT DROUTE_SEED ECO1_REPAIR_TCL ROUTE_THREADS
 
 $(ECO1_STAMPS)/eco.sha: $(ECO1_EDITS) FORCE
@@ -95,3 +95,23 @@ $(ECO1_GDS): $(ECO1_DEF) flow/gds.py
 
 eco: $(ECO1_ODB)
 eco-gds: $(ECO1_GDS)
+
+$(ECO1_FINAL)/$(DESIGN_NAME).v $(ECO1_FINAL)/$(DESIGN_NAME).spef: $(ECO1_ODB)
+
+# ----------------------------------------------------------------------------
+# Views and picture of release 1.1
+# ----------------------------------------------------------------------------
+ECO1_VIEWS := $(ECO1_DIR)/views
+
+$(ECO1_PNG): $(ECO1_DEF) flow/picture.tcl
+	PICTURE_DEF=$(ECO1_DEF) PICTURE_PNG=$@ PICTURE_LAYERS=routed \
+	  $(PICTURE) flow/picture.tcl 2>&1 | tee $(ECO1_LOGS)/eco1_picture.log
+
+eco-picture: $(ECO1_PNG)
+
+# ----------------------------------------------------------------------------
+# Checks in CI
+# ----------------------------------------------------------------------------
+# The patched copy's lock, design and testbench, which need no layout
+eco-bench: eco-tree
+	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/eco1_bench

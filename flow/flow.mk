@@ -55,7 +55,7 @@ export SYNTH_RESULTS := $(RESULTS_DIR)
 export SYNTH_REPORTS := $(REPORTS_DIR)
 export SCAN_ASYNC_INPUTS
 
-.PHONY: synth floorplan pdn place picture congestion cts grt route eco final gds final-picture views flow-ci floorplan-check floorplan-check-case FORCE
+.PHONY: synth floorplan pdn place picture congestion cts grt route eco final gds final-picture view-files flow-ci floorplan-check floorplan-check-case FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(SYNTH_NETLIST)
@@ -70,7 +70,7 @@ eco:       $(ECO_ODB)
 final:     $(FINAL_ODB) $(SIGNOFF_NETLIST)
 gds:       $(FINAL_GDS)
 final-picture: $(FINAL_PNG)
-views:     $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_COPIES)
+view-files: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_COPIES)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -190,26 +190,32 @@ $(FINAL_GDS): $(STAMPS_DIR)/gds.sha
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# The LEF comes with the slow corner's model. The mode files source the
-# other constraint files, so the views depend on all of them.
+# The views are written from the database in VIEWS_SOURCE: release 1.0's
+# final folder by default, the ECO's for release 1.1 (see eco.mk). The LEF
+# comes with the slow corner's model. The mode files source the other
+# constraint files, so the views depend on all of them.
+VIEWS_SOURCE ?= $(FINAL_DIR)
+VIEWS_LOGS   ?= $(LOGS_DIR)
+
 $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib
 
 $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib: VIEW_LIB_FILES = $(SLOW_LIB_FILES)
 $(VIEWS_DIR)/$(DESIGN_NAME)_typical.lib: VIEW_LIB_FILES = $(TYPICAL_LIB_FILES)
 $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib: VIEW_LIB_FILES = $(FAST_LIB_FILES)
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_ODB) $(SDC_SOURCES) flow/abstract.tcl
-	@mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIB_FILES)" \
-	  $(PNR_BACKEND) flow/abstract.tcl 2>&1 | tee $(LOGS_DIR)/7_views_$*.log
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_SOURCE)/$(DESIGN_NAME).odb $(SDC_SOURCES) flow/abstract.tcl
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
+	FINAL_DIR=$(VIEWS_SOURCE) VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIB_FILES)" \
+	  $(PNR_BACKEND) flow/abstract.tcl 2>&1 | tee $(VIEWS_LOGS)/7_views_$*.log
 
-$(VIEW_SDCS) &: $(FINAL_ODB) $(SDC_SOURCES) flow/constraints.tcl
-	$(PNR_BACKEND) flow/constraints.tcl 2>&1 | tee $(LOGS_DIR)/7_constraints.log
+$(VIEW_SDCS) &: $(VIEWS_SOURCE)/$(DESIGN_NAME).odb $(SDC_SOURCES) flow/constraints.tcl
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
+	FINAL_DIR=$(VIEWS_SOURCE) $(PNR_BACKEND) flow/constraints.tcl 2>&1 | tee $(VIEWS_LOGS)/7_constraints.log
 
 # Netlist, parasitics and GDS go out as the final stages wrote them. The
 # kit has one set of extraction rules, so one SPEF serves every corner.
 $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/$(DESIGN_NAME).spef: $(FINAL_ODB)
 
-$(VIEW_COPIES): $(VIEWS_DIR)/%: $(FINAL_DIR)/%
+$(VIEW_COPIES): $(VIEWS_DIR)/%: $(VIEWS_SOURCE)/%
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 

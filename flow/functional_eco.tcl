@@ -271,6 +271,19 @@ report_clock_trees eco1_final
 report_scenes eco1_final
 report_stage eco1_final
 
+# ----------------------------------------------------------------------------
+# Netlist for the equivalence check
+# ----------------------------------------------------------------------------
+# As for the placed netlist, the scan outputs, which the RTL ties low, are
+# left out of a second netlist.
+foreach bterm [$block getBTerms] {
+  if {[string match "$::env(SCAN_OUT_PORT)\\\[*" [$bterm getName]]} {
+    $bterm disconnect
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog $results/eco1_noscan.v
+
 if {$violations > 0} {
   puts "eco: the patched database has $violations router violations"
   exit 1

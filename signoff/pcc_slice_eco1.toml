@@ -132,11 +132,15 @@ reason = "reserved field of the host request header, which the slice ignores"
 
 # Start of the ECO
 # The ECO keeps every start cell in place and the clock tree as it was.
-# Only the cells that the patch removes may be missing.
+# Only the cells that the patch removes may be missing: the 18 gates that
+# eco_patch.py lists as dead in its report.
 [frozen]
 start  = "build/flow/final/pcc_slice.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
+except = [
+          "_076747_", "_076748_", "_076749_", "_076750_", "_076751_", "_076752_",
+          "_076753_", "_076754_", "_076856_", "_076860_", "_076861_", "_076862_",
+          "_076863_", "_076864_", "_076865_", "_076866_", "_076867_", "_076868_"]
 reason = "gates of the old read-data logic of APB read-word bits 0, 14 and 15, which drive nothing once the patch is in"
 
 # Size of the ECO
