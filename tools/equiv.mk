@@ -54,13 +54,14 @@ define equiv_job
 endef
 
 # Only exit 0 passes: 1 is a difference, 2 no answer, 3 to 5 a refusal.
-equiv_run = set -o pipefail; cd -P $(FLOW_DIR) && $(EQUIV) equiv/$(1).yaml 2>&1 | tee $(LOGS_DIR)/$(1).log
+EQUIV_ROOT ?= $(FLOW_DIR)
+equiv_run = set -o pipefail; cd -P $(EQUIV_ROOT) && $(EQUIV) equiv/$(1).yaml 2>&1 | tee $(LOGS_DIR)/$(1).log
 
 comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: synth-equiv equiv equiv-mutant
+.PHONY: synth-equiv equiv equiv-mutant eco1-equiv
 
 # ----------------------------------------------------------------------------
 # Synthesized netlist
@@ -100,3 +101,19 @@ equiv-mutant: synth
 	status=0; ( $(call equiv_run,mutant_equiv) ) || status=$$?; \
 	test $$status = 1 || { echo "equiv-mutant: the changed netlist gave exit $$status, not 1"; exit 1; }; \
 	echo "equiv-mutant: the changed gate was found"
+
+# ----------------------------------------------------------------------------
+# Release 1.1 netlist
+# ----------------------------------------------------------------------------
+# The ECO's routed netlist against the patched RTL, with scan_en held low
+# and the scan outputs left out as for the placed netlist. The job runs in
+# the ECO's own folder, beside its synthesis stages.
+eco1-equiv: EQUIV_ROOT = $(ECO1_DIR)
+eco1-equiv: EQUIV_DIR = $(ECO1_DIR)/equiv
+eco1-equiv: LOGS_DIR = $(ECO1_LOGS)
+eco1-equiv: $(ECO1_ODB)
+	$(SYNTH_EXE) ref --top $(DESIGN_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  --remove-port $(SCAN_OUT_PORT) --findings $(ECO1_REPORTS)/reference_noscan_findings.txt \
+	  -o $(ECO1_RESULTS)/reference_noscan.v $(ECO1_RTL_FILES)
+	$(call equiv_job,results/reference_noscan.v,results/eco1_noscan.v,eco1_equiv,$(ECO1_REPORTS)/reference_noscan_findings.txt,constants: {$(SCAN_ENABLE_PORT): 0})
+	$(call equiv_run,eco1_equiv)
