@@ -220,8 +220,8 @@ def trace(design, hold_cells, directions, macros, outputs, loads):
 # ----------------------------------------------------------------------------
 # Backward walk
 # ----------------------------------------------------------------------------
-# Used only for endpoints that no mode times, such as the registers behind
-# clock gates in shift mode.
+# Used only for endpoints that no mode times, so that the table still
+# attributes their cells while the check fails on them.
 PASSING = re.compile(r"^(BUF|INV|HB|CKINV)")
 
 
@@ -302,6 +302,7 @@ def read_paths(path, endpoints, through_pins):
     """Worst hold path of each endpoint, and through each logic-driving hold cell."""
     paths = {}
     through = {}
+    gates = None
     missing = []
     ended = False
     unit = None
@@ -314,6 +315,8 @@ def read_paths(path, endpoints, through_pins):
                 unit = words[1] if len(words) > 1 else ""
             elif words[0] == "ENDPOINTS":
                 int(words[1])
+            elif words[0] == "GATES" and len(words) == 3:
+                gates = (int(words[1]), int(words[2]))
             elif words[0] == "MISSING":
                 missing.append(words[1])
             elif words[0] == "PATH" and len(words) == 10:
@@ -329,7 +332,7 @@ def read_paths(path, endpoints, through_pins):
                 raise ValueError
         except (ValueError, IndexError):
             raise CannotRun("unparsed line %d of %s: %s" % (number, path, line.strip()[:160]))
-    if not ended:
+    if not ended or gates is None:
         raise CannotRun("%s ends early" % path)
     if unit not in ("ps", "1ps"):
         raise CannotRun("%s gives times in '%s', not ps" % (path, unit))
@@ -338,7 +341,7 @@ def read_paths(path, endpoints, through_pins):
     strange = [name for name in paths if name not in endpoints] + [name for name in through if name not in through_pins]
     if strange:
         raise CannotRun("the session answered for pin %s, which was not asked for" % strange[0])
-    return paths, through
+    return paths, through, gates
 
 
 # ----------------------------------------------------------------------------
@@ -394,6 +397,7 @@ def main():
     parser.add_argument("--top", default="pcc_slice")
     parser.add_argument("--corner", default="FF")
     parser.add_argument("--pattern", default=HOLD_PATTERN, help="instance names of hold cells (whole name)")
+    parser.add_argument("--scan-enable", default="scan_en", help="scan enable port, freed at the clock gates")
     parser.add_argument("--worst", type=int, default=5, help="most-buffered endpoints listed per class")
     parser.add_argument("--out", default=checklib.BUILD_DIR, help="folder for the sessions' files")
     args = parser.parse_args()
@@ -468,13 +472,17 @@ def main():
         out_file = os.path.join(out_dir, "%s_%s.txt" % (mode, args.corner))
         checklib.timing_session("hold_classes.tcl", args, args.corner, mode, modes[mode], spef,
                                 out_file, {"CHECK_ENDPOINTS": endpoint_file, "CHECK_THROUGH": through_file,
-                                           "CHECK_PROPAGATE": "1"})
+                                           "CHECK_PROPAGATE": "1", "CHECK_SCAN_ENABLE": args.scan_enable})
         return read_paths(out_file, endpoints, through_pins)
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(args.jobs, len(MODES)))) as pool:
         sessions = dict(zip(MODES, pool.map(run, MODES)))
     timing = {endpoint: {mode: sessions[mode][0][endpoint] for mode in MODES if endpoint in sessions[mode][0]}
               for endpoint in endpoints}
+    for mode in MODES:
+        gates, held = sessions[mode][2]
+        if gates:
+            print("%s: scan enable held at %d pins, %d clock gates left free" % (mode, held, gates))
 
     # Chains into logic take the endpoint of the worst hold path through
     # their last cell, in the mode where it is tighter.
@@ -579,7 +587,10 @@ def main():
                                                                    path["launch"], path["capture"], arrival[0],
                                                                    arrival[1], endpoint, path["start"]))
 
-    return checklib.finish("hold_classes", [])
+    # A hold cell in front of a pin that neither mode checks was placed for
+    # a path that sign-off does not judge, or the sessions lost a clock.
+    return checklib.finish("hold_classes", ["%s has no hold check in either mode" % endpoint
+                                            for endpoint in untimed])
 
 
 if __name__ == "__main__":

@@ -8,6 +8,45 @@ fconfigure $out -buffering line
 puts $out "UNIT [sta::unit_scale_suffix time]"
 
 # ----------------------------------------------------------------------------
+# Scan enable at the clock gates
+# ----------------------------------------------------------------------------
+# The timer passes no rising edge through a clock gate whose SE is held at
+# 1, so in shift the registers behind the gates would have no hold check,
+# although the layout's own timing checks them. The scan enable's constant
+# is moved from its port to the other loads of its buffer tree, as in the
+# written shift view, which leaves the gates' SE pins free.
+set held [dict create]
+set gates 0
+set enable [[ord::get_db_block] findBTerm $::env(CHECK_SCAN_ENABLE)]
+set nets [expr {$enable eq "NULL" ? {} : [get_nets [[$enable getNet] getName]]}]
+while {[llength $nets]} {
+  set net [lindex $nets end]
+  set nets [lrange $nets 0 end-1]
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set instance [get_cells -of_objects $pin]
+    set cell [get_lib_cells -of_objects $instance]
+    set outputs [get_pins -of_objects $instance -filter "direction == output"]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      lappend nets {*}[get_nets -of_objects $outputs]
+      continue
+    }
+    set value [sta::pin_sim_logic_value $pin]
+    if {1 in [lmap output $outputs {sta::is_clock $output}]} {
+      incr gates [expr {$value eq "1"}]
+    } elseif {$value in {0 1}} {
+      dict lappend held $value $pin
+    }
+  }
+}
+if {$gates} {
+  unset_case_analysis [get_ports $::env(CHECK_SCAN_ENABLE)]
+  dict for {value pins} $held {
+    set_case_analysis $value $pins
+  }
+}
+puts $out "GATES $gates [llength [concat {*}[dict values $held]]]"
+
+# ----------------------------------------------------------------------------
 # Endpoints
 # ----------------------------------------------------------------------------
 # Names come from the netlist. Brackets in an instance name are escaped to

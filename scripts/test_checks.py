@@ -101,6 +101,23 @@ class HoldClassesTest(CheckCase):
                                  "--sdc", "shift=" + case("small_layout", "shift.sdc"), "--out", OUT),
                              "hold cell hold1 drives nothing")
 
+    def gated_run(self, shift_sdc):
+        return run("hold_classes.py", "--def", case("hold_classes", "gated.def"),
+                   "--netlist", case("hold_classes", "gated.v"),
+                   "--sdc", "func=" + case("hold_classes", "func.sdc"),
+                   "--sdc", "shift=" + case("hold_classes", shift_sdc),
+                   "--clock-tree-built", "--out", os.path.join(OUT, "gated"))
+
+    # The scan input behind a clock gate is checked in shift only.
+    def test_gated_scan_input(self):
+        result = self.gated_run("shift.sdc")
+        self.assertPasses(result)
+        self.assertIn("1 clock gates left free", result[1])
+        self.assertIn("without a hold check in either mode, classed by the netlist: 0", result[1])
+
+    def test_unchecked_endpoint(self):
+        self.assertMisses(self.gated_run("unchecked.sdc"), "u_reg0/SI has no hold check in either mode")
+
 
 # ----------------------------------------------------------------------------
 # Timing checks on small placed layouts
@@ -221,11 +238,11 @@ class FifoLatencyTest(CheckCase):
 # Hand-off views
 # ----------------------------------------------------------------------------
 class ViewLoadTest(CheckCase):
-    def views_run(self, name, func_sdc):
+    def views_run(self, name, sdc, mode="func"):
         folder = os.path.join(OUT, "views_" + name)
         shutil.rmtree(folder, ignore_errors=True)
         shutil.copytree(case("view_missing_pin"), folder)
-        shutil.copy(case("view_missing_pin", func_sdc), os.path.join(folder, "pcc_slice_func.sdc"))
+        shutil.copy(case("view_missing_pin", sdc), os.path.join(folder, "pcc_slice_%s.sdc" % mode))
         return run("view_load.py", "--views", folder, "--top", case("view_missing_pin", "view_top.v"),
                    "--out", folder)
 
@@ -237,6 +254,13 @@ class ViewLoadTest(CheckCase):
         self.assertEqual(code, checklib.CANNOT_RUN, output)
         self.assertIn("view_load: FAIL", output)
         self.assertIn("pin 'u_core_gone/D' not found", output)
+
+    # The shift view stops the clock of the input register, as a clock gate
+    # held open by case analysis does in OpenSTA.
+    def test_untimed_port(self):
+        result = self.views_run("untimed_port", "untimed_port.sdc", "shift")
+        self.assertMisses(result, "shift slow: no path for clk_core in setup")
+        self.assertIn("0/1", result[1])
 
 
 if __name__ == "__main__":

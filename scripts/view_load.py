@@ -162,7 +162,7 @@ def top_constraints(path, commands, budgets, references=None, derate=False):
 # Sessions
 # ----------------------------------------------------------------------------
 def read_result(path):
-    result = {"slack": {}, "nopath": set(), "reference": {}, "unit": None, "instances": 0}
+    result = {"slack": {}, "nopath": set(), "timed": {}, "reference": {}, "unit": None, "instances": 0}
     ended = False
     for number, line in enumerate(open(path), 1):
         words = line.split()
@@ -175,6 +175,8 @@ def read_result(path):
                 result["instances"] = int(words[1])
             elif words[0] == "SLACK":
                 result["slack"][tuple(words[1:4])] = (float(words[4]), words[5], words[6])
+            elif words[0] == "TIMED":
+                result["timed"][tuple(words[1:4])] = (int(words[4]), int(words[5]))
             elif words[0] == "NOPATH":
                 result["nopath"].add(tuple(words[1:4]))
             elif words[0] == "REFERENCE":
@@ -336,21 +338,26 @@ def main():
 
     # Slack by port group
     print()
-    print("%-6s %-6s %-8s %-10s %-4s %-6s %10s  %s" % ("view", "mode", "corner", "clock", "dir", "check", "slack ps",
-                                                       "worst path"))
+    print("%-6s %-6s %-8s %-10s %-4s %-6s %9s %10s  %s" % ("view", "mode", "corner", "clock", "dir", "check", "ports",
+                                                           "slack ps", "worst path"))
     for session in sessions:
         kind, mode, corner, _ = session
         result = results[session][0]
         if not result:
             continue
-        for key in sorted(result["slack"]):
-            slack, start, end = result["slack"][key]
-            print("%-6s %-6s %-8s %-10s %-4s %-6s %10.1f  %s -> %s" % (kind, mode, corner, key[0], key[1], key[2],
-                                                                     slack, start, end))
-        for key in sorted(result["nopath"]):
-            print("%-6s %-6s %-8s %-10s %-4s %-6s %10s" % (kind, mode, corner, key[0], key[1], key[2], "no path"))
+        for key in sorted(set(result["slack"]) | result["nopath"]):
+            ports = "%d/%d" % result["timed"][key] if key in result["timed"] else "-"
+            if key in result["slack"]:
+                slack, start, end = result["slack"][key]
+                print("%-6s %-6s %-8s %-10s %-4s %-6s %9s %10.1f  %s -> %s"
+                      % (kind, mode, corner, key[0], key[1], key[2], ports, slack, start, end))
+            else:
+                print("%-6s %-6s %-8s %-10s %-4s %-6s %9s %10s" % (kind, mode, corner, key[0], key[1], key[2], ports,
+                                                                  "no path"))
 
-    # Groups left untimed, as a top level reading the view would leave them
+    # Groups left untimed, as a top level reading the view would leave them.
+    # A group without a timed path is a fault of the view even where the
+    # sign-off command times it, since the top level reads the view.
     untimed = []
     for session in flat_sessions:
         result = results[session][0]
@@ -406,16 +413,14 @@ def main():
     for difference in differences:
         print("DIFFERENCE: " + difference)
     print("%d difference%s beyond %.1f ps" % (len(differences), "" if len(differences) == 1 else "s", args.tolerance))
-    for group in untimed:
-        print("UNTIMED: " + group)
-
     if failures:
+        for group in untimed:
+            print("UNTIMED: " + group)
         for failure in failures:
             print("ERROR: " + failure)
         print("view_load: FAIL (%d error%s)" % (len(failures), "" if len(failures) == 1 else "s"))
         return checklib.CANNOT_RUN
-    print("view_load: PASS")
-    return checklib.PASS
+    return checklib.finish("view_load", untimed)
 
 
 if __name__ == "__main__":

@@ -49,6 +49,14 @@ foreach {clock direction ports} $view_groups {
                      [get_full_name [get_property $path endpoint]]]
       }
     }
+    set timed 0
+    foreach port [get_ports $ports] {
+      set slack [get_property $port slack_$delay]
+      if {[string is double -strict $slack] && abs($slack) < 1e30} {
+        incr timed
+      }
+    }
+    puts $out "TIMED $clock $direction $check $timed [llength [get_ports $ports]]"
     if {$worst eq ""} {
       puts $out "NOPATH $clock $direction $check"
     } else {
