@@ -1,3 +1,70 @@
+diff --git a/tb/README.rst b/tb/README.rst
+index b61aa4a..ad204d5 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -56,7 +56,8 @@ and 300 ns. With ``reorder`` set, any due response may go next. While
+ response. The model fails the run on a second write to a line with one
+ outstanding, on a reused tag, on split write framing, and on any response
+ that ``media_rsp_ready`` does not take while the media domain is out of
+-reset.
++reset. With ``hold_acks`` set, write acknowledgements wait and read data
++still returns.
+ 
+ 3. Checks
+ =========
+@@ -98,8 +99,29 @@ resets                          no transfer and no ready on a port after 6 cycle
+                                 walk after rst_core_n
+ port protocol                   valid and payload held until the transfer; control
+                                 outputs known once the first reset has acted
++STATUS log full and             compared only where the bench knows the bit in
++writeback full                  every core cycle in which the read can sample
+ =============================== ===============================================
+ 
++A read of STATUS samples in the core cycle that begins at the second or
++third clk_core edge after the pclk edge that takes psel and penable. The
++bench notes that pclk edge and the clk_core edges around it, and compares
++bits 14 and 15 only where the state that sets them is held, by withheld
++media acknowledgements, from a port event before the earliest of those
++cycles until the read completes. The port events are listed below.
++
++================================ ==============================================
++State                            Known from
++================================ ==============================================
++255 or 256 log entries unwalked  the acknowledgement of the write that turned
++                                 the last page dirty
++a log entry walked               the first DRAM read of the drain in the sets
++                                 of the full epoch
++16 or 32 eviction entries held   the 16th DRAM read of each victim's set
++eviction entries freed           the first media read of the fill that waits
++                                 for the victim's last acknowledgement
++================================ ==============================================
++
+ A write whose response is lost in a reset may or may not have been
+ applied, so both outcomes are accepted until the line is written again.
+ 
+@@ -136,7 +158,9 @@ test=fill_evict                     critical line first; DRAM writes of a clean
+ test=fence                          empty fence; fence behind a queued write (F1, P5);  DR-5, DR-6,
+                                     six fences against slow media (F4, F5); fence under DR-14
+                                     a hit stream with a latency bound (F8); full log
+-                                    (B6)
++                                    (B6); STATUS log full at 255 and 256 unwalked
++                                    entries and after the drain walks one, under
++                                    read traffic
+ test=ecc +media_phase=1             single and double tag errors on clean and dirty     DR-10, DR-9
+                                     entries, with and without a fence waiting (S5, F7);
+                                     POISONn written by software
+@@ -159,7 +183,10 @@ test=hazard                         same line, page and set back to back (L1 to
+ test=apb                            map, slave errors, read-only writes, counters,      
+                                     framing errors, reserved ops and other slices,
+                                     STATUS, POISONn written and read back, aliases
+-                                    with address bit 9 set, access across a core reset
++                                    with address bit 9 set, access across a core reset;
++                                    STATUS writeback full with 16 and 32 eviction
++                                    entries held and after acknowledgements, under
++                                    read traffic
+ test=random +seed=1                 random traffic on 18 pages in 3 sets with           DR-9
+ test=random +seed=2 +media_phase=1  back-pressure, reordered media, one port reset
+ test=directed +media_phase=1        three groups, every domain reset between them: one  DR-14 to DR-18,
 diff --git a/tb/apb_agent.sv b/tb/apb_agent.sv
 index d732024..9a4daeb 100644
 --- a/tb/apb_agent.sv
