@@ -22,14 +22,38 @@ Every figure in these notes comes from the release database of release
 1.0, which ``make signoff`` rebuilt from a fresh clone of commit 18dd833
 in run R19, unless another run is named.
 
+1.1 Release 1.1
+---------------
+
+Release 1.1 is release 1.0 changed by a functional ECO on its routed
+database (run R20). STATUS bit 14 reads 1 while the epoch log is full,
+STATUS bit 15 reads 1 while every writeback entry is allocated, and ID
+reads 0x5043_0101 (interface, section 5). For the top level nothing else
+changes. Ports, pin shapes, pin order, outline, clock tree and the place
+of every release 1.0 cell are those of release 1.0, which the sign-off
+command's frozen check confirmed. The ECO added 82 cells on the
+west side, between x = 28 and 50 um and y = 31 and 100 um, and removed
+18, all of them in the APB read-data logic. Slack, clock latency and
+skew moved by less than 0.2 ps, so the clock arrivals, port budgets and
+hold figures of these notes hold for both releases.
+
+The shift-mode SDC view of release 1.1 holds the scan flops' SE pins at 1
+where release 1.0's held the scan_en port. The 19 clock gates' SE pins are
+left free, because OpenSTA passes no rising clock edge through a gate
+whose SE is held at 1. A fresh OpenSTA session then times the host and
+media ports in shift mode, which it could not with release 1.0's view.
+The func view is written exactly as before.
+
 2. Hand-off views
 =================
 
 2.1 Contents
 ------------
 
-``make views`` builds the views below from the routed database into
-``build/flow/views``. None of them is kept in the repository.
+``make views`` builds the views below from the release 1.1 database into
+``build/eco1/views``, and ``make views-1.0`` builds release 1.0's from its
+own database into ``build/flow/views``. None of them is kept in the
+repository.
 
 ===================== ============================================ ============ ==========================================
 File                  Contents                                     Mode, corner Leaves out
@@ -91,11 +115,14 @@ to 76 ps too optimistic for setup and 58 ps for hold. Without the
 derates, the outputs read 24 to 36 ps too optimistic for setup and 12 to
 13 ps for hold.
 
-In shift mode OpenSTA finds no path on the host and media ports in the
-SDC view. Their budgets count from a clk_link and a clk_media reference
-register behind clock gates that scan_en holds open, and OpenSTA passes
-no clock edge through a gate whose enable is held at 1. The sign-off
-command times those ports and passes them (run R19).
+In release 1.0's shift-mode SDC view OpenSTA finds no path on the host
+and media ports. Their budgets count from a clk_link and a clk_media
+reference register behind clock gates whose SE pin the view holds at 1
+through scan_en, and OpenSTA passes no rising edge through such a gate.
+Release 1.1's view holds the scan flops' SE pins instead (section 1.1).
+Read from it on the release 1.0 netlist and the sign-off parasitics, the
+host and media groups are all timed in shift mode, with worst hold slacks
+of 20.1 ps (host inputs) and 16.3 ps (media inputs) at FF.
 
 The model's worst port slacks of run R19, read as above, are compared
 with flat timing below (ps, setup at SS and hold at FF, func).
@@ -263,7 +290,9 @@ domain, so a chain can be shifted with all four clock pins in phase even
 though the trees differ by up to their skew. Within each domain the flops
 of one clock-tree leaf are neighbours in the chain. Clock gates are
 transparent while ``scan_en`` is 1. The shift-mode SDC holds ``scan_en``
-at 1 by case analysis and clocks all four pins at 10 ns. Only the
+at 1 by case analysis and clocks all four pins at 10 ns. The written
+shift view of release 1.1 holds the 18,482 scan flops' SE pins at 1 in
+place of the port, for the reason given in section 1.1. Only the
 functional and shift modes are constrained in the hand-off, and a capture
 mode is not part of it.
 

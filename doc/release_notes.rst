@@ -6,7 +6,64 @@
 Pumice-PCC slice release notes
 ==============================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 changes the function of release 1.0 by an ECO on its routed
+database, as a block does after hand-off. STATUS bit 14 reads 1 while the
+epoch log is full, STATUS bit 15 reads 1 while every writeback entry is
+allocated, and ID reads 0x5043_0101. The interface (section 5) states
+when each bit rises and falls and when a read samples it. Release 1.0's
+sources, testbench and layout scripts are unchanged, and the change
+stands as patches in ``eco/`` that make applies to a copy of the tree.
+
+1.1 Contents
+------------
+
+The release consists of the repository at the commit named in the README
+and the views that ``make views`` builds from the ECO database.
+
+=============================== ==================================================
+Item                            Where
+=============================== ==================================================
+RTL, testbench and model        ``eco/*.patch``, applied by ``make eco-tree`` to
+patches                         ``build/eco1/tree``
+ECO stage                       ``flow/eco_patch.py``, ``flow/functional_eco.tcl``,
+                                ``make eco`` into ``build/eco1/final``
+Sign-off configuration          ``signoff/pcc_slice_eco1.toml``
+GDS, routed netlist, SPEF       ``build/eco1/views`` after ``make views``
+LEF abstract, Liberty, SDC      ``build/eco1/views``
+Run record                      ``runs/r20_release_1_1.rst``
+=============================== ==================================================
+
+1.2 The ECO
+-----------
+
+The patch adds 82 cells and removes 18. No release 1.0 cell moved or
+changed size, the clock tree and the scan chains are unchanged, and 247
+nets were routed again (run R20). Slack, clock latency and skew moved by
+less than 0.2 ps.
+
+1.3 Known limitations
+---------------------
+
+Limitations 1, 2 and 4 to 8 of release 1.0 (section 2.3) hold for release
+1.1 too. Limitation 3 is removed: the shift-mode SDC view holds the scan
+flops' SE pins at 1 in place of the scan_en port, so a fresh OpenSTA
+session times the host and media ports in shift mode, and the view check
+fails on any port group with no timed path. The limitations below are new.
+
+1. The release 1.1 run R20 was made on a working copy whose release 1.0
+   database had been built from a fresh clone in run R19, not from a
+   fresh clone of the release 1.1 commit. Its record figures were
+   written by that run (``--record``), not compared with an earlier one.
+2. The release 1.0 configuration was not run again on the release 1.1
+   commit. Its layout and configuration are those of run R19.
+3. The list of changed registers (``eco/registers.txt``) is written by
+   hand from the RTL patch. The ECO script's random-pattern comparison of
+   the other registers is no proof; the equivalence checks are.
+
+2. Release 1.0
 ==============
 
 Release 1.0 hands ``pcc_slice`` to chip integration. Its database is the
@@ -15,7 +72,7 @@ in run R19, with an empty build folder and 8 threads. The sign-off command
 ended SIGNOFF PASS on it, every own check passed, and the pending list is
 empty.
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release consists of the repository at that commit and the views that
@@ -37,7 +94,7 @@ Integration notes               ``doc/integration.rst``
 Run records                     ``runs/``, R19 for this release
 =============================== ==================================================
 
-1.2 Main figures
+2.2 Main figures
 ----------------
 
 The main figures of run R19 are listed below. The README gives every
@@ -60,7 +117,7 @@ Static IR drop, worst rail      1.79%
 Power at TT, sustained workload 65.8 mW (estimate)
 =============================== ======================================
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
 The limitations below are known at this release.

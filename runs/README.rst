@@ -37,6 +37,7 @@ R16   f9ad668           sign-off      +17.4     0        +6.4      0          0 
 R17   1d5aa44           sign-off      +17.4     0        +6.4      0          0       11,810        r17_release.rst
 R18   f7fade6 + change  bench         n/a       n/a      n/a       n/a        n/a     n/a           r10_mutants.rst
 R19   18dd833           sign-off      +17.4     0        +6.4      0          0       11,810        r19_release.rst
+R20   36679cc       ECO sign-off  +17.5     0        +6.5      0          0       11,816        r20_release_1_1.rst
 ===== ================= ============= ========= ======== ========= ========== ======= ============= ===============
 
 "before ec0fe80" marks runs on the working tree while the core units were
@@ -71,3 +72,8 @@ the release candidate 1d5aa44, and R19 the release run of release 1.0 on
 commit 18dd833, which repeated R17's layout and figures. R18 ran the bench and the
 mutants check with the case that kills mutant 97, added after the
 release.
+
+R20 is the release 1.1 functional ECO on the release 1.0 database of
+R19, signed off by the release 1.1 configuration with ``--record``, which
+wrote its rows of signoff.csv. It ran in a working copy of the commit
+named, not in a fresh clone (see the record).

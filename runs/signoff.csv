@@ -24,3 +24,28 @@ pcc_slice,setup_slack_ns,0.017435
 pcc_slice,synth_cells,55176
 pcc_slice,timed_endpoints,77728
 pcc_slice,wire_length_um,819392
+pcc_slice_eco1,bench_drain_cycles_per_line,4
+pcc_slice_eco1,bench_drain_cycles_per_line_600ns,4.123
+pcc_slice_eco1,bench_epoch_gap_cycles,310
+pcc_slice_eco1,bench_evict_cycles_per_line,9.228
+pcc_slice_eco1,bench_fence_latency_under_hits_ns,2893
+pcc_slice_eco1,bench_hit_cycles_per_line,2
+pcc_slice_eco1,bench_hit_cycles_per_line_during_drain,2.523
+pcc_slice_eco1,bench_host_hit_cycles_per_line,2
+pcc_slice_eco1,bench_host_to_dram_read_cycles,8.95
+pcc_slice_eco1,bench_host_to_dram_write_cycles,10.22
+pcc_slice_eco1,bench_miss_mix_cycles_per_line,3.875
+pcc_slice_eco1,bench_mixed_cycles_per_line,1.704
+pcc_slice_eco1,cell_area_um2,11815.5
+pcc_slice_eco1,core_area_um2,53497.3
+pcc_slice_eco1,die_area_um2,54515.6
+pcc_slice_eco1,excepted_endpoints,1754
+pcc_slice_eco1,exceptions,26
+pcc_slice_eco1,hold_slack_ns,0.006527
+pcc_slice_eco1,max_delays_ns,6.176
+pcc_slice_eco1,period_ns,1.176
+pcc_slice_eco1,power_mw,65.7701
+pcc_slice_eco1,setup_slack_ns,0.017483
+pcc_slice_eco1,synth_cells,55223
+pcc_slice_eco1,timed_endpoints,77728
+pcc_slice_eco1,wire_length_um,820481
