@@ -26,7 +26,8 @@ in run R19, unless another run is named.
 ---------------
 
 Release 1.1 is release 1.0 changed by a functional ECO on its routed
-database (run R20). STATUS bit 14 reads 1 while the epoch log is full,
+database (run R20), signed off in run R21 from a fresh clone, which
+rebuilt both layouts and views identically. STATUS bit 14 reads 1 while the epoch log is full,
 STATUS bit 15 reads 1 while every writeback entry is allocated, and ID
 reads 0x5043_0101 (interface, section 5). For the top level nothing else
 changes. Ports, pin shapes, pin order, outline, clock tree and the place

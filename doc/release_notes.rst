@@ -33,7 +33,8 @@ ECO stage                       ``flow/eco_patch.py``, ``flow/functional_eco.tcl
 Sign-off configuration          ``signoff/pcc_slice_eco1.toml``
 GDS, routed netlist, SPEF       ``build/eco1/views`` after ``make views``
 LEF abstract, Liberty, SDC      ``build/eco1/views``
-Run record                      ``runs/r20_release_1_1.rst``
+Run records                     ``runs/r20_release_1_1.rst`` (the ECO),
+                                ``runs/r21_release_1_1_clean.rst`` (sign-off)
 =============================== ==================================================
 
 1.2 The ECO
@@ -44,6 +45,13 @@ changed size, the clock tree and the scan chains are unchanged, and 247
 nets were routed again (run R20). Slack, clock latency and skew moved by
 less than 0.2 ps.
 
+Release 1.1 is signed off by run R21: ``make signoff`` on a fresh clone
+of commit 0480c8d with an empty build folder rebuilt release 1.0, ran the
+ECO on it, and ended SIGNOFF PASS in both configurations (release 1.0
+with 29 checks, release 1.1 with 30, their record checks comparing every
+recorded figure), with every own check passing on both layouts. The
+layouts, views and figures equal those of runs R19 and R20.
+
 1.3 Known limitations
 ---------------------
 
@@ -53,15 +61,20 @@ flops' SE pins at 1 in place of the scan_en port, so a fresh OpenSTA
 session times the host and media ports in shift mode, and the view check
 fails on any port group with no timed path. The limitations below are new.
 
-1. The release 1.1 run R20 was made on a working copy whose release 1.0
-   database had been built from a fresh clone in run R19, not from a
-   fresh clone of the release 1.1 commit. Its record figures were
-   written by that run (``--record``), not compared with an earlier one.
-2. The release 1.0 configuration was not run again on the release 1.1
-   commit. Its layout and configuration are those of run R19.
-3. The list of changed registers (``eco/registers.txt``) is written by
+1. The list of changed registers (``eco/registers.txt``) is written by
    hand from the RTL patch. The ECO script's random-pattern comparison of
    the other registers is no proof; the equivalence checks are.
+2. The testbench checks that STATUS bits 14 and 15 clear only after a
+   later port event that implies the release, so a design that cleared
+   them late would pass. Bit 15 is exercised with eviction lines only,
+   not with drain lines or lines cancelled by a media reset, and the rule
+   that a write waits while the log is full is not checked through bit
+   14. The reference model bounds bit 14 only from above and does not
+   model bit 15.
+3. Release 1.0's views, when ``make views-1.0`` writes them again from
+   the current commits, carry the changed shift-mode SDC view; the views
+   handed off with release 1.0 are those of run R19, whose shift view
+   leaves the host and media ports untimed (section 2.3, limitation 3).
 
 2. Release 1.0
 ==============

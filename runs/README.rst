@@ -37,7 +37,8 @@ R16   f9ad668           sign-off      +17.4     0        +6.4      0          0 
 R17   1d5aa44           sign-off      +17.4     0        +6.4      0          0       11,810        r17_release.rst
 R18   f7fade6 + change  bench         n/a       n/a      n/a       n/a        n/a     n/a           r10_mutants.rst
 R19   18dd833           sign-off      +17.4     0        +6.4      0          0       11,810        r19_release.rst
-R20   36679cc       ECO sign-off  +17.5     0        +6.5      0          0       11,816        r20_release_1_1.rst
+R20   36679cc           ECO sign-off  +17.5     0        +6.5      0          0       11,816        r20_release_1_1.rst
+R21   0480c8d           two sign-offs +17.5     0        +6.5      0          0       11,816        r21_release_1_1_clean.rst
 ===== ================= ============= ========= ======== ========= ========== ======= ============= ===============
 
 "before ec0fe80" marks runs on the working tree while the core units were
@@ -76,4 +77,9 @@ release.
 R20 is the release 1.1 functional ECO on the release 1.0 database of
 R19, signed off by the release 1.1 configuration with ``--record``, which
 wrote its rows of signoff.csv. It ran in a working copy of the commit
-named, not in a fresh clone (see the record).
+named, not in a fresh clone (see the record). R21 is ``make signoff`` on
+a fresh clone of 0480c8d with an empty build folder, 8 threads: it
+rebuilt release 1.0 and the ECO, both configurations ended SIGNOFF PASS
+with their record checks comparing (27 of 27 figures each, equal to the
+recorded rows of release 1.0 and of R20), every own check passed on both layouts, and both layouts
+equal those of R19 and R20. Its row gives release 1.1's figures.
