@@ -3,11 +3,31 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# Each functional mode file names its speed grade: 850mhz for releases 1.0
+# and 1.1, 1ghz for release 1.2. The grade sets the clk_core period in ps;
+# clk_media is clk_core divided by 2. clk_link and pclk are the same in
+# every grade, and so is shift mode.
+if {$sdc_mode eq "func"} {
+    if {![info exists sdc_grade]} {
+        error "clocks.sdc: the functional mode file sets no sdc_grade"
+    }
+    switch -- $sdc_grade {
+        850mhz  { set core_period 1176 }
+        1ghz    { set core_period 1000 }
+        default { error "clocks.sdc: unknown speed grade $sdc_grade" }
+    }
+    set media_period [expr {2 * $core_period}]
+}
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
 if {$sdc_mode eq "func"} {
-    create_clock -name clk_core  -period 1176  [get_ports clk_core]
+    create_clock -name clk_core  -period $core_period  [get_ports clk_core]
     create_clock -name clk_link  -period 1000  [get_ports clk_link]
     create_clock -name pclk      -period 10000 [get_ports pclk]
 
@@ -15,11 +35,12 @@ if {$sdc_mode eq "func"} {
     # on its own pin. It is a plain clock in phase with clk_core, so the two
     # are timed together. Either alignment of its edges gives the same
     # tightest pair, one clk_core period apart.
-    create_clock -name clk_media -period 2352  [get_ports clk_media]
+    create_clock -name clk_media -period $media_period  [get_ports clk_media]
 
-    # Setup uncertainty, 3% of each period rounded up to 0.1 ps
-    set_clock_uncertainty -setup 35.3  [get_clocks clk_core]
-    set_clock_uncertainty -setup 70.6  [get_clocks clk_media]
+    # Setup uncertainty, 3% of each period rounded up to 0.1 ps: 35.3 and
+    # 70.6 ps at 850 MHz, 30.0 and 60.0 ps at 1 GHz
+    set_clock_uncertainty -setup [expr {ceil($core_period * 3 / 10.0) / 10.0}]  [get_clocks clk_core]
+    set_clock_uncertainty -setup [expr {ceil($media_period * 3 / 10.0) / 10.0}] [get_clocks clk_media]
     set_clock_uncertainty -setup 30.0  [get_clocks clk_link]
     set_clock_uncertainty -setup 300.0 [get_clocks pclk]
 } else {

@@ -58,7 +58,7 @@ set response_entries [get_cells {u_host_link.u_rsp_fifo.g_entry*.data_q*}]
 set core_registers   [all_registers -cells -edge_triggered -clock clk_core]
 set link_registers   [all_registers -cells -edge_triggered -clock clk_link]
 set pclk_registers   [all_registers -cells -edge_triggered -clock pclk]
-set_max_delay 1176 -ignore_clock_latency -from $request_entries -to $core_registers
+set_max_delay $core_period -ignore_clock_latency -from $request_entries -to $core_registers
 set_false_path -hold -from $request_entries -to $core_registers
 set_max_delay 1000 -ignore_clock_latency -from $response_entries -to $link_registers
 set_false_path -hold -from $response_entries -to $link_registers
@@ -69,9 +69,9 @@ set_false_path -hold -from $response_entries -to $link_registers
 
 # Request and acknowledge levels of the handshake enter two-flop
 # synchronizers. One period of the faster clock (clk_core) is the bound.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to [first_stages clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [first_stages clk_core]
 set_false_path -hold -from [get_clocks pclk] -to [first_stages clk_core]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [first_stages pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [first_stages pclk]
 set_false_path -hold -from [get_clocks clk_core] -to [first_stages pclk]
 
 # The access address and data are launched with the request and held until
@@ -80,9 +80,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [first_stages pclk]
 # its synchronizer's first stage, so one clk_core period is the bound.
 set access_fields [get_cells {u_apb.access_addr* u_apb.access_write* u_apb.access_wdata*}]
 set read_fields   [get_cells {u_apb.read_word* u_apb.read_error*}]
-set_max_delay 1176 -ignore_clock_latency -from $access_fields -to $core_registers
+set_max_delay $core_period -ignore_clock_latency -from $access_fields -to $core_registers
 set_false_path -hold -from $access_fields -to $core_registers
-set_max_delay 1176 -ignore_clock_latency -from $read_fields -to $pclk_registers
+set_max_delay $core_period -ignore_clock_latency -from $read_fields -to $pclk_registers
 set_false_path -hold -from $read_fields -to $pclk_registers
 
 # ----------------------------------------------------------------------------

@@ -3,6 +3,8 @@
 # ============================================================================
 
 set sdc_mode func
+# Releases 1.0 and 1.1: clk_core at 850 MHz
+set sdc_grade 850mhz
 set constraints_dir [file dirname [info script]]
 
 source [file join $constraints_dir clocks.sdc]
