@@ -49,6 +49,9 @@ export CORE_UTILIZATION   = 52
 # Width over height of the die, long edge north
 export DIE_ASPECT         = 1.4
 export CORE_MARGIN        = 1.08
+# Rows and sites of the core, when a frame is given instead of the target
+export CORE_ROWS          ?=
+export CORE_SITES         ?=
 export TAP_CELL_NAME      = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE       = 25
 export MACRO_ROWS_HALO_X  = 2.0

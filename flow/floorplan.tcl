@@ -49,6 +49,13 @@ set row_h  [expr {[$site getHeight] / double($dbu)}]
 set rows   [expr {int(round(($die_h - 2 * $m) / $row_h))}]
 set sites  [expr {int(round(($r * $die_h - 2 * $m) / $site_w))}]
 
+# A later grade keeps the frame of the release it replaces, whatever its
+# cell area, so that its outline, macros and pins stay where they were.
+if {$::env(CORE_ROWS) ne "" || $::env(CORE_SITES) ne ""} {
+  set rows  $::env(CORE_ROWS)
+  set sites $::env(CORE_SITES)
+}
+
 initialize_floorplan -rows $rows -sites $sites -core_space $m -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 
