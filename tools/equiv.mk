@@ -61,7 +61,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: synth-equiv equiv equiv-mutant eco1-equiv
+.PHONY: synth-equiv equiv equiv-mutant eco1-equiv grade-restructure-equiv
 
 # ----------------------------------------------------------------------------
 # Synthesized netlist
@@ -117,3 +117,22 @@ eco1-equiv: $(ECO1_ODB)
 	  -o $(ECO1_RESULTS)/reference_noscan.v $(ECO1_RTL_FILES)
 	$(call equiv_job,results/reference_noscan.v,results/eco1_noscan.v,eco1_equiv,$(ECO1_REPORTS)/reference_noscan_findings.txt,constants: {$(SCAN_ENABLE_PORT): 0})
 	$(call equiv_run,eco1_equiv)
+
+# ----------------------------------------------------------------------------
+# Release 1.2 against release 1.1
+# ----------------------------------------------------------------------------
+# A grade patch that only restructures logic keeps every register and port
+# of release 1.1, so the grade's synthesized netlist must be equal to
+# release 1.1's RTL. The job runs in the grade's flow folder, beside the
+# grade's synthesis stages.
+GRADE11_REFERENCE = results/release11_reference.v
+GRADE11_FINDINGS  = $(GRADE_FLOW_DIR)/reports/release11_reference_findings.txt
+
+grade-restructure-equiv: EQUIV_ROOT = $(GRADE_FLOW_DIR)
+grade-restructure-equiv: EQUIV_DIR = $(GRADE_FLOW_DIR)/equiv
+grade-restructure-equiv: LOGS_DIR = $(GRADE_FLOW_DIR)/logs
+grade-restructure-equiv: grade-synth eco-tree
+	$(SYNTH_EXE) ref --top $(DESIGN_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  --findings $(GRADE11_FINDINGS) -o $(GRADE_FLOW_DIR)/$(GRADE11_REFERENCE) $(ECO1_RTL_FILES)
+	$(call equiv_job,$(GRADE11_REFERENCE),results/1_synth.v,restructure_equiv,$(GRADE11_FINDINGS))
+	$(call equiv_run,restructure_equiv)
