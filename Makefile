@@ -9,7 +9,7 @@ THREADS    ?= 4
 CONFIG     := signoff/pcc_slice.toml
 PYTHON     ?= python3
 
-.PHONY: all ci deps bench model model-test flow-ci early floorplan-check signoff signoff-1.0 signoff-1.1 views views-1.0 clean
+.PHONY: all ci deps bench model model-test flow-ci early floorplan-check signoff signoff-1.0 signoff-1.1 signoff-1.2 views views-1.0 clean
 
 all: flow-ci
 
@@ -22,6 +22,7 @@ include flow/flow.mk
 include tests/faults.mk
 include tests/mutants.mk
 include flow/eco.mk
+include flow/grade.mk
 
 # ----------------------------------------------------------------------------
 # Verification
@@ -45,13 +46,14 @@ model-test:
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
-ci: model-test checks-test model-faults mutant-kills bench eco-bench flow-ci equiv early floorplan-check floorplan-check-case
+ci: model-test checks-test model-faults mutant-kills bench eco-bench grade-bench flow-ci equiv early floorplan-check floorplan-check-case
 
-# The whole sign-off of both releases, both modes at every corner, on the
-# layouts that make rebuilds from the checkout: release 1.0's database and
-# the release 1.1 ECO on it. The project's own checks follow each, named in
-# SIGNOFF_CHECKS, and run even where the command fails. A run needs about
-# 36 GB, so the two go one after the other and nothing else runs beside.
+# The whole sign-off of the three releases, both modes at every corner, on
+# the layouts that make rebuilds from the checkout: release 1.0's database,
+# the release 1.1 ECO on it and the 1 GHz grade's own layout. The project's
+# own checks follow each, named in SIGNOFF_CHECKS, and run even where the
+# command fails. A run needs about 36 GB, so they go one after the other
+# and nothing else runs beside.
 SIGNOFF_JOBS        ?= 8
 SIGNOFF_DIR         ?= $(BUILD)/signoff/full
 ECO1_SIGNOFF_DIR    ?= $(BUILD)/signoff/eco1
@@ -59,8 +61,11 @@ SIGNOFF_CHECKS      ?= own-checks
 ECO1_SIGNOFF_CHECKS ?= own-checks-eco1
 SIGNOFF_FLAGS       ?=
 ECO1_SIGNOFF_FLAGS  ?= $(SIGNOFF_FLAGS)
+GRADE_SIGNOFF_DIR   ?= $(BUILD)/signoff/grade
+GRADE_SIGNOFF_CHECKS ?= own-checks-grade
+GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
-signoff: signoff-1.0 signoff-1.1
+signoff: signoff-1.0 signoff-1.1 signoff-1.2
 
 signoff-1.0: $(FINAL_GDS) $(FINAL_DEF) $(SIGNOFF_NETLIST) views-1.0 final-picture
 	status=0; \
@@ -74,8 +79,15 @@ signoff-1.1: eco-tree $(ECO1_GDS) $(ECO1_DEF) $(ECO1_SIGNOFF_NETLIST) views eco-
 	$(if $(strip $(ECO1_SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(ECO1_SIGNOFF_CHECKS) || status=1;) \
 	exit $$status
 
+# Release 1.2 starts from release 1.1's DEF for its frozen check
+signoff-1.2: grade-tree grade grade-view-files grade-final-picture $(ECO1_DEF)
+	status=0; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_DIR) || status=$$?; \
+	$(if $(strip $(GRADE_SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(GRADE_SIGNOFF_CHECKS) || status=1;) \
+	exit $$status
+
 # Hand-off views: release 1.1's from the ECO database, release 1.0's from
-# its own
+# its own, release 1.2's from the grade's (grade-view-files)
 views: $(ECO1_ODB) $(ECO1_GDS)
 	$(MAKE) --no-print-directory view-files VIEWS_DIR=$(ECO1_VIEWS) VIEWS_SOURCE=$(ECO1_FINAL) VIEWS_LOGS=$(ECO1_LOGS)
 
@@ -99,7 +111,7 @@ CHECK_DESIGN  ?= design.json
 CHECK_VIEWS   ?= $(VIEWS_DIR)
 export CHECKS_BUILD ?= $(abspath $(BUILD))/checks
 
-.PHONY: checks-test own-checks own-checks-eco1 $(OWN_CHECKS)
+.PHONY: checks-test own-checks own-checks-eco1 own-checks-grade $(OWN_CHECKS)
 
 checks-test:
 	$(PYTHON) -m unittest discover -s scripts -p 'test_*.py'
@@ -112,11 +124,18 @@ own-checks-eco1:
 	  CHECK_DESIGN=$(ECO1_TREE)/design.json CHECK_VIEWS=$(ECO1_VIEWS) SIGNOFF_DIR=$(ECO1_SIGNOFF_DIR) \
 	  CHECKS_BUILD=$(ECO1_DIR)/checks
 
+# The grade's layout, with its flow folder, constraints and clock period
+own-checks-grade:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(GRADE_FLOW_ARGS) CHECK_DEF=$(GRADE_DEF) \
+	  CHECK_NETLIST=$(GRADE_FINAL)/$(DESIGN_NAME).v CHECK_DESIGN=$(GRADE_TREE)/design.json CHECK_VIEWS=$(GRADE_VIEWS) \
+	  SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) CHECKS_BUILD=$(GRADE_DIR)/checks \
+	  MODE_SDCS='--sdc func=$(GRADE_SDC) --sdc shift=constraints/shift.sdc' XCHECK_ARGS='--core-period-ns 1.0'
+
 check-scan:
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(CHECK_NETLIST)
 
 check-xcheck:
-	$(PYTHON) scripts/xcheck_sim.py --design $(CHECK_DESIGN)
+	$(PYTHON) scripts/xcheck_sim.py --design $(CHECK_DESIGN) $(XCHECK_ARGS)
 
 check-hold:
 	$(PYTHON) scripts/hold_share.py --def $(CHECK_DEF)

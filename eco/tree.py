@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
 # ============================================================================
-# tree.py : the patched copy of the sources for release 1.1
+# tree.py : a patched copy of the sources, for release 1.1 and 1.2
 # ============================================================================
-"""Copy the sources of release 1.0 into a folder of the build, apply the
-ECO's patches to the copy and write its design description.
+"""Copy the sources of release 1.0 into a folder of the build, apply
+patches to the copy and write its design description.
+
+Release 1.1 is release 1.0 with the ECO's patches. Release 1.2, the 1 GHz
+grade, is release 1.1's copy with the grade's own patches applied after
+those, and its clock periods given with --period.
 
 The release 1.0 sources stay as they are. Every source path of the copy's
 design.json is written relative to the project's root (the layout scripts
@@ -30,10 +34,19 @@ def prefixed(path, prefix):
     return os.path.join(prefix, path)
 
 
-def design_description(source, prefix):
-    """The design.json of the copy, with its paths under the copy."""
+def design_description(source, prefix, periods):
+    """The design.json of the copy, with its paths under the copy and the
+    clock periods given."""
     with open(source) as handle:
         design = json.load(handle)
+    ports = [clock["port"] for clock in design["clocks"]]
+    for port, period in periods.items():
+        if port not in ports:
+            sys.exit(f"tree.py: --period names {port}, which is no clock of {source}")
+    for clock in design["clocks"]:
+        if clock["port"] in periods:
+            clock["period_ns"] = periods[clock["port"]]
+            clock["target_ns"] = periods[clock["port"]]
     design["files"] = [prefixed(path, prefix) for path in design["files"]]
     design["inc"] = [prefixed(path, prefix) for path in design["inc"]]
     bench = design.get("bench")
@@ -74,7 +87,17 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the copy, relative to the project's root")
     parser.add_argument("--patch", nargs="+", required=True, help="patches, applied in order with -p1")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
+                        help="clock period of the copy, in ns; the others stay as in --design")
     args = parser.parse_args()
+
+    periods = {}
+    for item in args.period:
+        port, _, value = item.partition("=")
+        try:
+            periods[port] = float(value)
+        except ValueError:
+            sys.exit(f"tree.py: --period {item} is not PORT=NS")
 
     if os.path.isabs(args.out):
         sys.exit("tree.py: --out must be relative to the project's root")
@@ -92,7 +115,7 @@ def main():
                 if "offset" in line or "fuzz" in line:
                     sys.exit(f"tree.py: {patch} applies only with {line.strip()}")
         with open(os.path.join(scratch, "design.json"), "w") as handle:
-            json.dump(design_description(args.design, args.out), handle, indent=2)
+            json.dump(design_description(args.design, args.out, periods), handle, indent=2)
             handle.write("\n")
         sync(scratch, args.out)
     print(f"tree.py: {len(args.patch)} patches applied in {args.out}")

@@ -174,6 +174,26 @@ class TtTimingTest(SmallLayouts):
         self.assertMisses(self.layout_run("tt_timing.py", "skewed_clock", ("func", "func.sdc")), "TT func hold slack")
 
 
+class PathClassesTest(SmallLayouts):
+    def test_good(self):
+        result = self.layout_run("path_classes.py", "good", ("func", "func.sdc"))
+        self.assertPasses(result)
+        self.assertIn("endpoints below 0.0 ps", result[1])
+
+    def test_worse_than_bound(self):
+        result = self.layout_run("path_classes.py", "skewed_clock", ("func", "func.sdc"))
+        code, output = run("path_classes.py", "--def", self.layouts["skewed_clock"], "--out",
+                           os.path.join(OUT, "skewed_clock"), "--clock-tree-built", "--slack-max", "100000",
+                           "--fail-below", "100000", "--sdc", "func=" + case("small_layout", "func.sdc"))
+        self.assertPasses(result)
+        self.assertMisses((code, output), "setup slack")
+        self.assertIn("is below 100000.0 ps", output)
+
+    def test_no_mode(self):
+        self.assertCannotRun(self.layout_run("path_classes.py", "good", ("shift", "shift.sdc")),
+                             "no constraints for mode func")
+
+
 # ----------------------------------------------------------------------------
 # Simulations
 # ----------------------------------------------------------------------------
