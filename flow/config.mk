@@ -185,6 +185,9 @@ export RCX_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules
 export ECO_ROUNDS         = 3
 export ECO_SETUP_SLACK_MARGIN = 0
 export ECO_HOLD_SLACK_MARGIN  = 0
+# Lockup latches farther than this from their leaf buffer, in um, move
+# beside it in the routed repair; empty leaves them where they are
+export ECO_LOCKUP_TO_LEAF_UM ?=
 
 # ----------------------------------------------------------------------------
 # Finishing

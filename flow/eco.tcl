@@ -24,6 +24,48 @@ report_scenes 5_3_before_eco
 # incrementally and extracted again.
 global_route -start_incremental
 
+# Lockup latches beside their leaf
+# The clock tree stage hangs each lockup latch on the leaf of the flop
+# before it without moving it, so a latch that placement put far from that
+# leaf gets a long clock wire and a slow edge. With ECO_LOCKUP_TO_LEAF_UM
+# set, a latch farther than that from its leaf buffer moves beside it, and
+# the wires of its three nets are routed again.
+if {$::env(ECO_LOCKUP_TO_LEAF_UM) ne ""} {
+  set block [ord::get_db_block]
+  set limit [expr {$::env(ECO_LOCKUP_TO_LEAF_UM) * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set leaf ""
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    if {$leaf eq ""} {
+      error "eco: no leaf buffer drives [$inst getName]"
+    }
+    lassign [$inst getLocation] x y
+    lassign [$leaf getLocation] leaf_x leaf_y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > $limit} {
+      $inst setLocation $leaf_x $leaf_y
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts [format "eco: %s moved %.1f um to its leaf buffer %s" [$inst getName] \
+        [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double([$block getDbUnitsPerMicron])}] [$leaf getName]]
+      incr moved
+    }
+  }
+  puts "eco: $moved lockup latches moved beside their leaf buffers"
+}
+
 # The scan enable's tree was buffered on estimated wires, and its routed
 # wires can leave a branch over the slew limit.
 free_scan_enable

@@ -21,8 +21,10 @@ GRADE_PATCHES  = $(ECO1_PATCHES) $(GRADE_RTL_PATCHES)
 
 # Flow settings of the grade that differ from release 1.0's (flow/config.mk).
 # The core is release 1.1's, 723 rows of 5,075 sites (274.05 x 195.21 um),
-# whatever the grade's cell area.
-GRADE_SETTINGS ?= CORE_ROWS=723 CORE_SITES=5075
+# whatever the grade's cell area. The routed repair moves each lockup latch
+# more than 20 um from its leaf buffer beside it: in run R24 one latch
+# 147 um from its leaf had a 95.6 ps clock edge at TT, over the 60 ps limit.
+GRADE_SETTINGS ?= CORE_ROWS=723 CORE_SITES=5075 ECO_LOCKUP_TO_LEAF_UM=20
 
 GRADE_FLOW_DIR := $(GRADE_DIR)/flow
 GRADE_FINAL    := $(GRADE_FLOW_DIR)/final
