@@ -24,6 +24,31 @@ pcc_slice,setup_slack_ns,0.017435
 pcc_slice,synth_cells,55176
 pcc_slice,timed_endpoints,77728
 pcc_slice,wire_length_um,819392
+pcc_slice_1ghz,bench_drain_cycles_per_line,4
+pcc_slice_1ghz,bench_drain_cycles_per_line_600ns,4.725
+pcc_slice_1ghz,bench_epoch_gap_cycles,354
+pcc_slice_1ghz,bench_evict_cycles_per_line,10
+pcc_slice_1ghz,bench_fence_latency_under_hits_ns,2504
+pcc_slice_1ghz,bench_hit_cycles_per_line,2
+pcc_slice_1ghz,bench_hit_cycles_per_line_during_drain,2.512
+pcc_slice_1ghz,bench_host_hit_cycles_per_line,2
+pcc_slice_1ghz,bench_host_to_dram_read_cycles,9.71
+pcc_slice_1ghz,bench_host_to_dram_write_cycles,10.71
+pcc_slice_1ghz,bench_miss_mix_cycles_per_line,4.008
+pcc_slice_1ghz,bench_mixed_cycles_per_line,1.78
+pcc_slice_1ghz,cell_area_um2,11919.8
+pcc_slice_1ghz,core_area_um2,53497.3
+pcc_slice_1ghz,die_area_um2,54515.6
+pcc_slice_1ghz,excepted_endpoints,1754
+pcc_slice_1ghz,exceptions,26
+pcc_slice_1ghz,hold_slack_ns,0.006009
+pcc_slice_1ghz,max_delays_ns,5
+pcc_slice_1ghz,period_ns,1
+pcc_slice_1ghz,power_mw,77.1101
+pcc_slice_1ghz,setup_slack_ns,0.034613
+pcc_slice_1ghz,synth_cells,55771
+pcc_slice_1ghz,timed_endpoints,77728
+pcc_slice_1ghz,wire_length_um,827368
 pcc_slice_eco1,bench_drain_cycles_per_line,4
 pcc_slice_eco1,bench_drain_cycles_per_line_600ns,4.123
 pcc_slice_eco1,bench_epoch_gap_cycles,310
