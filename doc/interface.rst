@@ -29,6 +29,12 @@ clk_media is clk_core divided by 2 outside the slice. Its rising edges
 coincide with every second rising edge of clk_core, and either alignment of
 the two may occur.
 
+The periods above are those of releases 1.0 and 1.1. Release 1.2, the
+1 GHz grade, runs clk_core at 1.000 ns and clk_media at 2.000 ns, with the
+same ports, pins and cycle behavior; every cycle figure of this document
+holds for it, and figures in ns that follow from cycles scale with the
+clk_core period.
+
 2. Host port
 ============
 

@@ -1224,6 +1224,54 @@ the outline is a die of 276.21 x 197.37 um (54,516 um2) around a core of
 274.05 x 195.21 um (53,497 um2). A later RTL change needs a reason from a
 report, a review finding or a failing test.
 
+8.8 The 1 GHz grade
+-------------------
+
+Release 1.2 runs clk_core at 1.0 GHz and clk_media at 500 MHz, still
+divided by 2 from the core PLL, with clk_link and pclk unchanged. Its
+RTL differs from release 1.1's only in the drain tag search of the
+writeback buffer, which is built as a tree and proved equal (run R23),
+so every cycle of sections 4 and 8 holds as stated, with WB_ENTRIES = 32.
+The core cycle then leaves about 790 ps for logic and wire at SS:
+
+================================================== =========
+Item                                               ps
+================================================== =========
+Period                                             1,000
+Setup uncertainty (3%)                             -30
+Scan flop clock to output and setup                -100
+5% OCV on data and on the uncommon clock path      -45
+Local skew between neighbouring flops              -35
+**Logic and wire**                                 **about 790**
+================================================== =========
+
+The rates of sections 8.4 and 8.5 are counted in core cycles and hold in
+those units. Latencies given in ns convert at 1.0 ns a core cycle, so
+300 ns of media write latency is 300 core cycles, and the bounds move as
+below.
+
+=================================== ===================== ====================
+Bound                               850 MHz (release 1.1) 1 GHz (release 1.2)
+=================================== ===================== ====================
+Drain tags keep the full drain rate media write latency   media write latency
+(128 x 4 >= latency + 19 cycles)    up to 579 ns          up to 493 ns
+Draining-page table, one dirty      about 477 ns          about 406 ns
+chunk a page
+Writeback entries, DRAM read        116 core cycles       116 core cycles
+latency
+Evictions at the port's rate        up to about 160 ns    up to about 135 ns
+(32 x 6 >= latency + 17 + 40)
+Evictions after misses, cycles a    8.0 at 100 ns media   8.3 at 100 ns media
+line at least                       read latency          read latency
+=================================== ===================== ====================
+
+test=drain runs at 300 ns, below every bound, and gives 4.000 core cycles
+a line at either grade. At 1 GHz a hit takes two core cycles a line,
+which is the host link's own line rate (two 256-bit beats at 1 GHz), so
+the host response path may lose no link cycle. test=workload gives 2.000
+(run R24), and on a real link a few ppm slower than the core, hits are
+bound by the link.
+
 9. Verification
 ===============
 

@@ -45,10 +45,10 @@ pcc_slice_1ghz,hold_slack_ns,0.006009
 pcc_slice_1ghz,max_delays_ns,5
 pcc_slice_1ghz,period_ns,1
 pcc_slice_1ghz,power_mw,77.1101
-pcc_slice_1ghz,setup_slack_ns,0.034613
+pcc_slice_1ghz,setup_slack_ns,0.034448
 pcc_slice_1ghz,synth_cells,55771
 pcc_slice_1ghz,timed_endpoints,77728
-pcc_slice_1ghz,wire_length_um,827368
+pcc_slice_1ghz,wire_length_um,827532
 pcc_slice_eco1,bench_drain_cycles_per_line,4
 pcc_slice_eco1,bench_drain_cycles_per_line_600ns,4.123
 pcc_slice_eco1,bench_epoch_gap_cycles,310
