@@ -197,7 +197,7 @@ DR-20  The live victim compare of DR-2 kept until the fill's tag write,
 The plan's section on the 1 GHz grade and the grade's limits were checked
 the same way, for failures against the budgets and limits and at mode
 changes. The findings are listed below with the test or run that covers
-each. Every cover named passed in run R24, the grade's sign-off.
+each. Every cover named passed in run R26, the release run of the grade.
 
 ===== ========================================== ======== ======================================== ========================================
 Id    Failing case                               Sev.     Fix, or reason for none                  Covered by, and last passed
@@ -205,12 +205,12 @@ Id    Failing case                               Sev.     Fix, or reason for non
 DR-21 Port budgets scaled with the period (DRAM  serious  The grade keeps the hand-off sheet's     sign-off port budgets of the grade
       400/450 ps, media 900/800 ps) took 70 to            budgets: 470/530 ps at the DRAM ports    (timing in func at SS, TT and FF); the
       160 ps from top-level paths, whose outside          and 1,060/940 ps at the media ports,     integration notes' port table of the
-      delays are the top level's own and do not           leaving the block 500, 440, 880 and      grade (section 10). Last passed in R24.
+      delays are the top level's own and do not           leaving the block 500, 440, 880 and      grade (section 10). Last passed in R26.
       shrink with the slice's clock.                      1,000 ps.
 DR-22 At 1 GHz two core cycles a line equal the  serious  The grade adds no stage to the host      test=workload, figure
       host link's line rate, so one lost link             response path (its one RTL patch is a    hit_cycles_per_line against the goal of
       cycle in 64 lines gives 2.016 and misses            pure restructure, run R23). A real link  2.0 in the grade's sign-off: 2.000.
-      the hit goal.                                       slower than the core bounds hits         Last passed in R24.
+      the hit goal.                                       slower than the core bounds hits         Last passed in R26.
                                                           (integration notes, section 10).
 DR-23 The worst-path fix was read as a search    rejected None: the search is over the 128 drain   run R22, path classes at SS, and run
       over the 32 writeback entries.                      tags (u_wb.dtag_busy). R22 found it at   R23, the search as a tree, proved
@@ -218,7 +218,7 @@ DR-23 The worst-path fix was read as a search    rejected None: the search is ov
                                                           the expected miss.
 DR-24 The rate derivations were for 64 entries   minor    The specification's rate section gives   test=drain, figure drain_cycles_per_line
       and 850 MHz; at 1 GHz 300 ns of media               the grade's bounds in core cycles at 32  against the goal of 4.0 in the grade's
-      write latency is 300 core cycles.                   entries (section 8.5).                   sign-off: 4.000. Last passed in R24.
+      write latency is 300 core cycles.                   entries (section 8.5).                   sign-off: 4.000. Last passed in R26.
 DR-25 A mutant that survives in the grade's      minor    None while the bench is locked for the   the grade's mutants check; a survivor
       changed logic cannot get a test, since the          grade: a survivor is listed with its     is listed in the release note,
       bench is locked.                                    number and reason, and its test waits    section 1.3.

@@ -34,8 +34,9 @@ changes. Ports, pin shapes, pin order, outline, clock tree and the place
 of every release 1.0 cell are those of release 1.0, which the sign-off
 command's frozen check confirmed. The ECO added 82 cells on the
 west side, between x = 28 and 50 um and y = 31 and 100 um, and removed
-18, all of them in the APB read-data logic. Slack, clock latency and
-skew moved by less than 0.2 ps, so the clock arrivals, port budgets and
+18, all of them in the APB read-data logic. Slack and clock latency
+moved by less than 0.2 ps, and the skew of each tree by less than
+0.4 ps (pclk, section 3.4), so the clock arrivals, port budgets and
 hold figures of these notes hold for both releases.
 
 The shift-mode SDC view of release 1.1 holds the scan flops' SE pins at 1
@@ -105,7 +106,7 @@ insertion. To agree with flat timing the top level must do three things:
 
 1. propagate its clocks,
 2. launch and capture each slice port at the clock arrival of the port's
-   reference register (section 3.2), the late arrival for ``-max`` budgets
+   reference register (section 3.3), the late arrival for ``-max`` budgets
    and the early one for ``-min``,
 3. apply the slice's own derates to the instance
    (``set_timing_derate -cell_delay -early 0.95`` and ``-late 1.05``).
@@ -192,9 +193,9 @@ pclk        304.9 / 309.4 / 4.5      226.0 / 230.0 / 4.0      179.0 / 183.0 / 4.
 
 The latest sink of clk_core is the clock pin of a tag SRAM, whose own
 clock buffer stands beside its leaf buffer and about 95 um from the pin.
-The sign-off command reports the clock latency as the mean arrival at the
-port registers of the clock with the largest mean, which is pclk at SS
-(288.5 ps in run R19).
+The sign-off command reports the clock latency as the mean arrival over
+the sinks of the clock with the largest mean, counted as in section 3.4,
+which is pclk at SS (288.5 ps in run R19).
 
 3.3 Reference edge of the port budgets
 --------------------------------------
@@ -235,6 +236,63 @@ keeps an output after the reference edge. The port budgets are set with
 a BUFx4 driver and a 5 fF load on every port. Scan, reset and clock ports
 are budgeted at 3.0 ns in and out in both modes, and every port in shift
 mode.
+
+3.4 Skew figures of release 1.1
+-------------------------------
+
+Two skew figures are reported for the routed layout of release 1.1 in
+run R21. The project's clock-tree check (``scripts/clock_tree.py``) gives
+62.2 ps, and the sign-off command gives 50.5 ps (its ``clock_skew_ns``
+figure). Both are the latest minus the earliest clock arrival over the
+sinks of one clock. Neither applies clock reconvergence pessimism
+removal, because both read arrivals and time no path. They differ in the
+sinks, edges and arrivals that they take, as listed below. The
+specification's limit of 80 ps within each domain is held by the
+clock-tree check.
+
+============ ========================================= =========================================
+Item         Clock-tree check                          Sign-off command
+============ ========================================= =========================================
+Sinks        clock pins of the 18,482 flops, the 10    the same flops and lockup latches, with
+             lockup latches and the 8 SRAMs            the SRAM clock pins left out
+Clock gates  not sinks, the flops behind them counted  as in the clock-tree check
+Edge         rising edge at every sink                 active edge of each sink, which is the
+                                                       falling edge at the DLLx1 lockup latches
+Arrival      late arrival with the 5% late derate      midway between the early arrival (5%
+                                                       early derate) and the late one
+Clocks       each of the four trees on its own         each of the four trees on its own
+Modes        func                                      func and shift
+Corners      SS, TT and FF, a figure for each          SS, TT and FF, keeping only the largest
+                                                       figure over every clock, mode and corner
+============ ========================================= =========================================
+
+The check's 62.2 ps is clk_core at SS, from ``u_apb.read_word[0]`` at
+276.5 ps to the clock pin of the tag SRAM ``u_tag_pipe.u_tag_way1.u_ram``
+at 338.6 ps (section 3.2). Without the SRAM clock pins the same sessions
+give 42.4 ps for clk_core. The command's 50.5 ps is clk_media at SS in
+func, from a media port flop at 271.3 ps to the falling edge at the
+lockup latch ``scan_lockup_7_1`` at 321.7 ps, and its next largest is
+pclk at SS with 50.2 ps, set by the falling edge at ``scan_lockup_0_1``.
+The check reads these two trees at 27.9 and 4.8 ps, because it takes the
+rising edge at the same latches. Over the flops alone the two agree
+within 3.5 ps for every tree and corner, so the SRAM clock pins and the
+latches' falling edge account for the rest.
+
+The skew of each tree in release 1.1, as the clock-tree check defines
+it, is given below from the sessions that the check ran on the release
+1.1 layout in run R21 (``build/eco1/checks/clock_tree``, func, in ps).
+
+=========== ====== ===== ===== =====
+Clock       Sinks  SS    TT    FF
+=========== ====== ===== ===== =====
+clk_core    13,669 62.2  52.6  52.8
+clk_link    3,228  23.1  19.2  20.2
+clk_media   1,528  27.9  26.9  26.5
+pclk        75     4.8   4.3   4.2
+=========== ====== ===== ===== =====
+
+These equal release 1.0's figures in section 3.2, except that pclk's
+skew is larger by 0.35 ps at SS, 0.26 ps at TT and 0.21 ps at FF.
 
 4. Resets
 =========
@@ -413,3 +471,161 @@ stages each way, for example, the controller must return beat 0 within
 57 core cycles of taking the request for full hit rate. The bound comes
 from the 32 reads that the slice tracks at a time, and is derived in the
 Pumice-PCC slice interface, section 3.
+
+10. Release 1.2, the 1 GHz grade
+================================
+
+Release 1.2 is release 1.1's function at clk_core 1 GHz and clk_media
+500 MHz. It replaces release 1.1 at the top level without a change to the
+top's floorplan or routing: the ports, the pin shapes and places, their
+order along each edge and the die outline are release 1.1's, which the
+sign-off command's frozen check confirms against release 1.1's DEF
+(run R26). The layout inside is new, with its own clock trees, hold
+cells and SLVT. Figures in this section come from run R26, ``make signoff`` on a fresh clone of commit 2fca6e1, whose layout and views equal those of run R25 unless
+another run is named.
+
+10.1 Clocks
+-----------
+
+========== ========== ======================================================
+Clock      Period     What the top level must provide
+========== ========== ======================================================
+clk_core   1.000 ns   from the controller PLL
+clk_media  2.000 ns   clk_core divided by 2 from the same PLL, rising edges
+                      on rising edges of clk_core, either alignment
+clk_link   1.000 ns   from the host link layer, asynchronous
+pclk       10.0 ns    APB clock, asynchronous
+========== ========== ======================================================
+
+Setup uncertainty is 3% of each period (30.0 ps on clk_core and clk_link,
+60.0 ps on clk_media, 300 ps on pclk) and hold uncertainty 10 ps, with
+the 5% derate, as in release 1.1. The crossings into clk_core are bounded
+to one clk_core period (1,000 ps). Shift mode is unchanged: all four pins
+at 100 MHz in phase.
+
+At 1 GHz two core cycles a line are exactly the host link's line rate,
+so the slice serves hits at 2.000 core cycles a line only while clk_link
+is at least as fast as clk_core. On a real link a few ppm slower than
+the core, hits are bound by the link.
+
+The insertion delay and skew of each tree of release 1.2, over every
+sink (SRAM clock pins and lockup latches included), are given below
+(``scripts/clock_tree.py``, late arrivals with the 5% derate, in ps),
+counted as in section 3.4. The clk_core to clk_media arrival difference
+at the crossing flops is 32.9 ps at SS and 20.4 ps at FF, against 80 ps.
+
+=========== ======================== ======================== ========================
+Clock       SS min / max / skew      TT min / max / skew      FF min / max / skew
+=========== ======================== ======================== ========================
+clk_core    289.1 / 333.1 / 44.0     217.5 / 257.3 / 39.8     176.7 / 214.3 / 37.6
+clk_link    305.2 / 330.5 / 25.3     230.2 / 249.5 / 19.3     186.3 / 204.2 / 17.9
+clk_media   285.7 / 301.6 / 15.9     214.5 / 230.1 / 15.7     174.4 / 189.4 / 14.9
+pclk        303.9 / 305.1 / 1.2      224.9 / 226.0 / 1.1      178.1 / 179.4 / 1.3
+=========== ======================== ======================== ========================
+
+The sign-off command's own skew figure for release 1.2 is 47.1 ps and its
+clock latency 292.8 ps (sinks and edges as in section 3.4). The port
+budgets count from the mean clock arrival of each tree, which the
+sign-off command gives at SS as 284.3 ps for clk_core, 292.8 ps for
+clk_link, 273.7 ps for clk_media and 287.1 ps for pclk.
+
+10.2 Port budgets
+-----------------
+
+The port budgets are the hand-off sheet's, unchanged from release 1.1,
+because the outside delays are the top level's own path times and do not
+shrink with the slice's clock. They count from the mean clock arrival at
+the slice's registers, as in section 3.3. Inside the slice that leaves:
+
+========= ================= ================= ============ =============
+Interface Clock             Outside max, in / Block, in    Block, out
+                            out (ps)          (ps)         (ps)
+========= ================= ================= ============ =============
+host      clk_link, 1.0 ns  450 / 450         550          550
+dram      clk_core, 1.0 ns  470 / 530         500          440
+media     clk_media, 2.0 ns 1,060 / 940       880          1,000
+apb       pclk, 10.0 ns     5,000 / 5,000     5,000        5,000
+========= ================= ================= ============ =============
+
+The block figures are the period less the budget and the 3% setup
+uncertainty; the minimum budgets (40, 40 and 60 ps in, -30, -30 and
+-40 ps out) are release 1.1's.
+
+10.3 The ports' Liberty timing
+------------------------------
+
+Both view sets have the same 1,830 pins with the same directions and the
+same 3,623 arcs (pin, related pin, timing type and condition) at every
+corner, so every port keeps its related clock and the models can be
+swapped without changing any pin or arc that the top level refers to.
+The worst port constraints and clock-to-output delays of the timing
+models are listed below for release 1.1 (run R21) and release 1.2 (ps,
+extremes over the whole rise and fall tables, read with
+``scripts/lib_ports.py``).
+
+===== ====== =================================== ================= ====== ====== ====== ====== ====== ======
+Group Dir    Related clock                       Figure            SS 1.1 SS 1.2 TT 1.1 TT 1.2 FF 1.1 FF 1.2
+===== ====== =================================== ================= ====== ====== ====== ====== ====== ======
+host  input  clk_link                            setup, max         240.6  204.1  158.9  133.5  114.9  104.9
+host  input                                      hold, max          216.8  240.3  173.4  188.4  150.2  155.0
+host  output clk_link                            clock to out, max  975.8 1013.0  665.8  688.3  488.6  521.1
+host  output                                     clock to out, min  402.4  410.2  295.4  297.4  234.7  232.6
+dram  input  clk_core                            setup, max         301.5  203.2  203.3  130.0  154.8   90.5
+dram  input                                      hold, max          251.2  247.6  195.5  195.2  161.1  164.1
+dram  output clk_core                            clock to out, max 1029.5  955.0  695.5  652.4  509.5  485.7
+dram  output                                     clock to out, min  402.9  417.0  291.8  305.6  228.3  240.5
+media input  clk_media                           setup, max         502.5  307.6  325.1  216.4  227.4  166.1
+media input                                      hold, max          221.6  233.8  177.1  186.9  150.2  159.4
+media output clk_media                           clock to out, max 1052.5 1023.5  712.1  696.5  519.8  509.6
+media output                                     clock to out, min  429.1  407.6  311.9  299.4  244.3  237.4
+apb   input  pclk                                setup, max         212.0  292.7  125.6  178.1   83.4  116.1
+apb   input                                      hold, max          268.9  268.3  205.0  205.8  167.9  168.0
+apb   output pclk                                clock to out, max  803.7  815.0  551.8  552.5  406.9  403.4
+apb   output                                     clock to out, min  405.0  405.5  294.2  294.1  228.5  228.0
+scan  input  clk_link, clk_media, pclk           setup, max          56.9   91.9   33.2   60.6   12.1   33.6
+scan  input                                      hold, max         no arc no arc no arc no arc no arc no arc
+scan  output clk_core                            clock to out, max  945.6 1172.8  644.1  800.3  475.1  591.0
+scan  output                                     clock to out, min  471.2  512.9  343.9  374.5  269.4  295.1
+reset input  clk_core, clk_link, clk_media, pclk setup, max          79.1   21.9   41.2   19.2   17.5   13.5
+reset input                                      hold, max         no arc no arc no arc no arc no arc no arc
+===== ====== =================================== ================= ====== ====== ====== ====== ====== ======
+
+At SS the worst input setup falls at the DRAM, media and host inputs and
+rises at the APB inputs, and the worst hold of every group moves by 24 ps
+or less. The largest clock-to-output delay falls at the DRAM and media
+outputs and rises at the host outputs (975.8 to 1,013.0 ps at SS) and at
+scan_out (945.6 to 1,172.8 ps). scan_in and the reset pins have setup arcs
+and no hold arc in both releases, and scan_en, the 16 unread apb_pwdata
+bits and host_req_hdr[5:4] have no arc, so the models time none of these.
+The clock pins are listed below.
+
+========= =============== ==== ========== ========== ========== ========== ========== ==========
+Clock pin Figure          Unit     SS 1.1     SS 1.2     TT 1.1     TT 1.2     FF 1.1     FF 1.2
+========= =============== ==== ========== ========== ========== ========== ========== ==========
+clk_core  capacitance     fF       2.4721     0.6319     2.6530     0.6614     2.9315     0.7093
+clk_core  minimum_period  ps       1165.7      962.3      878.4      742.5      744.4      629.4
+clk_core  clock tree path ps   238 to 382 257 to 390 183 to 302 195 to 305 148 to 255 158 to 254
+clk_link  capacitance     fF       0.7480     0.7053     0.7775     0.7348     0.8254     0.7827
+clk_link  minimum_period  ps        963.5      906.8      669.7      634.8      509.2      484.8
+clk_link  clock tree path ps   255 to 368 261 to 380 191 to 283 198 to 288 154 to 233 161 to 237
+clk_media capacitance     fF       2.4502     0.6444     2.6311     0.6739     2.9097     0.7218
+clk_media minimum_period  ps       1406.8     1550.1      961.9     1106.7      719.6      843.6
+clk_media clock tree path ps   252 to 365 253 to 363 190 to 282 190 to 280 155 to 232 156 to 230
+pclk      capacitance     fF       0.8067     0.7596     0.8362     0.7891     0.8841     0.8370
+pclk      minimum_period  ps        844.9      837.5      669.4      660.5      568.7      562.1
+pclk      clock tree path ps   278 to 394 278 to 391 206 to 285 206 to 281 164 to 223 164 to 220
+========= =============== ==== ========== ========== ========== ========== ========== ==========
+
+The clk_core and clk_media pins now load the top's clock net with 0.63 to
+0.72 fF instead of 2.45 to 2.93 fF, because each of them now drives an
+input buffer ahead of its tree, as clk_link and pclk already did. The
+models' minimum period of clk_core at SS is 962.3 ps.
+
+10.4 Pins and outline
+---------------------
+
+Pins, pin order, pin layers and the die of 276.21 x 197.37 um are those
+of section 7, and the SRAMs stand in the same places. The grade's LEF
+abstract is byte for byte release 1.1's (run R21), pin shapes and
+blockages included, so the top level's floorplan and routing take either
+grade unchanged.

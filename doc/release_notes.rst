@@ -6,7 +6,102 @@
 Pumice-PCC slice release notes
 ==============================
 
-1. Release 1.1
+1. Release 1.2, the 1 GHz grade
+===============================
+
+Release 1.2 is a faster speed grade of release 1.1: the same function at
+clk_core 1 GHz and clk_media 500 MHz, with clk_link and pclk unchanged.
+It is a drop-in for the top level, with release 1.1's ports, outline, pin
+places and pin order, modes, corners, derates, uncertainty rule and scan
+shift at 100 MHz. The testbench, the reference model and release 1.1's
+testbench and model patches are locked for the grade, so it passes the
+bench that release 1.1 passed. Its sources are release 1.1's patched copy
+with one RTL patch of its own, and its layout is built anew by release
+1.0's flow stages in release 1.1's frame (``grade/README.rst``).
+
+1.1 Contents
+------------
+
+=============================== ==================================================
+Item                            Where
+=============================== ==================================================
+RTL patch                       ``grade/wb_drain_tag_search.patch``, applied after
+                                ``eco/*.patch`` by ``make grade-tree`` to
+                                ``build/grade/tree``
+Constraints                     ``constraints/func_1ghz.sdc`` (func),
+                                ``constraints/shift.sdc`` (shift)
+Flow settings                   ``flow/grade.mk``
+Sign-off configuration          ``signoff/pcc_slice_1ghz.toml`` with the grade's
+                                locked limits
+GDS, routed netlist, SPEF,      ``build/grade/flow/views`` after
+LEF, Liberty, SDC               ``make grade-view-files``
+Run records                     ``runs/r22_grade_baseline.rst`` (baseline),
+                                ``runs/r23_grade_drain_tag_search.rst`` (RTL and
+                                layout), ``runs/r24_grade_signoff.rst`` (first
+                                sign-off), ``runs/r25_grade_lockup_eco.rst`` (the
+                                lockup latch fix), ``runs/r26_release_1_2.rst``
+                                (release run)
+=============================== ==================================================
+
+1.2 What changed
+----------------
+
+- Clocks: clk_core 1.000 ns and clk_media 2.000 ns, with 30.0 and 60.0 ps
+  of setup uncertainty, and one clk_core period (1,000 ps) as the bound
+  of the crossings into clk_core. Port budgets are the hand-off sheet's,
+  unchanged.
+- RTL: the drain tag search of the writeback buffer is a tree of pairs
+  instead of a scan over 128 tags, proved equal to release 1.1's RTL
+  (run R23). No register, port or cycle changed, so every cycle figure of
+  the specification and the interface holds.
+- Layout: built anew for the period, in release 1.1's core of 723 rows of
+  5,075 sites; clock trees, hold repair and SLVT follow from the flow.
+  The routed repair moves lockup latches beside their leaf buffers
+  (run R24, R25).
+- Views: the ports' Liberty timing changes (integration notes, section
+  10), and the clk_core and clk_media pins each drive an input buffer.
+
+1.3 Sign-off
+------------
+
+Release 1.2 is signed off by run R26: ``make signoff`` on a fresh clone
+of commit 2fca6e1 with an empty build folder rebuilt releases 1.0 and 1.1
+exactly as in run R21, built the grade from synthesis on, and ended
+SIGNOFF PASS in all three configurations. The grade's passed 30 checks,
+among them the frozen check (ports, pins, pin order and outline equal
+release 1.1's), the goals (hit 2.000 and drain 4.000 core cycles a line,
+die 54,516 um2) and the record check against run R24's figures. Setup
+slack is +34.4 ps at SS, hold +6.0 ps at FF, the IR drop 2.29% with the
+SRAM powers scaled by 1000/850, and every own check passes on its
+layout: insertion 333.1 ps, skew 44.0 ps, core-media difference 32.9 /
+20.4 ps, hold cells 2.68% of cell area, SLVT 1.49% of cells, FIFO to
+DRAM request 5 / 6 cycles, every chain shifts, no control output unknown
+after reset, and its views load with the model within 10 ps of flat
+timing.
+
+1.4 Known limitations
+---------------------
+
+Limitations 1 to 4 of release 1.1 (section 2.3) and 1, 2 and 4 to 8 of
+release 1.0 (section 3.3) hold for release 1.2 too. The limitations below
+are new.
+
+1. Release 1.1's run of the baseline found no failing path at 1 GHz
+   (run R22): the plan's expected miss of about 150 ps on the drain tag
+   search was not seen. The grade's one RTL patch is therefore a pure
+   restructure for depth, not for a failing path, and its effect on the
+   worst slack of the slice is within the spread of placement (run R23).
+2. The mutants of the sign-off command are drawn from the grade's RTL.
+   Survivors 13, 14, 100 and 101 are release 1.1's, none in the grade's
+   changed logic, and their arguments are release 1.0's (section 3.3,
+   limitation 7). A survivor in changed logic would wait for a test until
+   the bench lock lifts.
+3. The grade's design description keeps release 1.1's flow SDC entry
+   (``constraints/func.sdc``), since it may differ from release 1.1's only
+   in clock periods and RTL files; the sign-off command notes this, and
+   the configuration's func mode reads ``constraints/func_1ghz.sdc``.
+
+2. Release 1.1
 ==============
 
 Release 1.1 changes the function of release 1.0 by an ECO on its routed
@@ -17,7 +112,7 @@ when each bit rises and falls and when a read samples it. Release 1.0's
 sources, testbench and layout scripts are unchanged, and the change
 stands as patches in ``eco/`` that make applies to a copy of the tree.
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release consists of the repository at the commit named in the README
@@ -37,13 +132,14 @@ Run records                     ``runs/r20_release_1_1.rst`` (the ECO),
                                 ``runs/r21_release_1_1_clean.rst`` (sign-off)
 =============================== ==================================================
 
-1.2 The ECO
+2.2 The ECO
 -----------
 
 The patch adds 82 cells and removes 18. No release 1.0 cell moved or
 changed size, the clock tree and the scan chains are unchanged, and 247
-nets were routed again (run R20). Slack, clock latency and skew moved by
-less than 0.2 ps.
+nets were routed again (run R20). Slack and clock latency moved by less
+than 0.2 ps, and the skew of each tree by less than 0.4 ps (pclk;
+integration notes, section 3.4).
 
 Release 1.1 is signed off by run R21: ``make signoff`` on a fresh clone
 of commit 0480c8d with an empty build folder rebuilt release 1.0, ran the
@@ -52,10 +148,10 @@ with 29 checks, release 1.1 with 30, their record checks comparing every
 recorded figure), with every own check passing on both layouts. The
 layouts, views and figures equal those of runs R19 and R20.
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
-Limitations 1, 2 and 4 to 8 of release 1.0 (section 2.3) hold for release
+Limitations 1, 2 and 4 to 8 of release 1.0 (section 3.3) hold for release
 1.1 too. Limitation 3 is removed: the shift-mode SDC view holds the scan
 flops' SE pins at 1 in place of the scan_en port, so a fresh OpenSTA
 session times the host and media ports in shift mode, and the view check
@@ -74,9 +170,21 @@ fails on any port group with no timed path. The limitations below are new.
 3. Release 1.0's views, when ``make views-1.0`` writes them again from
    the current commits, carry the changed shift-mode SDC view; the views
    handed off with release 1.0 are those of run R19, whose shift view
-   leaves the host and media ports untimed (section 2.3, limitation 3).
+   leaves the host and media ports untimed (section 3.3, limitation 3).
+4. A tag entry holds no slice bits, so if CONTROL.slice_id is changed
+   while pages are cached, a page of the old slice hits for the page with
+   the same set and tag in the new one. Its dirty lines are then written
+   to the new slice's media lines, and a later fence is acknowledged
+   without them reaching their own. The interface allows the change
+   whenever no request is outstanding and says nothing of cached pages,
+   so this is a gap of the specification that the RTL follows, in
+   releases 1.0 to 1.2 alike. Until the specification settles it,
+   slice_id must be written only after a core reset and before the first
+   host request. test=apb changes slice_id with nothing outstanding and
+   never reads an aliased page, so no run makes the case; its test waits
+   until the bench lock of release 1.2 lifts.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 hands ``pcc_slice`` to chip integration. Its database is the
@@ -85,7 +193,7 @@ in run R19, with an empty build folder and 8 threads. The sign-off command
 ended SIGNOFF PASS on it, every own check passed, and the pending list is
 empty.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release consists of the repository at that commit and the views that
@@ -107,7 +215,7 @@ Integration notes               ``doc/integration.rst``
 Run records                     ``runs/``, R19 for this release
 =============================== ==================================================
 
-2.2 Main figures
+3.2 Main figures
 ----------------
 
 The main figures of run R19 are listed below. The README gives every
@@ -130,7 +238,7 @@ Static IR drop, worst rail      1.79%
 Power at TT, sustained workload 65.8 mW (estimate)
 =============================== ======================================
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
 The limitations below are known at this release.

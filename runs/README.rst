@@ -39,6 +39,12 @@ R18   f7fade6 + change  bench         n/a       n/a      n/a       n/a        n/
 R19   18dd833           sign-off      +17.4     0        +6.4      0          0       11,810        r19_release.rst
 R20   36679cc           ECO sign-off  +17.5     0        +6.5      0          0       11,816        r20_release_1_1.rst
 R21   0480c8d           two sign-offs +17.5     0        +6.5      0          0       11,816        r21_release_1_1_clean.rst
+R22   90255b0           global route  +43.3     0        +8.0      0          n/a     11,932        r22_grade_baseline.rst
+R23   90255b0           routed        +37.7     0        +7.9      0          0       11,920        r23_grade_drain_tag_search.rst
+R24   layout of R23     sign-off      +34.6     0        +6.0      0          0       11,920        r24_grade_signoff.rst
+R25   043ed8e           sign-off part +34.4     0        +6.0      0          0       11,920        r25_grade_lockup_eco.rst
+R26   2fca6e1           three         +34.4     0        +6.0      0          0       11,920        r26_release_1_2.rst
+                        sign-offs
 ===== ================= ============= ========= ======== ========= ========== ======= ============= ===============
 
 "before ec0fe80" marks runs on the working tree while the core units were
@@ -83,3 +89,17 @@ rebuilt release 1.0 and the ECO, both configurations ended SIGNOFF PASS
 with their record checks comparing (27 of 27 figures each, equal to the
 recorded rows of release 1.0 and of R20), every own check passed on both layouts, and both layouts
 equal those of R19 and R20. Its row gives release 1.1's figures.
+
+R22 to R26 are release 1.2, the 1 GHz grade, whose timing figures are at
+clk_core 1.0 ns. R22 placed release 1.1's RTL at 1 GHz in release 1.1's
+frame and took it to global route with no failing endpoint; the row is
+its global-route stage. R23 built the grade with its one RTL patch from
+synthesis to GDS (the row gives the flow's final figures, clk_link's
+setup being the worst at +27.2 ps), and R24 signed it off with
+``--record``: every check passed but clocks, on one lockup latch's clock
+slew. R25 moved the lockup latches beside their leaf buffers in the
+routed repair and passed the checks that the move touches, renewing two
+recorded figures. R22, R23 and R25 ran in working trees whose files were
+committed as the commits named. R26 is ``make signoff`` on a fresh clone
+of 2fca6e1 with an empty build folder, 8 threads, which rebuilt all three
+releases (see the record).
