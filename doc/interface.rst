@@ -63,8 +63,11 @@ into the set (bits 24:14), the slice (bits 13:12), the 1 KB chunk
 CONTROL.slice_id is answered with status DECODE_ERR, with a response of
 its own kind. Such a fence closes no epoch. A request with a reserved op
 is one transfer and is answered with one write acknowledgement at status
-DECODE_ERR. CONTROL.slice_id may be changed only while no request is
-outstanding.
+DECODE_ERR. In release 1.3, CONTROL.slice_id is fixed from the first
+request after a core reset that passes this check, as section 5.1 states.
+Releases 1.0 to 1.2 allow slice_id to be changed whenever no request is
+outstanding, which leaves pages of the old slice number cached (release
+notes, limitation 4 of release 1.1).
 
 A beat 1 that does not follow a beat 0 of a write, and a write whose beat 1
 never comes because another request follows beat 0, are dropped without a
@@ -181,8 +184,10 @@ without apb_pslverr. Addresses are byte addresses of 32-bit registers.
 ======= ================ ====== ===================================================
 Offset  Name             Access Fields
 ======= ================ ====== ===================================================
-0x000   ID               RO     0x5043_0101 (release 1.0: 0x5043_0100)
-0x004   CONTROL          RW     [1:0] slice_id, reset 0
+0x000   ID               RO     0x5043_0103 (release 1.0: 0x5043_0100,
+                                releases 1.1 and 1.2: 0x5043_0101)
+0x004   CONTROL          RW     [1:0] slice_id, reset 0; fixed once a
+                                request passes the slice check (5.1)
 0x008   STATUS           RO     [0] tags ready, [7:4] current epoch,
                                 [10:8] closed epochs outstanding, [11] drain
                                 active, [12] fill active, [13] media up,
@@ -258,7 +263,47 @@ media port takes beat 1 of its write, an eviction line's entry when its
 media write is acknowledged and no read from the buffer still uses it, and
 a line cancelled by a media reset when both its beats are held.
 
-Release 1.0 reads STATUS bits 14 and 15 as 0 and ID as 0x5043_0100.
+Release 1.0 reads STATUS bits 14 and 15 as 0.
+
+5.1 Slice number
+----------------
+
+In release 1.3 the slice number is fixed while the slice may hold pages.
+CONTROL.slice_id closes at the first host request after a core reset that
+passes the slice check: a read, a write's beat 0 or a fence whose slice
+field (host address bits 13:12) equals CONTROL.slice_id. The check is made
+in the core cycle in which the request is taken from the host request
+FIFO. A request answered with DECODE_ERR, including one with a reserved
+op, does not close it, so a slice whose first requests arrive before
+software has written its number still takes the write. The register stays
+closed until the next core reset. The outcome of a write to CONTROL is
+given below.
+
+============================== ==============================================
+Write to CONTROL               Outcome
+============================== ==============================================
+before the rule closes         slice_id takes the written value, apb_pslverr 0
+same slice_id, at any time     completes normally, apb_pslverr 0
+other slice_id, once closed    refused: slice_id unchanged, apb_pslverr 1,
+                               apb_prdata 0
+============================== ==============================================
+
+A write takes effect in its sample cycle, the core cycle defined above for
+STATUS reads, and the new value holds from the next core cycle. A request
+taken from the FIFO in the sample cycle is checked against the old value.
+A write that would change slice_id in the same core cycle as the request
+that closes the rule is therefore refused, since that request was checked
+against the old number. A write one core cycle earlier takes effect, and
+the request is checked against the new number.
+
+Only rst_core_n opens the rule again, and it also returns slice_id to 0.
+rst_link_n, rst_media_n and rst_apb_n alone change neither the rule nor
+slice_id. Software must write slice_id after each core reset and before
+the slice's first request, and must read apb_pslverr of that write: a
+refused write means that a request of the old number has passed.
+
+5.2 Other registers
+-------------------
 
 ECC_INJECT flips bit A (and bit B when double is 1) of
 the 39-bit code word of the next tag entry that a host write or a fill

@@ -297,7 +297,8 @@ Response merge rsp_merge    core         response queue, DRAM beat queue, forwar
                                          and critical lines, fence acknowledgements,
                                          count for the link reset
 APB registers  apb_regs     pclk, core   APB interface, handshake, configuration,       1,500
-                                         status, counters, error injection
+                                         slice number rule, status, counters, error
+                                         injection
 ============== ============ ============ ============================================= ======
 
 The cell counts are estimates made before synthesis. Synthesis, repair and scan
@@ -738,6 +739,40 @@ rst_link_n  A write header in I1 is dropped, because its beat 1 is lost
             with the request FIFO. Other requests in I1 and in the core
             finish, and their responses are dropped (section 4.11).
 =========== ==================================================================
+
+4.13 Slice number
+-----------------
+
+A tag entry holds no slice bits, and the slice field of a host address is
+compared with CONTROL.slice_id only at ingress. A fill takes its media
+address from the request, but the writeback buffer builds the media
+address of a drained or evicted line from the current slice_id. Every
+cached page therefore belongs to the slice number in CONTROL only if that
+number cannot change while pages are cached. Release 1.3 fixes the number
+by a rule, and Pumice-PCC slice interface, section 5.1 gives it at the
+register. Releases 1.0 to 1.2 lack the rule (release notes, limitation 4
+of release 1.1).
+
+The rule's state is one flop, ``slice_fixed`` in ``apb_regs``, on
+clk_core and cleared by the core reset synchronizer. The ingress raises
+``slice_check_pass`` in each core cycle in which it takes a request header
+from the host FIFO into I1 whose op is read, write or fence and whose
+slice field equals slice_id in that cycle. Beat 1 of a write is not a
+header and does not count. The flop is set by ``slice_check_pass`` and
+cleared only by a core reset. A CONTROL write in its core cycle is refused
+when it would change slice_id and the flop is set or
+``slice_check_pass`` is 1 in the same cycle. A refused write leaves
+slice_id unchanged and sets the access's error flag, which the APB side
+returns as apb_pslverr.
+
+The rule closes only after the core reset's invalidation walk, since no
+request is taken from the FIFO during the walk. Every page cached since
+the reset was filled by a request that passed the check against the
+current number, so after the rule closes every cached page, every dirty
+line and every media address that the writeback buffer builds belong to
+that number. A reset of the link, media or APB domain alone clears
+neither the flop nor slice_id, so it cannot reopen the rule while pages
+are cached.
 
 5. Memories
 ===========
