@@ -91,13 +91,16 @@ entries read in cycle 3, and the bypassed tag entries in T2 and T3. The
 decision in T3 reads the evicting page, page under fill, page under drain,
 draining-page table and epoch registers live. The fill, eviction, drain and
 epoch events are separate rules that fire between two clock edges in any
-number and order. The wait queue, the replay from the tag read, the ordering
-of the queue (same page, fence behind write, write behind fence) and the
-stall on a full queue follow the ordering rules of the Pumice-PCC slice
-specification (section 4.4) and the decisions in section 3. The model holds
-a request in T3 and stops the stages behind it when the queue is full,
-where the specification grants a slot into T1 only when the queues have
-room. Both keep arrival order, and the grant itself is not modelled.
+number and order. The fill's tag write is the exception. Once the fill's
+last line is written it takes the tag port ahead of replays and I1, passes
+T1 to T3 as a slot, and ends the fill when it leaves T3. The wait queue, the
+replay from the tag read, the ordering of the queue (same page, fence behind
+write or fence, write behind fence) and the stall on a full queue follow the
+ordering rules of the Pumice-PCC slice specification (section 4.4) and the
+decisions in section 3. The model holds a request in T3 and stops the
+stages behind it when the queue is full, where the specification grants a
+slot into T1 only when the queues have room. Both keep arrival order, and
+the grant itself is not modelled.
 
 The model sizes are listed below.
 
@@ -114,22 +117,22 @@ Draining-page table      8            1
 Epoch log                256          2
 Closed epochs            4            1
 Epoch numbers            16           4
-Evicting page hold       3 cycles     3 cycles
 Media resets per run     any          1
 ======================== ============ =========
 
 Data is tracked as a flag per copy that tells whether the copy holds the
 latest write. A read that reaches the DRAM request register must find its
-page's line in the way, and that line must be current. A fill must never
-start for a page that is resident or that has an eviction line pending.
-Requests to one page must complete in host order, a fence must never close
-its epoch ahead of an older write, and a write must never enter the epoch of
-an older fence.
+page's line in the way, and that line must be current. A read miss must
+find the line's latest data on media. A fill must never start for a page
+that is resident or that has an eviction line pending. Requests to one page
+must complete in host order, a fence must never close its epoch ahead of an
+older write, and a write must never enter the epoch of an older fence.
 
 2. What the models leave out
 ============================
 
-The models leave out the following, which the testbench covers.
+The models leave out the following. The testbench covers all but the last
+two items, and whether it covers those was not checked.
 
 * Set and way indexing, tag SEC-DED, poisoned frames and their error status.
 * Beats. A line moves as one message, and framing of two-beat transfers is
@@ -154,35 +157,50 @@ The models leave out the following, which the testbench covers.
   after they become possible, which is faster than the real media. This
   over-approximates the design, so a counterexample may need a faster
   sequence than the media can give, and each is checked for that below.
+* The tag port for the drain. The drain's lookup of a log entry and its
+  compare-and-write are events between clock edges, not slots through T1
+  to T3, and the one-cycle window in which an epoch's completion is decided
+  is not modelled.
+* A second log entry of a frame that is already in the draining-page
+  table. With one table entry the drain cannot look up a frame while that
+  frame is in the table, so the design's skip of such a frame is not
+  checked.
 
 3. Decisions for the specification
 ==================================
 
-The models were run with the decisions below. Each one is either an
+The models are run with the decisions below. Each one is either an
 ordering rule that a counterexample showed to be needed, or a choice that
-the first plan of the slice left open. The specification must state them,
-and the RTL must follow them.
+the first plan of the slice left open. The Pumice-PCC slice specification
+states them, and the RTL follows them.
 
 1. A write at T3 joins the wait queue when the queue holds an older fence,
-   and a fence joins it when the queue holds an older write. While a fence
-   waits in the queue, a new write is not taken into I1. The T3 rule alone
-   keeps the order (run P5 in section 4.2). The I1 hold keeps the queue
-   from filling up with writes.
+   and a fence joins it when the queue holds an older write or fence. While
+   a fence waits in the queue, a new write is not taken into I1. The T3 rule
+   alone keeps writes and fences in order (run P5 in section 4.2). The I1
+   hold keeps the queue from filling up with writes. A fence that passes a
+   queued fence breaks no property of the models (runs M10 and P12), and
+   the rule keeps fence acknowledgements in host order.
 2. A request that replays keeps its queue entry until T3 decides it. If it
    has to wait again it keeps its place, so younger requests to its page
    stay behind it. One entry replays at a time, and a replay has priority
-   over I1.
-3. A miss that starts a fill waits in the queue. A read gets its critical
-   line from the fill. A write replays after the fill's tag write and
-   completes as a hit.
-4. The evicting page register stays set for three cycles after the fill's
-   tag write, and a request to that page waits during those cycles. The
-   writeback page match is taken in cycle 2, so a request that was in the
-   tag read register when the victim's last line went into the writeback
-   buffer does not see that line. Without the hold, such a request misses
-   at T3 and starts a second fill of the page while its dirty line is still
-   in the buffer. This was a fault in the first plan of the slice (see
-   section 4.1). A hold of two cycles still fails.
+   over I1. New requests are taken only while the wait queue has room.
+3. A miss that starts a fill is decided in T3. A read leaves the pipeline
+   without a queue entry and gets its critical line from the fill. A write
+   waits in the queue, replays after the fill's tag write and completes as
+   a hit. Later requests to the page wait while it is under fill.
+4. The evicting page register is cleared when the fill's tag write leaves
+   T3, and there is no hold after it. A fill line is written only once the
+   victim line in its place is clean or its DRAM read into the writeback
+   buffer has been issued, so the fill's last line follows the victim's
+   last dirty line. The tag write then takes the tag port and passes T1 to
+   T3. A request whose writeback page match was taken before the victim's
+   last line entered the buffer is therefore ahead of the tag write, and
+   T3 still finds its page evicting. If the tag write is made at once after
+   the last line (run P7), a request that was in the tag read register when
+   the victim's last line went into the buffer misses at T3 and starts a
+   second fill of the page while its dirty line is still in the buffer.
+   This was a fault in the first plan of the slice (section 4.1).
 5. A read that forwards from the writeback buffer checks again in T3 that
    the matched entry is valid and holds the line. An eviction entry can be
    acknowledged and freed between cycle 2 and cycle 4. If the check fails
@@ -197,36 +215,59 @@ and the RTL must follow them.
    draining-page table. A dirty victim is allowed only when its dirty epoch
    is the oldest outstanding epoch, so its eviction lines can go to media
    at once.
-9. The drain does not skip the log entry of a page whose frame is being
-   evicted. It waits until the fill has written the tag, by when every
-   dirty line of the victim is in the writeback buffer and counted there.
-10. An epoch is complete when all its log entries have been walked and no
-    page under drain, draining-page table entry or eviction entry of that
-    epoch remains. A fence is acknowledged when its epoch and every older
-    epoch are complete.
+9. The drain's lookup of a frame under eviction finds no match, and its log
+   entry is skipped. The page's dirty lines reach media as eviction lines
+   of the same epoch. A drain that took the frame into the draining-page
+   table would write the page a second time (run M7).
+10. An epoch is complete when all its log entries have been walked, no page
+    under drain or draining-page table entry of that epoch remains, and no
+    eviction line is held in the writeback buffer or still to be read from
+    DRAM. A fence is acknowledged when its epoch and every older epoch are
+    complete. Without the wait for victim lines still to be read, a fence
+    is acknowledged before the victim's lines are on media (run M9).
 11. A page's dirty bits are cleared only at its last media acknowledgement,
     by a compare-and-write on tag and epoch. Writes to a page in the
     draining-page table, and its eviction, wait until then. After a media
     reset every page in the draining-page table is read from DRAM and
     written again, and fences then complete with status OK.
 12. Reads and writes that hit the page under drain wait (specification,
-    section 4.4, rule 4). A write that would turn a clean page dirty waits while the
-    epoch log is full.
-13. Every tag write is bypassed into the copies in T2 and T3. With
-    decision 4 and the queue order, the model also passes when the fill's
-    tag write is not bypassed (run P6), so that bypass is not required for
-    correctness.
+    section 4.4, rule 4). A write that would turn a clean page dirty waits
+    while the epoch log is full.
+13. Every tag write is bypassed into the copies in T2 and T3. This includes
+    the fill's tag write, because a request close behind it in the pipeline
+    holds the entry read before the write. Without that bypass a request to
+    the filled page misses in T3 and starts a second fill of a resident
+    page (run P6).
 
-The RTL meets decisions 4 and 9 in another way, which the models do not
-contain, and the Pumice-PCC slice specification, sections 4.3 and 4.9,
-describes it. The evicting page register ends with the fill's tag write,
-with no hold, because the fill writes its last line only after the DRAM
-read of every dirty victim line has been issued, long before the tag
-write, so a later request sees those lines in its page match. The drain
-skips the log entry of a frame under eviction instead of waiting, and the
-page's dirty lines reach media as eviction lines of the same epoch,
-whose completion waits for them. Cases 5.1 and 5.11 pass on the RTL, and
-their fault patches (which remove those two mechanisms) make them fail.
+3.1 Changes in run R28
+----------------------
+
+Until run R28 the models differed from the specification in the points
+listed below. The models were changed to follow the specification, and
+the earlier behaviour is kept only where a mutant needs it.
+
+======== ======================================== ========================================
+Decision Models up to run R14                     Models from run R28 (specification)
+======== ======================================== ========================================
+1        a fence waited only behind a queued      a fence waits behind a queued write or
+         write                                    fence (section 4.4, rule 2)
+2        the message model took a request that    a request is taken only while the queue
+         could be served at once while the        has room (section 4.4, rule 1)
+         queue was full
+3        a read miss that started a fill kept a   the read leaves no queue entry and the
+         queue entry, until its critical line     fill answers it (sections 4.5 and 4.6)
+         or until it replayed as a hit
+4        the evicting page was held for three     no hold, and the fill's tag write is a
+         cycles after the fill's tag write, which tag-port slot through T1 to T3
+         was an event between clock edges         (sections 4.3 and 4.8)
+9        the drain waited at the log entry of a   the entry is skipped (section 4.9)
+         frame under eviction
+10       an epoch waited only for eviction        an epoch also waits for every eviction
+         entries of its own epoch                 line held or still to be read
+                                                  (section 4.9)
+13       the bypass of the fill's tag write was   the bypass of the fill's tag write is
+         not needed (run P6 passed)               needed (run P6 fails)
+======== ======================================== ========================================
 
 4. Results
 ==========
@@ -234,79 +275,120 @@ their fault patches (which remove those two mechanisms) make them fail.
 4.1 Runs of the models as kept
 ------------------------------
 
-Both models pass. The figures below come from ``make model`` in run R14
-on commit 7624776 (rumur 2025.02.02, gcc 12.4, 4 verifier threads), which
-found the same state counts as the first run of the models as kept.
+Both models pass. The figures below come from run R28, ``make model`` with
+rumur 2025.02.02, gcc 12.4 and 4 verifier threads, on the models as changed
+in section 3.1. The figures of run R14, on the models before that change,
+are given beside them. A model that passes explores the same states in
+every run, and only its time varies.
 
-========== =========== ============ ======= ==================
-Model      States      Rules fired  Time    Deadlock check
-========== =========== ============ ======= ==================
-messages   8,306,364   31,681,592   74 s    no rule enabled
-tag_pipe   27,438,604  70,860,510   143 s   state only repeats
-========== =========== ============ ======= ==================
+========== =========== ============ ======= =========== ============ ======= ==================
+Model      R28 states  Rules fired  Time    R14 states  Rules fired  Time    Deadlock check
+========== =========== ============ ======= =========== ============ ======= ==================
+messages   10,263,772  40,299,504   94 s    8,306,364   31,681,592   74 s    no rule enabled
+tag_pipe   12,570,070  30,864,950   68 s    27,438,604  70,860,510   143 s   state only repeats
+========== =========== ============ ======= =========== ============ ======= ==================
+
+The message model now has 24% more states and the pipeline model 54%
+fewer. The change of each count was not traced to a single decision.
 
 Each model is generated with ``rumur --threads 4 --deadlock-detection MODE``
 and compiled with ``cc -O2 -mcx16 -pthread``. The verifier runs under
 ``timeout 300``, and make fails on a time-out, a non-zero exit or a log
-without "No error found". This check was seen to fail on a mutant of the
-message model (the fence passes a queued write) and on a five-second limit.
+without "No error found" and a state count. This check was seen to fail on
+a mutant of the message model (the fence passes a queued write), on a
+five-second limit, and on a verifier that aborts before its summary.
 
-The pipeline model found one fault in the first plan of the slice. Its first run,
-without the evicting page hold of decision 4, stopped after 4,715,429
-states and 26 s with "fill started while an eviction line of the page is
-pending". Case 5.1 gives the sequence.
+The pipeline model found one fault in the first plan of the slice. Its
+first run, in which the fill's tag write could follow the victim's last
+line at once, stopped after 4,715,429 states and 26 s with "fill started
+while an eviction line of the page is pending". Run P7 shows the same
+fault in the present model. Case 5.1 gives the sequence.
 
 4.2 Mutant runs
 ---------------
 
-Each mutant is a copy of the model with the one change listed, built and run
-with the same commands and then discarded. A mutant that breaks a rule must
-fail. Figures come from one run of each mutant.
+Each mutant is a patch of one model, kept in ``model/mutants`` and named
+after its run (M on the message model, P on the pipeline model). The patch
+names its model and the message that the mutant must report, or that it
+must pass. ``make model`` applies each patch to a copy of the model in the
+build folder, and builds and runs the copy with the same commands and
+limit as the model. The target fails when a mutant reports another
+message, passes when it should fail, fails when it should pass, runs out of
+time, or ends without a summary. Each of these was seen to fail the
+target, and a patch that no longer applies fails it too.
 
-==== =========== ================================ =================================================== =========== =======
-Run  Model       Change                           Reported                                            States      Time
-==== =========== ================================ =================================================== =========== =======
-M1   messages    dirty bits cleared when the      invariant "one owner of the latest data" failed     5,970       0.1 s
-                 drain sends, no re-drain after
-                 media reset
-M2   messages    all victim lines moved to the    deadlock                                            161,180     1.0 s
-                 buffer at once before the first
-                 fill write
-M3   messages    fill reads issued without a      deadlock                                            417,120     3.5 s
-                 free fill-buffer slot
-M4   messages    dirty victim in any epoch        eviction write issued ahead of an older epoch       54,567      0.3 s
-M5   messages    fence passes a queued write      fence acknowledged before an older write reached    796         0.0 s
-                                                  media
-M6   messages    write passes a waiting fence     invariant "media holds a prefix of the epochs"      28,549      0.2 s
-                                                  failed
-M7   messages    drain skips the log entry of an  two writes to one media line outstanding            6,486       0.0 s
-                 evicting frame
-M8   messages    victim may be a frame in the     two writes to one media line outstanding            38,346      0.2 s
-                 draining-page table
-P1   tag_pipe    no live compare with the         invariant "one owner of the latest data" failed     31,739      0.2 s
-                 evicting way in T3
-P2   tag_pipe    no wait for a write to a page    write joined a page dirty in a closed epoch         2,844,144   14 s
-                 dirty in a closed epoch
-P3   tag_pipe    write passes a queued fence,     write entered the epoch of an older fence           168,329     0.9 s
-                 no hold at I1
-P4   tag_pipe    fence passes a queued write      fence closed its epoch ahead of an older write      10,977      0.0 s
-P5   tag_pipe    no hold of writes at I1 (T3      passes                                              27,495,154  168 s
-                 rule kept)
-P6   tag_pipe    fill's tag write not bypassed    passes                                              42,205,018  256 s
-P7   tag_pipe    evicting page held 2 cycles      fill started while an eviction line of the page is  991,748     4.1 s
-                                                  pending
-P8   tag_pipe    dirty bits cleared when the      invariant "one owner of the latest data" failed     38,492      0.1 s
-                 drain sends
-P9   tag_pipe    forward without the T3 check     read forwarded from a writeback entry that no       256,034     0.9 s
-                 of the matched entry             longer holds the line
-P10  tag_pipe    victim may be the frame under    passes                                              31,286,992  197 s
-                 drain
-==== =========== ================================ =================================================== =========== =======
+The figures below come from run R28 (``make model``). A failing mutant
+stops at its first error, so its state count varies with the order of the
+verifier's threads. Each failing mutant was also run five times outside
+run R28, once on a single thread, and reported the same message every time.
 
-P5 and P6 pass as expected and support decisions 1 and 13. P10 passes
-because the pipeline model treats media writes abstractly and the drain's
-compare-and-write keeps the tag correct. The fault that P10 removes is
-two media writes to one line, which M8 shows in the message model.
+==== ================================== ======================================== ========== =====
+Run  Change                             Result                                   States     Time
+==== ================================== ======================================== ========== =====
+M1   dirty bits cleared when the drain  invariant "one owner of the latest data" 2,679      <1 s
+     sends a line, no drain again after failed
+     a media reset
+M2   eviction reserves an entry for     deadlock                                 268,769    1 s
+     every dirty victim line before it
+     moves the first
+M3   fill reads issued without a free   deadlock                                 485,695    3 s
+     fill-buffer slot
+M4   dirty victim in any epoch          eviction write issued ahead of an older  47,366     1 s
+                                        epoch
+M5   fence passes a queued write        fence acknowledged before an older write 486        <1 s
+                                        reached media
+M6   write passes a waiting fence, no   invariant "media holds a prefix of the   68,348     1 s
+     hold of writes at the ingress      epochs" failed
+M7   drain takes the frame under        two writes to one media line outstanding 8,713      <1 s
+     eviction into the draining-page
+     table
+M8   victim may be a frame in the       two writes to one media line outstanding 12,041     1 s
+     draining-page table
+M9   epoch completes while victim lines fence acknowledged before an older write 4,033      <1 s
+     are still to be read               reached media
+M10  fence passes a queued fence        passes                                   10,336,252 102 s
+P1   no live compare with the evicting  invariant "one owner of the latest data" 235,455    1 s
+     way in T3                          failed
+P2   no wait for a write to a page      write joined a page dirty in a closed    430,161    2 s
+     dirty in a closed epoch            epoch
+P3   write passes a queued fence, no    write entered the epoch of an older      189,558    1 s
+     hold at I1                         fence
+P4   fence passes a queued write        fence closed its epoch ahead of an older 28,293     <1 s
+                                        write
+P5   no hold of writes at I1 (T3 rule   passes                                   12,617,242 77 s
+     kept)
+P6   fill's tag write not bypassed into fill started for a page that is resident 36,067     <1 s
+     T2 and T3
+P7   fill's tag write made at once      fill started while an eviction line of   794,986    3 s
+     after its last line, not as a slot the page is pending
+     through T1 to T3
+P8   dirty bits cleared when the drain  invariant "one owner of the latest data" 17,440     <1 s
+     has sent the page                  failed
+P9   forward without the T3 check of    read forwarded from a writeback entry    1,470,993  7 s
+     the matched entry                  that no longer holds the line
+P10  victim may be the frame under      passes                                   13,206,826 81 s
+     drain
+P11  fill line written before the       invariant "one owner of the latest data" 29,663     1 s
+     victim line in its place is moved  failed
+P12  fence passes a queued fence        passes                                   12,585,358 78 s
+P13  drain takes the frame under        passes                                   14,042,938 90 s
+     eviction into the draining-page
+     table
+==== ================================== ======================================== ========== =====
+
+M10, P5 and P12 pass as expected. The T3 rule alone keeps writes and fences
+in order, and no property of the models needs fences to keep their order
+among themselves (decision 1). P10 and P13 pass because the pipeline model
+treats media writes abstractly and the drain's compare-and-write keeps the
+tag correct. The faults that they remove are two media writes to one line,
+which M8 and M7 show in the message model.
+
+M7, P7 and P11 remove the mechanisms that the design uses in place of the
+earlier models' stall of the drain and hold of the evicting page. M7 shows
+the double write that the drain's skip prevents, P7 shows the second fill
+that the order of the fill's tag write prevents, and P11 shows the victim
+line lost when a fill line overtakes its move. M9 shows that the skip also
+needs the epoch to wait for victim lines still to be read.
 
 5. Testbench cases
 ==================
@@ -388,8 +470,8 @@ the evicting page after the tag write. Its fill cannot write its last line
 until every dirty line of the victim is in the writeback buffer, so the
 victim page is held in the page match long before the tag write. The patch
 therefore takes away the read's wait for a page with eviction lines held,
-which reopens the model's gap, and a read of P after the tag write then
-fetches P while its eviction lines are unacknowledged.
+which reopens the window that run P7 shows, and a read of P after the tag
+write then fetches P while its eviction lines are unacknowledged.
 
 5.2 Hit on the page being evicted
 ---------------------------------
@@ -555,7 +637,7 @@ Found by M7 and M8. P is dirty in a closed epoch and its drain has started
 that cover the drain's log walk, line sends and last acknowledgement.
 
 Expected: P's frame is not chosen as victim while P is under drain or in the
-draining-page table, the drain does not skip P's log entry while P is being
+draining-page table, the drain skips P's log entry while P is being
 evicted, and the media monitor never sees two writes to one line
 outstanding. The fence of P's epoch is acknowledged only after all of P's
 lines are acknowledged.
@@ -564,9 +646,9 @@ Test. All four ways are dirty in one epoch at a media write latency of
 700 ns. In four runs the fence comes first and the miss follows at 0, 40,
 150 and 500 ns. In three runs the miss evicts P first and the fence follows
 at 0, 30 and 120 ns, so that the drain meets P's frame during the eviction.
-The RTL does not hold the drain at the log entry of an evicting frame. It
-skips the entry, and the epoch completes only when no eviction line is
-held, so the eviction alone writes P. Patch 11_victim_in_table lets the
+The drain skips the log entry of the evicting frame, and the epoch
+completes only when no eviction line is held or left to read, so the
+eviction alone writes P. Patch 11_victim_in_table lets the
 victim be a frame in the draining-page table (M8). Patch
 11_drain_takes_evicting_frame lets the drain take an evicting frame into
 the table (M7). Both give two writes to one media line outstanding.

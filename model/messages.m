@@ -60,7 +60,6 @@ type
     line   : line_t;
     data   : data_t;
     tag    : tag_t;
-    filler : boolean;
   end;
 
   host_t : record
@@ -90,6 +89,8 @@ type
     page   : page_t;
     first  : pos_t;
     victim : boolean;
+    reader : boolean;
+    tag    : tag_t;
     state  : array [pos_t] of fill_st_t;
     data   : array [pos_t] of data_t;
   end;
@@ -196,22 +197,6 @@ begin
 end;
 
 -- ---------------------------------------------------------------------------
--- Epochs
--- ---------------------------------------------------------------------------
-
-function closed_count() : 0..EPOCHS-1;
-begin
-  return (current + EPOCHS - oldest) % EPOCHS;
-end;
-
-function epoch_pending(e : epoch_t) : boolean;
-begin
-  return (exists k : log_i_t do k < log_count & log[k].epoch = e end)
-       | (exists k : dpt_i_t do dpt[k].valid & dpt[k].epoch = e end)
-       | (exists k : wb_i_t do wb[k].valid & wb[k].epoch = e end);
-end;
-
--- ---------------------------------------------------------------------------
 -- Table lookups
 -- ---------------------------------------------------------------------------
 
@@ -261,9 +246,28 @@ begin
   return exists k : queue_i_t do
            k < upto
            & ( (r.op != FENCE & queue[k].op != FENCE & page_of(queue[k].line) = page_of(r.line))
-             | (r.op = FENCE & queue[k].op = WRITE)
+             | (r.op = FENCE & queue[k].op != READ)
              | (r.op = WRITE & queue[k].op = FENCE) )
          end;
+end;
+
+-- ---------------------------------------------------------------------------
+-- Epochs
+-- ---------------------------------------------------------------------------
+
+function closed_count() : 0..EPOCHS-1;
+begin
+  return (current + EPOCHS - oldest) % EPOCHS;
+end;
+
+-- An epoch also waits for every eviction line, held or still to be read,
+-- because the drain skips the log entry of a frame under eviction.
+function epoch_pending(e : epoch_t) : boolean;
+begin
+  return (exists k : log_i_t do k < log_count & log[k].epoch = e end)
+       | (exists k : dpt_i_t do dpt[k].valid & dpt[k].epoch = e end)
+       | (exists k : wb_i_t do wb[k].valid end)
+       | (fill.active & fill.victim & frame_dirty());
 end;
 
 -- ---------------------------------------------------------------------------
@@ -374,6 +378,10 @@ begin
   fill.page := page_of(r.line);
   fill.first := pos_of(r.line);
   fill.victim := frame.valid;
+  fill.reader := (r.op = READ);
+  if r.op = READ then
+    fill.tag := r.tag;
+  end;
   for i : pos_t do
     fill.state[i] := F_IDLE;
     undefine fill.data[i];
@@ -487,7 +495,6 @@ ruleset t : tag_t; l : line_t do
     link_q[link_count].op := READ;
     link_q[link_count].line := l;
     link_q[link_count].tag := t;
-    link_q[link_count].filler := false;
     link_count := link_count + 1;
   end;
 
@@ -506,7 +513,6 @@ ruleset t : tag_t; l : line_t do
     link_q[link_count].line := l;
     link_q[link_count].data := writes_sent;
     link_q[link_count].tag := t;
-    link_q[link_count].filler := false;
     link_count := link_count + 1;
   end;
 
@@ -525,7 +531,6 @@ ruleset t : tag_t do
     host_epoch := host_epoch + 1;
     link_q[link_count].op := FENCE;
     link_q[link_count].tag := t;
-    link_q[link_count].filler := false;
     link_count := link_count + 1;
   end;
 
@@ -564,12 +569,12 @@ end;
 -- ---------------------------------------------------------------------------
 
 -- A write stalls at the FIFO head while a fence waits in the queue, so
--- that it cannot join the epoch that the fence has still to close.
+-- that it cannot join the epoch that the fence has still to close. A read
+-- that starts a fill is answered by the fill and leaves no queue entry.
 rule "ingress"
   link_count > 0
   & !(link_q[0].op = WRITE & queue_has_fence())
-  & (queue_count < QUEUE_DEPTH
-     | (!held_behind(link_q[0], queue_count) & verdict(link_q[0]) = SERVE))
+  & queue_count < QUEUE_DEPTH
 ==>
 var r : request_t;
     v : verdict_t;
@@ -584,8 +589,9 @@ begin
       serve(r);
     elsif v = START then
       start_fill(r);
-      r.filler := true;
-      queue_push(r);
+      if r.op = WRITE then
+        queue_push(r);
+      end;
     else
       queue_push(r);
     end;
@@ -607,7 +613,9 @@ ruleset j : queue_i_t do
       queue_remove(j);
     else
       start_fill(r);
-      queue[j].filler := true;
+      if r.op = READ then
+        queue_remove(j);
+      end;
     end;
   end;
 
@@ -703,17 +711,21 @@ end;
 -- Drain
 -- ---------------------------------------------------------------------------
 
--- The drain stalls on a frame that is being evicted, because its dirty
--- lines still count in the epoch until they are in the writeback buffer.
+function drain_match(g : log_t) : boolean;
+begin
+  return frame.valid & frame.page = g.page & frame_dirty() & frame.epoch = g.epoch
+         & !(fill.active & fill.victim);
+end;
+
+-- The lookup of a frame under eviction finds no match, and its dirty lines
+-- reach media as eviction lines of the same epoch.
 rule "drain takes log entry"
   log_count > 0 & log[0].epoch = oldest & oldest != current
-  & !(fill.active & fill.victim & frame.page = log[0].page)
-  & ( !(frame.valid & frame.page = log[0].page & frame_dirty() & frame.epoch = log[0].epoch)
-    | (exists k : dpt_i_t do !dpt[k].valid end) )
+  & (!drain_match(log[0]) | (exists k : dpt_i_t do !dpt[k].valid end))
 ==>
 var placed : boolean;
 begin
-  if frame.valid & frame.page = log[0].page & frame_dirty() & frame.epoch = log[0].epoch then
+  if drain_match(log[0]) then
     placed := false;
     for k : dpt_i_t do
       if !placed & !dpt[k].valid then
@@ -843,6 +855,7 @@ rule "slice takes media response"
   rsp_count > 0
 ==>
 var m : media_rsp_t;
+    r : request_t;
     matched : boolean;
     p : page_t;
     i : pos_t;
@@ -885,18 +898,12 @@ begin
     fill.data[i] := m.data;
 
     -- critical line to the host
-    if i = fill.first then
-      for j : queue_i_t do
-        if !matched & j < queue_count & queue[j].filler then
-          matched := true;
-          if queue[j].op = READ then
-            respond(queue[j], m.data, OK);
-            queue_remove(j);
-          else
-            queue[j].filler := false;
-          end;
-        end;
-      end;
+    if i = fill.first & fill.reader then
+      r.op := READ;
+      r.tag := fill.tag;
+      respond(r, m.data, OK);
+      fill.reader := false;
+      undefine fill.tag;
     end;
   end;
 end;

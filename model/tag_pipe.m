@@ -22,7 +22,6 @@ const
   LOG_ENTRIES : 2;
   MAX_CLOSED  : 1;
   EPOCHS      : 4;
-  EVICT_HOLD  : 3;
 
 type
   way_t     : 0..WAYS-1;
@@ -84,6 +83,7 @@ type
     replaying : boolean;
   end;
 
+  -- slot: 0 until the tag write is granted, then 1 to 3 for T1 to T3
   fill_t : record
     active  : boolean;
     page    : page_t;
@@ -91,12 +91,7 @@ type
     victim  : boolean;
     moved   : array [pos_t] of boolean;
     written : array [pos_t] of boolean;
-  end;
-
-  hold_t : record
-    valid  : boolean;
-    page   : page_t;
-    cycles : 1..EVICT_HOLD;
+    slot    : 0..3;
   end;
 
   wb_t : record
@@ -141,7 +136,6 @@ var
 
   -- tables read live in cycle 4
   fill        : fill_t;
-  evicted     : hold_t;
   wb          : array [wb_i_t] of wb_t;
   under_drain : drain_t;
   dpt         : array [dpt_i_t] of drain_t;
@@ -193,7 +187,7 @@ begin
   return exists k : queue_i_t do
            k < queue_count & queue[k].seq < s
            & ( (op != FENCE & queue[k].op != FENCE & queue[k].page = p)
-             | (op = FENCE & queue[k].op = WRITE)
+             | (op = FENCE & queue[k].op != READ)
              | (op = WRITE & queue[k].op = FENCE) )
          end;
 end;
@@ -222,7 +216,6 @@ begin
   end;
 
   if fill.active & fill.page = r.page then return WAIT; end;
-  if evicted.valid & evicted.page = r.page then return WAIT; end;
   if under_drain.valid & under_drain.page = r.page then return WAIT; end;
 
   hit := false;
@@ -295,6 +288,22 @@ begin
   tags[w] := e;
   if t2.req.valid then t2.tags[w] := e; end;
   if t3.req.valid then t3.tags[w] := e; end;
+end;
+
+-- The fill's tag write ends the eviction when it leaves T3. The victim
+-- page is not held after it.
+procedure fill_tag_write();
+var e : entry_t;
+begin
+  e.valid := true;
+  e.page := fill.page;
+  for x : pos_t do
+    e.dirty[x] := false;
+  end;
+  undefine e.epoch;
+  tag_write(fill.way, e);
+  undefine fill;
+  fill.active := false;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -402,8 +411,6 @@ begin
 
   undefine fill;
   fill.active := false;
-  undefine evicted;
-  evicted.valid := false;
   undefine wb;
   for k : wb_i_t do
     wb[k].valid := false;
@@ -456,6 +463,7 @@ ruleset offer : boolean; in_op : op_t; in_page : page_t; in_pos : pos_t do
       r       : request_t;
       e       : entry_t;
       pick    : queue_n_t;
+      granted : boolean;
   begin
     -- cycle 5: DRAM request register
     if dram_req.valid then
@@ -473,7 +481,9 @@ ruleset offer : boolean; in_op : op_t; in_page : page_t; in_pos : pos_t do
 
     -- cycle 4: hazard decision in T3
     stall := false;
-    if t3.req.valid then
+    if fill.active & fill.slot = 3 then
+      fill_tag_write();
+    elsif t3.req.valid then
       r := t3.req;
       v := decide(r, t3.tags, t3.wb_line
                   & wb[t3.wb_entry].valid & wb[t3.wb_entry].page = r.page
@@ -561,7 +571,18 @@ ruleset offer : boolean; in_op : op_t; in_page : page_t; in_pos : pos_t do
             fill.moved[i] := false;
             fill.written[i] := false;
           end;
-          enqueue(r);
+          fill.slot := 0;
+
+          -- a read is answered by the fill's critical line
+          if r.op = READ then
+            if !media_fresh[r.page][r.pos] then
+              error "read miss filled from stale media data";
+            end;
+            complete(r.seq);
+            if r.replay then dequeue(r.seq); end;
+          else
+            enqueue(r);
+          end;
 
         else
           enqueue(r);
@@ -570,9 +591,13 @@ ruleset offer : boolean; in_op : op_t; in_page : page_t; in_pos : pos_t do
       end;
     end;
 
+    -- fill's tag write takes the tag port ahead of replays and I1
+    granted := !stall & fill.active & fill.slot = 0
+               & (forall x : pos_t do fill.written[x] end);
+
     -- replay choice: the oldest queue entry whose condition has cleared
     pick := QUEUE_DEPTH;
-    if !stall then
+    if !stall & !granted then
       for k : queue_i_t do
         if pick = QUEUE_DEPTH & k < queue_count & !queue[k].replaying then
           r.valid := true;
@@ -609,9 +634,14 @@ ruleset offer : boolean; in_op : op_t; in_page : page_t; in_pos : pos_t do
         t2.tags := tags;
       end;
       clear_stage(tag_read);
+      if fill.active & fill.slot != 0 then
+        fill.slot := fill.slot + 1;
+      end;
 
       moved := false;
-      if pick < QUEUE_DEPTH then
+      if granted then
+        fill.slot := 1;
+      elsif pick < QUEUE_DEPTH then
         tag_read.req.valid := true;
         tag_read.req.op := queue[pick].op;
         tag_read.req.page := queue[pick].page;
@@ -642,16 +672,6 @@ ruleset offer : boolean; in_op : op_t; in_page : page_t; in_pos : pos_t do
             end;
           end;
         end;
-      end;
-    end;
-
-    -- evicting page held after the fill's tag write
-    if evicted.valid then
-      if evicted.cycles = 1 then
-        undefine evicted;
-        evicted.valid := false;
-      else
-        evicted.cycles := evicted.cycles - 1;
       end;
     end;
 
@@ -713,30 +733,6 @@ ruleset i : pos_t do
 
 end;
 
--- The evicting page stays set for EVICT_HOLD cycles after the tag write,
--- because a lookup that matched the writeback buffer before the victim's
--- last line arrived there is still in T2 or T3.
-rule "fill tag write"
-  fill.active & (forall x : pos_t do fill.written[x] end) & !evicted.valid
-==>
-var e : entry_t;
-begin
-  if fill.victim then
-    evicted.valid := true;
-    evicted.page := tags[fill.way].page;
-    evicted.cycles := EVICT_HOLD;
-  end;
-  e.valid := true;
-  e.page := fill.page;
-  for x : pos_t do
-    e.dirty[x] := false;
-  end;
-  undefine e.epoch;
-  tag_write(fill.way, e);
-  undefine fill;
-  fill.active := false;
-end;
-
 ruleset k : wb_i_t do
 
   rule "eviction line acknowledged"
@@ -750,18 +746,16 @@ ruleset k : wb_i_t do
 
 end;
 
--- The drain waits while the logged page's frame is being evicted.
+-- The lookup of a frame under eviction finds no match, so its log entry is
+-- skipped and the victim's dirty lines go to media as eviction lines.
 rule "drain compares log entry"
   log_count > 0 & !under_drain.valid & oldest != current & log[0].epoch = oldest
   & (exists x : dpt_i_t do !dpt[x].valid end)
-  & !(exists x : way_t do
-        tags[x].valid & tags[x].page = log[0].page & fill.active & fill.way = x
-      end)
 ==>
 begin
   for x : way_t do
     if tags[x].valid & tags[x].page = log[0].page & entry_dirty(tags[x])
-       & tags[x].epoch = log[0].epoch then
+       & tags[x].epoch = log[0].epoch & !(fill.active & fill.way = x) then
       under_drain.valid := true;
       under_drain.page := log[0].page;
       under_drain.way := x;
@@ -827,7 +821,9 @@ rule "oldest epoch completes"
   & !(exists x : log_i_t do x < log_count & log[x].epoch = oldest end)
   & !(under_drain.valid & under_drain.epoch = oldest)
   & !(exists x : dpt_i_t do dpt[x].valid & dpt[x].epoch = oldest end)
-  & !(exists x : wb_i_t do wb[x].valid & wb[x].epoch = oldest end)
+  & !(exists x : wb_i_t do wb[x].valid end)
+  & !(fill.active & fill.victim
+      & (exists y : pos_t do tags[fill.way].dirty[y] & !fill.moved[y] end))
 ==>
 begin
   oldest := (oldest + 1) % EPOCHS;
