@@ -24,3 +24,4 @@ TOOL_VERSIONS = $(SYNTH_EXE) --version; $(PNR_EXE) --version; $(EQUIV_EXE) --ver
 # Equivalence
 # ----------------------------------------------------------------------------
 include tools/equiv.mk
+include tools/mutant_equiv.mk
