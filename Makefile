@@ -9,7 +9,8 @@ THREADS    ?= 4
 CONFIG     := signoff/pcc_slice.toml
 PYTHON     ?= python3
 
-.PHONY: all ci deps bench model model-test flow-ci early floorplan-check signoff signoff-1.0 signoff-1.1 signoff-1.2 views views-1.0 clean
+.PHONY: all ci deps bench model model-test flow-ci early floorplan-check signoff signoff-releases signoff-1.0 signoff-1.1 \
+        signoff-1.2 signoff-1.3 signoff-1.3-850 views views-1.0 clean
 
 all: flow-ci
 
@@ -23,6 +24,7 @@ include tests/faults.mk
 include tests/mutants.mk
 include flow/eco.mk
 include flow/grade.mk
+include flow/eco2.mk
 
 # ----------------------------------------------------------------------------
 # Verification
@@ -46,14 +48,16 @@ model-test:
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
-ci: model-test checks-test model-faults mutant-kills bench eco-bench grade-bench flow-ci equiv early floorplan-check floorplan-check-case
+ci: model-test checks-test model-faults mutant-kills bench eco2-bench flow-ci equiv early floorplan-check floorplan-check-case
 
-# The whole sign-off of the three releases, both modes at every corner, on
-# the layouts that make rebuilds from the checkout: release 1.0's database,
-# the release 1.1 ECO on it and the 1 GHz grade's own layout. The project's
-# own checks follow each, named in SIGNOFF_CHECKS, and run even where the
-# command fails. A run needs about 36 GB, so they go one after the other
-# and nothing else runs beside.
+# The sign-off of release 1.3, both modes at every corner: its one layout
+# against the 1 GHz limits and against the 850 MHz limits. make rebuilds
+# every database it stands on from the checkout (release 1.0's, the release
+# 1.1 ECO on it, the 1 GHz grade's own layout) and then the release 1.3 ECO
+# on the grade's. The earlier releases' sign-off is signoff-releases. The
+# project's own checks follow each sign-off, named in the *_CHECKS
+# variables, and run even where the command fails. A run needs about 36 GB,
+# so they go one after the other and nothing else runs beside.
 SIGNOFF_JOBS        ?= 8
 SIGNOFF_DIR         ?= $(BUILD)/signoff/full
 ECO1_SIGNOFF_DIR    ?= $(BUILD)/signoff/eco1
@@ -65,7 +69,15 @@ GRADE_SIGNOFF_DIR   ?= $(BUILD)/signoff/grade
 GRADE_SIGNOFF_CHECKS ?= own-checks-grade
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
-signoff: signoff-1.0 signoff-1.1 signoff-1.2
+ECO2_SIGNOFF_DIR     ?= $(BUILD)/signoff/eco2
+ECO2_850_SIGNOFF_DIR ?= $(BUILD)/signoff/eco2_850
+ECO2_SIGNOFF_CHECKS  ?= own-checks-eco2
+ECO2_850_SIGNOFF_CHECKS ?= own-checks-eco2-850
+ECO2_SIGNOFF_FLAGS   ?= $(SIGNOFF_FLAGS)
+
+signoff: signoff-1.3 signoff-1.3-850
+
+signoff-releases: signoff-1.0 signoff-1.1 signoff-1.2
 
 signoff-1.0: $(FINAL_GDS) $(FINAL_DEF) $(SIGNOFF_NETLIST) views-1.0 final-picture
 	status=0; \
@@ -84,6 +96,20 @@ signoff-1.2: grade-tree grade grade-view-files grade-final-picture $(ECO1_DEF)
 	status=0; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_DIR) || status=$$?; \
 	$(if $(strip $(GRADE_SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(GRADE_SIGNOFF_CHECKS) || status=1;) \
+	exit $$status
+
+# Release 1.3 stands on the databases of releases 1.0 to 1.2; the 850 MHz
+# sign-off reads the same layout after the 1 GHz one
+signoff-1.3: $(FINAL_GDS) $(ECO1_GDS) grade grade-gds eco2-tree $(ECO2_GDS) $(ECO2_DEF) eco2-views eco2-picture
+	status=0; \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(ECO2_SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_DIR) || status=$$?; \
+	$(if $(strip $(ECO2_SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(ECO2_SIGNOFF_CHECKS) || status=1;) \
+	exit $$status
+
+signoff-1.3-850: signoff-1.3
+	status=0; \
+	signoff run $(ECO2_850_CONFIG) -j $(SIGNOFF_JOBS) $(ECO2_SIGNOFF_FLAGS) --out $(ECO2_850_SIGNOFF_DIR) || status=$$?; \
+	$(if $(strip $(ECO2_850_SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(ECO2_850_SIGNOFF_CHECKS) || status=1;) \
 	exit $$status
 
 # Hand-off views: release 1.1's from the ECO database, release 1.0's from
@@ -111,7 +137,7 @@ CHECK_DESIGN  ?= design.json
 CHECK_VIEWS   ?= $(VIEWS_DIR)
 export CHECKS_BUILD ?= $(abspath $(BUILD))/checks
 
-.PHONY: checks-test own-checks own-checks-eco1 own-checks-grade $(OWN_CHECKS)
+.PHONY: checks-test own-checks own-checks-eco1 own-checks-grade own-checks-eco2 own-checks-eco2-850 $(OWN_CHECKS)
 
 checks-test:
 	$(PYTHON) -m unittest discover -s scripts -p 'test_*.py'
@@ -131,8 +157,23 @@ own-checks-grade:
 	  SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) CHECKS_BUILD=$(GRADE_DIR)/checks \
 	  MODE_SDCS='--sdc func=$(GRADE_SDC) --sdc shift=constraints/shift.sdc' XCHECK_ARGS='--core-period-ns 1.0'
 
+# Release 1.3's layout at each grade: its periods, constraints, views and
+# the parasitics of that grade's sign-off. The floorplan is the grade's.
+own-checks-eco2:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(GRADE_FLOW_ARGS) CHECK_DEF=$(ECO2_DEF) \
+	  CHECK_NETLIST=$(ECO2_FINAL)/$(DESIGN_NAME).v CHECK_DESIGN=$(ECO2_TREE)/design.json CHECK_VIEWS=$(ECO2_VIEWS) \
+	  SIGNOFF_DIR=$(ECO2_SIGNOFF_DIR) CHECKS_BUILD=$(ECO2_DIR)/checks SCAN_LENGTHS=$(ECO2_SCAN_LENGTHS) \
+	  MODE_SDCS='--sdc func=$(GRADE_SDC) --sdc shift=constraints/shift.sdc' XCHECK_ARGS='--core-period-ns 1.0'
+
+own-checks-eco2-850:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(GRADE_FLOW_ARGS) CHECK_DEF=$(ECO2_DEF) \
+	  CHECK_NETLIST=$(ECO2_FINAL)/$(DESIGN_NAME).v CHECK_DESIGN=$(ECO2_TREE_850)/design.json \
+	  CHECK_VIEWS=$(ECO2_VIEWS_850) SIGNOFF_DIR=$(ECO2_850_SIGNOFF_DIR) CHECKS_BUILD=$(ECO2_DIR)/checks_850 \
+	  SCAN_LENGTHS=$(ECO2_SCAN_LENGTHS) \
+	  MODE_SDCS='--sdc func=constraints/func.sdc --sdc shift=constraints/shift.sdc'
+
 check-scan:
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(CHECK_NETLIST)
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(CHECK_NETLIST) $(if $(SCAN_LENGTHS),--lengths $(SCAN_LENGTHS))
 
 check-xcheck:
 	$(PYTHON) scripts/xcheck_sim.py --design $(CHECK_DESIGN) $(XCHECK_ARGS)

@@ -9,8 +9,10 @@ The changed registers are those whose next state differs between the
 routed netlist and the netlist synthesized from the changed RTL. Both
 netlists are simulated on the same random values of every register
 output, port and macro output, and a register whose D input differs in any
-pattern is changed. The registers named in the patch's list must all differ
-and no other may, or the script stops.
+pattern is changed. Given a list of registers, no register outside it may
+differ, or the script stops. Without a list, the changed registers are the
+ones that differ, and a register that only the new netlist has is added
+with its cone.
 
 For each changed register the fan-in cone of its D input is copied from the
 new netlist up to registers, ports and macros, which keep their names in
@@ -21,8 +23,10 @@ removed, and so are the cells behind them that drive nothing else.
 import argparse
 import fnmatch
 import gzip
+import os
 import random
 import re
+import subprocess
 import sys
 
 sys.path.insert(0, __file__.rsplit("/", 2)[0] + "/scripts")
@@ -267,6 +271,113 @@ class Design:
         return values
 
 
+def formulas(design, tag, variables, lines):
+    """SMT-LIB definitions of every net of the design, in the order that
+    they depend on each other; returns the symbol of each net."""
+    symbols = {"1'b0": "false", "1'b1": "true", "1'h0": "false", "1'h1": "true"}
+    visiting = set()
+
+    def variable(name):
+        if name not in variables:
+            variables[name] = "v%d" % len(variables)
+            lines.append("(declare-const %s Bool)" % variables[name])
+        return variables[name]
+
+    def leaf(net):
+        if net in design.inputs:
+            return variable(net)
+        source = design.driver.get(net)
+        if source is None:
+            return "false"
+        if design.is_boundary(source[0]):
+            return variable("%s/%s" % source)
+        return None
+
+    def inputs_of(name):
+        cell, pins = design.instances[name]
+        return [(pin, design.aliases.get(net, net)) for pin, net in pins.items()
+                if net is not None and design.library[cell]["pins"].get(pin) != "output"]
+
+    def expression(node, given):
+        kind = node[0]
+        if kind == "var":
+            return given[node[1]]
+        if kind == "const":
+            return "true" if node[1] else "false"
+        if kind == "not":
+            return "(not %s)" % expression(node[1], given)
+        return "(%s %s %s)" % (kind, expression(node[1], given), expression(node[2], given))
+
+    for start in list(design.driver) + sorted(design.inputs):
+        stack = [(design.aliases.get(start, start), False)]
+        while stack:
+            net, expanded = stack.pop()
+            if net in symbols:
+                continue
+            if not expanded:
+                value = leaf(net)
+                if value is not None:
+                    symbols[net] = value
+                    continue
+                if net in visiting:
+                    raise CannotRun("combinational loop through net %s" % net)
+                visiting.add(net)
+                stack.append((net, True))
+                for _, input_net in inputs_of(design.driver[net][0]):
+                    if input_net not in symbols:
+                        stack.append((input_net, False))
+                continue
+            name, pin = design.driver[net]
+            cell = design.instances[name][0]
+            given = {input_pin: symbols[input_net] for input_pin, input_net in inputs_of(name)}
+            symbols[net] = "%s%d" % (tag, len(symbols))
+            lines.append("(define-fun %s () Bool %s)" % (symbols[net], expression(design.function(cell, pin), given)))
+            visiting.discard(net)
+    return symbols
+
+
+def prove_equal(old, new, pairs, timeout, log_path, threads):
+    """Pairs (old net, new net) that the solver finds can differ. A pair
+    that it cannot decide stops the script. The pairs are shared out over
+    one solver process a thread, each with all the definitions."""
+    variables = {}
+    lines = ["(set-option :timeout %d)" % (timeout * 1000)]
+    old_symbols = formulas(old, "a", variables, lines)
+    new_symbols = formulas(new, "b", variables, lines)
+    definitions = "\n".join(lines) + "\n"
+    shares = [pairs[index::threads] for index in range(threads)]
+    paths = ["%s.%d.smt2" % (log_path, index) for index in range(threads)]
+    runs = []
+    for share, path in zip(shares, paths):
+        with open(path, "w") as handle:
+            handle.write(definitions)
+            for old_net, new_net in share:
+                old_symbol = old_symbols.get(old.aliases.get(old_net, old_net), "false")
+                new_symbol = new_symbols.get(new.aliases.get(new_net, new_net), "false")
+                handle.write("(push 1)\n(assert (xor %s %s))\n(check-sat)\n(pop 1)\n" % (old_symbol, new_symbol))
+        try:
+            runs.append(subprocess.Popen(["z3", "-smt2", path], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                         text=True))
+        except OSError as error:
+            raise CannotRun("z3 could not start: %s" % error)
+    differing = []
+    with open(log_path, "w") as log:
+        for share, run in zip(shares, runs):
+            output = run.communicate()[0]
+            log.write(output)
+            answers = output.split()
+            if run.returncode != 0 or len(answers) != len(share):
+                raise CannotRun("z3 gave %d answers for %d comparisons (log %s)" % (len(answers), len(share), log_path))
+            for pair, answer in zip(share, answers):
+                if answer == "sat":
+                    differing.append(pair)
+                elif answer != "unsat":
+                    raise CannotRun("z3 could not decide %s against %s: %s" % (pair[0], pair[1], answer))
+    for path in paths:
+        os.remove(path)
+    return differing
+
+
 def variable_values(seed):
     cache = {}
 
@@ -301,8 +412,11 @@ def main():
     parser.add_argument("--new", required=True, help="netlist synthesized from the changed RTL")
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--registers", required=True, help="file naming the registers that the patch changes")
+    parser.add_argument("--registers", help="file naming the registers that the patch changes "
+                        "(default: those that differ, and registers that only the new netlist has)")
     parser.add_argument("--keep-ports", nargs="*", default=[], help="outputs that the layout drives, such as scan outputs")
+    parser.add_argument("--solver-timeout", type=int, default=60, help="seconds for each comparison by the solver")
+    parser.add_argument("--threads", type=int, default=1, help="solver processes run side by side")
     parser.add_argument("--prefix", default="eco1_", help="prefix of the names of added cells and nets")
     parser.add_argument("--edits", required=True, help="Tcl file of edits to write")
     parser.add_argument("--report", required=True)
@@ -311,8 +425,10 @@ def main():
     library = read_liberty(args.liberty)
     old = Design(args.old, args.top, library)
     new = Design(args.new, args.top, library)
-    listed = [line.split("#")[0].strip() for line in open(args.registers)]
-    listed = [line for line in listed if line]
+    listed = None
+    if args.registers:
+        listed = [line.split("#")[0].strip() for line in open(args.registers)]
+        listed = [line for line in listed if line]
 
     # Changed registers
     variable = variable_values("eco")
@@ -322,27 +438,85 @@ def main():
     new_sinks = register_inputs(new)
     changed = []
     differing = []
+    added = []
+    undecided = []
+    proven = []
+    by_patterns = 0
     scan_pins = {"SI", "SE"}
-    for name in listed:
+    for name in listed or []:
         if name not in new.instances:
             raise CannotRun("listed register %s is not in the new netlist" % name)
     for key, net in sorted(new_sinks.items()):
         name, pin = key
         if key not in old_sinks:
+            if name not in old.instances and listed is None and library[new.instances[name][0]]["sequential"]:
+                if name not in added:
+                    added.append(name)
+                changed.append(key)
+                continue
             if name not in old.instances:
                 raise CannotRun("register or macro %s of the new netlist is not in the routed database" % name)
             raise CannotRun("pin %s/%s of the new netlist is not connected in the routed database" % key)
         if pin in scan_pins:
             continue
-        if name in listed:
+        if listed is not None and name in listed:
             changed.append(key)
         elif new_values.get(net, 0) != old_values.get(old_sinks[key], 0):
-            differing.append(key)
+            if listed is None:
+                changed.append(key)
+            else:
+                differing.append(key)
+        elif listed is None:
+            undecided.append(key)
+
+    # Inputs that the random patterns leave equal
+    # An address decode is met by few patterns (1 in 4,096 for one 12-bit
+    # address), so without a list every input that the patterns leave equal
+    # is compared by the solver, and an input that it cannot decide stops
+    # the script.
+    if undecided:
+        pairs = [(old_sinks[key], new_sinks[key]) for key in undecided]
+        found = set(prove_equal(old, new, pairs, args.solver_timeout, args.report + ".solver.log", args.threads))
+        proven = [key for key, pair in zip(undecided, pairs) if pair in found]
+        by_patterns = len([key for key in changed if key[0] not in added])
+        changed = sorted(changed + proven)
+    connected = [key for key in changed if key[0] not in added]
+
+    # Clocks of the added registers
+    # An added register is clocked from its port, through buffers at most;
+    # the layout gives it a leaf of that port's tree.
+    def clock_port(name):
+        cell, pins = new.instances[name]
+        clock_pins = sorted(library[cell].get("clocks", set()))
+        if len(clock_pins) != 1 or pins.get(clock_pins[0]) is None:
+            raise CannotRun("added register %s has no single clock pin" % name)
+        net = pins[clock_pins[0]]
+        for _ in range(len(new.instances) + 1):
+            net = new.aliases.get(net, net)
+            if net in new.inputs:
+                return net
+            source = new.driver.get(net)
+            if source is None:
+                raise CannotRun("the clock of added register %s is not driven" % name)
+            source_cell, source_pins = new.instances[source[0]]
+            if library[source_cell]["functions"].get(source[1], "").strip("() ") != "A":
+                raise CannotRun("added register %s is clocked through %s (%s), not from a port"
+                                % (name, source[0], source_cell))
+            net = source_pins["A"]
+        raise CannotRun("the clock of added register %s loops" % name)
+
+    clocks = {name: clock_port(name) for name in added}
 
     # Changed outputs
     changed_outputs = [port for port in sorted(new.outputs)
                        if not any(fnmatch.fnmatchcase(port, pattern) for pattern in args.keep_ports)
                        and new_values.get(new.aliases.get(port, port), 0) != old_values.get(old.aliases.get(port, port), 0)]
+    if listed is None:
+        equal_outputs = [port for port in sorted(new.outputs) if port in old.outputs and port not in changed_outputs
+                         and not any(fnmatch.fnmatchcase(port, pattern) for pattern in args.keep_ports)]
+        found = set(prove_equal(old, new, [(port, port) for port in equal_outputs], args.solver_timeout,
+                                args.report + ".outputs.log", args.threads))
+        changed_outputs = sorted(changed_outputs + [port for port in equal_outputs if (port, port) in found])
 
     # Cones of the changed inputs in the new netlist
     copied = {}
@@ -357,6 +531,8 @@ def main():
         if new_net in ("1'b0", "1'b1", "1'h0", "1'h1"):
             return None
         name, pin = new.driver[new_net]
+        if name in added:
+            return None
         if name not in old.instances:
             raise CannotRun("boundary cell %s of the cone is not in the routed database" % name)
         for old_pin, old_net in old.instances[name][1].items():
@@ -459,7 +635,7 @@ def main():
     # Names of added cells and nets
     def new_net_name(net):
         net = new.aliases.get(net, net)
-        if net in boundary_nets:
+        if boundary_nets.get(net) is not None:
             return boundary_nets[net]
         if net in ("1'b0", "1'h0"):
             return "const0"
@@ -472,7 +648,7 @@ def main():
 
     # Dead cells of the routed netlist
     removed_loads = {}
-    for name, pin in changed:
+    for name, pin in connected:
         net = old_sinks[(name, pin)]
         removed_loads.setdefault(net, set()).add((name, pin))
     gained = set()
@@ -528,17 +704,28 @@ def main():
                     continue
                 connections.append("%s {%s}" % (pin, new_net_name(net)))
             edits.write("eco_add_cell %s %s {%s} {%s}\n" % (cell_names[name], cell, " ".join(connections), name))
-        for name, pin in changed:
+        for name, pin in connected:
             edits.write("eco_connect {%s} %s {%s}\n" % (name, pin, new_net_name(new_sinks[(name, pin)])))
         for port in changed_outputs:
             edits.write("eco_drive_port {%s} {%s}\n" % (port, new_net_name(port)))
+        for name in added:
+            cell, pins = new.instances[name]
+            connections = []
+            for pin, net in sorted(pins.items()):
+                if net is not None and pin not in library[cell].get("clocks", set()):
+                    connections.append("%s {%s}" % (pin, new_net_name(net)))
+            edits.write("eco_add_register {%s} %s {%s} %s\n" % (name, cell, " ".join(connections), clocks[name]))
         for name in dead:
             edits.write("eco_remove_cell {%s}\n" % name)
 
     with open(args.report, "w") as report:
         report.write("eco patch: %d patterns a signal\n" % PATTERNS)
-        report.write("register inputs compared: %d, differing outside the list: %d\n"
-                     % (len([k for k in new_sinks if k[1] not in scan_pins]), len(differing)))
+        if listed is None:
+            report.write("register inputs compared: %d, differing in the patterns: %d, by the solver: %d\n"
+                         % (len([k for k in new_sinks if k[1] not in scan_pins]), by_patterns, len(proven)))
+        else:
+            report.write("register inputs compared: %d, differing outside the list: %d\n"
+                         % (len([k for k in new_sinks if k[1] not in scan_pins]), len(differing)))
         report.write("changed register inputs: %d\n" % len(changed))
         for name, pin in changed:
             report.write("  %s/%s\n" % (name, pin))
@@ -550,8 +737,12 @@ def main():
         report.write("boundary nets of the cones: %d\n" % len(boundary_nets))
         for net in sorted(boundary_nets):
             report.write("  %s -> %s\n" % (net, boundary_nets[net]))
+        if listed is None:
+            report.write("registers added: %d\n" % len(added))
+            for name in added:
+                report.write("  %s %s, clock %s\n" % (name, new.instances[name][0], clocks[name]))
         touched = set(gained) | set(net_index)
-        for name, pin in changed:
+        for name, pin in connected:
             touched.add(old_sinks[(name, pin)])
         for name in dead:
             for pin, net in old.instances[name][1].items():

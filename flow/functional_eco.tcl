@@ -1,24 +1,34 @@
 # ============================================================================
-# functional_eco.tcl : release 1.1 patch on the routed release 1.0 database
+# functional_eco.tcl : functional patch on a routed database
 # ============================================================================
 
+# Release 1.1's stage is eco1. A later release gives its own name in
+# ECO_STAGE, and its settings under that name (ECO2_START_ODB and so on).
+set stage eco1
+if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) ne ""} {
+  set stage $::env(ECO_STAGE)
+}
+set setting [string toupper $stage]
+set save_steps [expr {[info exists ::env(${setting}_SAVE_STEPS)] && $::env(${setting}_SAVE_STEPS) ne ""}]
+
 source $::env(FLOW_SCRIPTS)/corners.tcl
-read_db $::env(ECO1_START_ODB)
+read_db $::env(${setting}_START_ODB)
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/modes.tcl
 source $::env(FLOW_SCRIPTS)/reports.tcl
 
-set results $::env(ECO1_RESULTS)
-set final   $::env(ECO1_FINAL)
+set results $::env(${setting}_RESULTS)
+set final   $::env(${setting}_FINAL)
+set reports $::env(${setting}_REPORTS)
 set top     $::env(DESIGN_NAME)
 set block   [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Timing of the start database
 # ----------------------------------------------------------------------------
-time_extracted_wires $results/eco1_start.spef
-report_scenes eco1_start
-report_clock_trees eco1_start
+time_extracted_wires $results/${stage}_start.spef
+report_scenes ${stage}_start
+report_clock_trees ${stage}_start
 
 # ----------------------------------------------------------------------------
 # Netlist edits
@@ -26,9 +36,10 @@ report_clock_trees eco1_start
 # The edits come from eco_patch.py: the cone cells of the changed registers
 # that the database lacks, the new drivers of their D pins, and the cells
 # that then drive nothing.
-set ::eco_added   {}
-set ::eco_removed {}
-set ::eco_nets    [dict create]
+set ::eco_added     {}
+set ::eco_removed   {}
+set ::eco_registers {}
+set ::eco_nets      [dict create]
 
 proc eco_net {name} {
   set block [ord::get_db_block]
@@ -51,6 +62,23 @@ proc eco_add_cell {name master connections origin} {
     [$inst findITerm $pin] connect [eco_net $net]
   }
   lappend ::eco_added $inst
+}
+
+# An added register is the layout's scan flop, which stores QN as the
+# synthesized flop does. Its clock, scan enable and scan input are joined
+# once it is placed.
+proc eco_add_register {name master connections clock} {
+  set block [ord::get_db_block]
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_FLOP)] $name]
+  foreach {pin net} $connections {
+    set iterm [$flop findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: $::env(SCAN_FLOP) has no pin $pin for $name ($master)"
+    }
+    $iterm connect [eco_net $net]
+  }
+  lappend ::eco_added $flop
+  lappend ::eco_registers [list $flop $clock]
 }
 
 proc eco_connect {name pin net} {
@@ -84,7 +112,7 @@ proc eco_remove_cell {name} {
 
 remove_fillers
 global_route -start_incremental
-source $::env(ECO1_EDITS)
+source $::env(${setting}_EDITS)
 
 # Nets left without a pin by the removed cells go too.
 set emptied 0
@@ -203,6 +231,193 @@ puts [format "eco: new cells legalized, largest move from the mean point %.1f um
   [expr {$moved / [$block getDbUnitsPerMicron]}]]
 
 # ----------------------------------------------------------------------------
+# Clock and scan of the added registers
+# ----------------------------------------------------------------------------
+# Follows a clock net back through buffers and inverters to its port. A
+# clock gate on the way makes the net gated, and it is not taken.
+proc eco_clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] getFirstInput] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc eco_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# The chain's last flop, and the pin where the path to the scan output is
+# cut for a flop added after it. The cut moves back from the port past
+# buffers and inverters whose output leads to the port alone. Repair often
+# shares the first of them with the flop's functional loads, which must
+# keep their driver.
+proc eco_chain_tail {chain} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"]
+  set net [$bterm getNet]
+  set load $bterm
+  set alone 1
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      error "eco: scan chain $chain is open at net [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm SI] ne "NULL"} {
+      return [list $inst $load]
+    }
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+      error "eco: [$inst getName] drives scan output $chain"
+    }
+    set sinks [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$alone && $sinks == 1} {
+      set load [$inst getFirstInput]
+    } else {
+      set alone 0
+    }
+    set net [[$inst getFirstInput] getNet]
+  }
+  error "eco: scan output $chain has no flop within 64 cells"
+}
+
+# Flops between a chain's scan output and its scan input, through
+# buffers, inverters and lockup latches
+proc eco_chain_length {chain} {
+  set block [ord::get_db_block]
+  set scan_in [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
+  set net [[$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"] getNet]
+  set flops 0
+  while {[$scan_in getNet] ne $net} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      error "eco: scan chain $chain is open at net [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm SI] ne "NULL"} {
+      incr flops
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[$inst findITerm D] ne "NULL"} {
+      set net [[$inst findITerm D] getNet]
+    } else {
+      set net [[$inst getFirstInput] getNet]
+    }
+  }
+  return $flops
+}
+
+if {[llength $::eco_registers] > 0} {
+  source $::env(FLOW_SCRIPTS)/clocks.tcl
+  source $::env(FLOW_SCRIPTS)/scan.tcl
+
+  # Leaf nets: clock nets of scan flops, driven by a buffer, that reach
+  # their port through buffers alone
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SCAN_FLOP) || [lsearch -exact $::eco_added $inst] >= 0} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    dict set leaves [$net getName] [list $net [$driver getInst] [eco_clock_port $net]]
+  }
+
+  set lengths {}
+  for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    lappend lengths [eco_chain_length $chain]
+  }
+
+  foreach entry $::eco_registers {
+    lassign $entry flop clock
+
+    # Nearest leaf of the register's clock
+    set best ""
+    foreach name [dict keys $leaves] {
+      lassign [dict get $leaves $name] net buffer port
+      if {$port ne $clock} {
+        continue
+      }
+      set distance [eco_distance $flop $buffer]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $net $buffer]
+      }
+    }
+    if {$best eq ""} {
+      error "eco: no ungated leaf net of $clock for [$flop getName]"
+    }
+    lassign $best distance leaf buffer
+    [$flop findITerm CLK] connect $leaf
+    dict set ::eco_nets [$leaf getName] 1
+    puts [format "eco: %s clocked by leaf net %s, %.1f um from its buffer %s, which had %d sinks" \
+      [$flop getName] [$leaf getName] $distance [$buffer getName] [expr {[llength [$leaf getITerms]] - 2}]]
+
+    # Tail of the nearest chain that ends on the same clock. Its scan
+    # output moves to the added flop, so no lockup latch is needed.
+    set best ""
+    for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+      lassign [eco_chain_tail $chain] tail load
+      if {[scan_net_source [[$tail findITerm CLK] getNet]] ne [list port $clock]} {
+        continue
+      }
+      set distance [eco_distance $flop $tail]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $chain $tail $load]
+      }
+    }
+    if {$best eq ""} {
+      error "eco: no scan chain ends on $clock"
+    }
+    lassign $best distance chain tail load
+    set tail_net [[$tail findITerm QN] getNet]
+    set flop_net [[$flop findITerm QN] getNet]
+    $load disconnect
+    $load connect $flop_net
+    [$flop findITerm SI] connect $tail_net
+    [$flop findITerm SE] connect [[$tail findITerm SE] getNet]
+    foreach net [list $tail_net $flop_net [[$tail findITerm SE] getNet]] {
+      dict set ::eco_nets [$net getName] 1
+    }
+    set length [expr {[lindex $lengths $chain] + 1}]
+    lset lengths $chain $length
+    puts [format "eco: %s stitched after %s, the tail of chain %d, %.1f um away; chain %d has %d flops" \
+      [$flop getName] [$tail getName] $chain $distance $chain $length]
+  }
+
+  set report [open $reports/${stage}_scan_chains.txt w]
+  for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set length [eco_chain_length $chain]
+    if {$length != [lindex $lengths $chain]} {
+      error "eco: chain $chain has $length flops after stitching, not [lindex $lengths $chain]"
+    }
+    puts $report "chain $chain length $length"
+  }
+  close $report
+}
+
+if {$save_steps} {
+  write_db $results/${stage}_edits.odb
+}
+
+# ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 # Only nets whose pins changed lose their wires. The global router updates
@@ -225,9 +440,12 @@ proc eco_detailed_route {report} {
     -or_seed $::env(DROUTE_SEED)
 }
 
-eco_detailed_route $::env(ECO1_REPORTS)/eco1_route_drc.rpt
-time_extracted_wires $results/eco1_route.spef
-report_scenes eco1_route
+eco_detailed_route $reports/${stage}_route_drc.rpt
+if {$save_steps} {
+  write_db $results/${stage}_route.odb
+}
+time_extracted_wires $results/${stage}_route.spef
+report_scenes ${stage}_route
 
 # ----------------------------------------------------------------------------
 # Repair of what the change breaks
@@ -237,24 +455,45 @@ report_scenes eco1_route
 # or sizes cells only there, and moves no start cell.
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
-source $::env(ECO1_REPAIR_TCL)
+
+# Start cells keep their size where the stage asks for it: a wider cell
+# leaves its site to the legalizer, and the start placement is frozen.
+# The repair then buffers the new loads or sizes the new cells.
+set keep_sizes [expr {[info exists ::env(${setting}_KEEP_START_SIZES)] && $::env(${setting}_KEEP_START_SIZES) ne ""}]
+set kept {}
+if {$keep_sizes} {
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $::eco_added $inst] < 0 && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend kept $inst
+    }
+  }
+}
+source $::env(${setting}_REPAIR_TCL)
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+
 eco_lock_start_cells
 detailed_placement
 eco_unlock_start_cells
 global_route -end_incremental
 puts "eco: repair changed the cell count from $cells_before to [llength [$block getInsts]]"
 
-eco_detailed_route $::env(ECO1_REPORTS)/eco1_repair_drc.rpt
+eco_detailed_route $reports/${stage}_repair_drc.rpt
+if {$save_steps} {
+  write_db $results/${stage}_repair.odb
+}
 
 # ----------------------------------------------------------------------------
 # Fillers and final database
 # ----------------------------------------------------------------------------
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement -report_file_name $::env(ECO1_REPORTS)/eco1_placement.txt
+check_placement -report_file_name $reports/${stage}_placement.txt
 
-detailed_route -check_only -output_drc $::env(ECO1_REPORTS)/eco1_final_drc.rpt
-set violations [count_markers $::env(ECO1_REPORTS)/eco1_final_drc.rpt]
+detailed_route -check_only -output_drc $reports/${stage}_final_drc.rpt
+set violations [count_markers $reports/${stage}_final_drc.rpt]
 puts "eco: $violations router violations"
 
 file mkdir $final
@@ -267,9 +506,9 @@ time_extracted_wires $final/$top.spef
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-report_clock_trees eco1_final
-report_scenes eco1_final
-report_stage eco1_final
+report_clock_trees ${stage}_final
+report_scenes ${stage}_final
+report_stage ${stage}_final
 
 # ----------------------------------------------------------------------------
 # Netlist for the equivalence check
@@ -282,7 +521,7 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog $results/eco1_noscan.v
+write_verilog $results/${stage}_noscan.v
 
 if {$violations > 0} {
   puts "eco: the patched database has $violations router violations"

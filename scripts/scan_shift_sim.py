@@ -184,6 +184,8 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--period-ns", type=float, default=10.0)
     parser.add_argument("--checked-bits", type=int, default=64, help="bits checked at each chain's output")
+    parser.add_argument("--lengths", help="file of the expected chain lengths, lines 'chain N length L' "
+                        "(default: the lengths traced in the netlist are taken as they are)")
     parser.add_argument("--name", default=None, help="run folder name (default: the netlist's name)")
     parser.add_argument("--out", default=checklib.BUILD_DIR)
     parser.add_argument("--threads", type=int, default=4)
@@ -231,6 +233,22 @@ def main():
         traced.append((flops, inversions))
         print("%-6d %8d %11d  %s -> %s" % (chain, flops, inversions, path[0] if path else "-",
                                            path[-1] if path else "-"))
+
+    # Expected lengths
+    # A layout step that adds or drops a flop states each chain's new length,
+    # and the traced chain must have it.
+    if args.lengths:
+        expected = {}
+        for line in open(checklib.need_file(args.lengths, "chain lengths")):
+            match = re.match(r"^chain\s+(\d+)\s+length\s+(\d+)\b", line)
+            if match:
+                expected[int(match.group(1))] = int(match.group(2))
+        if sorted(expected) != list(range(chains)):
+            raise CannotRun("%s gives lengths for chains %s, not 0 to %d" % (args.lengths, sorted(expected), chains - 1))
+        for chain in range(chains):
+            if traced[chain] is not None and traced[chain][0] != expected[chain]:
+                misses.append("chain %d has %d flops, %d expected" % (chain, traced[chain][0], expected[chain]))
+                print("chain %d: %d flops traced, %d expected" % (chain, traced[chain][0], expected[chain]))
 
     # Stimulus and testbench
     longest = max([item[0] for item in traced if item] + [0])
