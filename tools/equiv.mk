@@ -61,7 +61,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: synth-equiv equiv equiv-mutant eco1-equiv grade-restructure-equiv
+.PHONY: synth-equiv equiv equiv-mutant eco1-equiv eco2-equiv grade-restructure-equiv
 
 # ----------------------------------------------------------------------------
 # Synthesized netlist
@@ -117,6 +117,21 @@ eco1-equiv: $(ECO1_ODB)
 	  -o $(ECO1_RESULTS)/reference_noscan.v $(ECO1_RTL_FILES)
 	$(call equiv_job,results/reference_noscan.v,results/eco1_noscan.v,eco1_equiv,$(ECO1_REPORTS)/reference_noscan_findings.txt,constants: {$(SCAN_ENABLE_PORT): 0})
 	$(call equiv_run,eco1_equiv)
+
+# ----------------------------------------------------------------------------
+# Release 1.3 netlist
+# ----------------------------------------------------------------------------
+# As for release 1.1: the routed netlist of release 1.3's ECO against its
+# patched RTL, in the ECO's own folder.
+eco2-equiv: EQUIV_ROOT = $(ECO2_DIR)
+eco2-equiv: EQUIV_DIR = $(ECO2_DIR)/equiv
+eco2-equiv: LOGS_DIR = $(ECO2_LOGS)
+eco2-equiv: $(ECO2_ODB)
+	$(SYNTH_EXE) ref --top $(DESIGN_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  --remove-port $(SCAN_OUT_PORT) --findings $(ECO2_REPORTS)/reference_noscan_findings.txt \
+	  -o $(ECO2_RESULTS)/reference_noscan.v $(ECO2_RTL_FILES)
+	$(call equiv_job,results/reference_noscan.v,results/eco2_noscan.v,eco2_equiv,$(ECO2_REPORTS)/reference_noscan_findings.txt,constants: {$(SCAN_ENABLE_PORT): 0})
+	$(call equiv_run,eco2_equiv)
 
 # ----------------------------------------------------------------------------
 # Release 1.2 against release 1.1
