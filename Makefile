@@ -25,6 +25,7 @@ include tests/mutants.mk
 include flow/eco.mk
 include flow/grade.mk
 include flow/eco2.mk
+include tests/proofs.mk
 
 # ----------------------------------------------------------------------------
 # Verification
@@ -74,6 +75,7 @@ ECO2_850_SIGNOFF_DIR ?= $(BUILD)/signoff/eco2_850
 ECO2_SIGNOFF_CHECKS  ?= own-checks-eco2
 ECO2_850_SIGNOFF_CHECKS ?= own-checks-eco2-850
 ECO2_SIGNOFF_FLAGS   ?= $(SIGNOFF_FLAGS)
+ECO2_850_SIGNOFF_FLAGS ?= $(ECO2_SIGNOFF_FLAGS)
 
 signoff: signoff-1.3 signoff-1.3-850
 
@@ -108,7 +110,7 @@ signoff-1.3: $(FINAL_GDS) $(ECO1_GDS) grade grade-gds eco2-tree $(ECO2_GDS) $(EC
 
 signoff-1.3-850: signoff-1.3
 	status=0; \
-	signoff run $(ECO2_850_CONFIG) -j $(SIGNOFF_JOBS) $(ECO2_SIGNOFF_FLAGS) --out $(ECO2_850_SIGNOFF_DIR) || status=$$?; \
+	signoff run $(ECO2_850_CONFIG) -j $(SIGNOFF_JOBS) $(ECO2_850_SIGNOFF_FLAGS) --out $(ECO2_850_SIGNOFF_DIR) || status=$$?; \
 	$(if $(strip $(ECO2_850_SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(ECO2_850_SIGNOFF_CHECKS) || status=1;) \
 	exit $$status
 

@@ -218,10 +218,12 @@ failed:
 4. Not done
 ===========
 
-The points below failed or were not checked.
+The points below failed or were not checked by the equivalence checker.
 
-* None of the four survivors is proved. They remain survivors of the
-  sign-off, answered by the reading arguments of run R10, section 4.
+* None of the four survivors is proved by the equivalence checker. The
+  open model checker proved 13 and 101 (section 5); 14 and 100 remain
+  survivors of the sign-off, answered by the reading arguments of run
+  R10, section 4.
 * The target ``mutant-equiv`` fails on cases control_cut, 13_cut, 100 and
   101, which get no answer within 600 s. A larger budget was not tried.
 * Mutant 14 was not checked with a full array model, and mutant 100 was
@@ -236,6 +238,112 @@ The points below failed or were not checked.
   moved into one function, and a case with a cut log macro, which had
   not been run, was dropped. The new text was checked with ``make -n``
   only.
-* The make include of ``tools/mutant_equiv.mk`` is not yet in the
-  Makefile, and the target is not part of CI. A run of all eight cases
-  takes about 30 minutes with two jobs, and was made in three parts.
+* The target is not part of CI. A run of all eight cases takes about 30
+  minutes with two jobs, and was made in three parts.
+
+5. Proofs with the open model checker
+=====================================
+
+Mutants 13 and 101 were proved equal to the unmutated RTL with Yosys and
+the PDR engine of ABC, at the scope of the module that holds each
+mutation. The equivalence checker gave no answer on these cases
+(section 2), so the open tools take this step for them only. Mutants 14
+and 100 were not tried with them.
+
+5.1 Method
+----------
+
+Each case reads release 1.3's copy twice, once as it is and once with the
+patch, and joins the two sides in one miter. The sides share every input,
+and every output is compared in every cycle. ``tests/proofs.mk`` runs each
+case with a time limit of 900 s and passes it only when PDR ends as
+expected: a mutant case must be proved, and a control case must give a
+difference. A time-out or an undecided run fails.
+
+The macros are cut at their arrays in both sides
+(``tests/mutants/proofs/macro_cut.sv``). The array's write, write address
+and write data leave each side as outputs and are compared. For the
+64x256 and 256x32 macros the read and its address are compared as well,
+and for the 2048x39 macro the address is compared in every cycle. The
+word read from the array is a free input shared by both sides, so both
+sides write the same words and read the same addresses, and the word that
+each side reads is the one that the macro holds. After a cycle without
+chip enable, each side reads a free word of its own, which covers any
+value that the macro may give.
+
+Each module has one clock (clk_core) and the synchronous reset that its
+reset synchronizer gives it. The reset is asserted in the first two
+cycles, and the state after them is found by three-valued simulation.
+The reset input is free after that. Registers that the reset leaves
+unknown are assumed to power up equal in both sides. The registers that
+the mutation may make differ keep their own free initial value in each
+side, and a bound view compares them only while they hold a value in use.
+All inputs of the module are free. Each module is instantiated once in
+``pcc_slice``, and the rest of the slice sees only the module's outputs,
+so equal outputs in every cycle give equal top-level ports.
+
+5.2 Results
+-----------
+
+The cases of ``make mutant-proofs`` are listed below, run with two jobs
+on one thread each. The time is that of PDR alone; building each miter
+took about 10 s more, and the whole target 4 min 53 s.
+
+=========== ============= ========================================= ======== ============== =======
+Case        Scope         Patch                                     Expected Result         PDR
+=========== ============= ========================================= ======== ============== =======
+13          ``tag_pipe``  ``13_tag_way3_enable.patch``              proved   proved         13.8 s
+13_control  ``tag_pipe``  way 3 write data, bit 0 inverted          differs  frame 0        0.2 s
+101         ``wb_buffer`` ``101_line_evict_slot1.patch``            proved   proved         269.7 s
+101_control ``wb_buffer`` ``ev_evict_line`` without ``lf_evict[0]`` differs  frame 8        88.2 s
+=========== ============= ========================================= ======== ============== =======
+
+For mutant 101, ``lf_evict`` is compared only in a slot whose
+``lf_valid`` bit is set. The proof also covers ``ev_drain_line``,
+``ev_evict_line`` and ``sent``.
+
+For mutant 13, the enable and the read word of way 3 may differ, and so
+may the way 3 results in T2, which are compared only while ``t2_valid``
+is 1. Some outputs of ``tag_pipe`` depend on T2 even when no slot is
+valid, so each of them is compared only while its valid is 1. The table
+below gives each such output group, its valid, and where its consumer
+reads it.
+
+=============================================== =============== =========================================
+Outputs                                         Compared with   Consumer
+=============================================== =============== =========================================
+``lookup_match``, ``lookup_done_tag``,          ``lookup_done`` ``wb_buffer`` (``tbl_alloc``)
+``lookup_done_dirty``
+``lookup_poison``                               ``lookup_done`` ``epoch_drain``
+``log_way``                                     ``log_append``  ``epoch_drain`` (append register)
+``fill_start_way``, ``fill_start_victim_*``     ``fill_start``  ``fill_engine``, ``epoch_drain``
+``out_wait``, ``out_ready``, ``out_reason``     ``out_valid``   ``req_ingress``
+``hq_addr``                                     ``hq_push``     ``dram_port`` (see below)
+=============================================== =============== =========================================
+
+Every consumer except ``dram_port`` reads these outputs only in a cycle
+with the valid, which was checked by reading. ``dram_port`` writes
+``hq_addr`` into the queue slot at ``hq_tail`` in every cycle in which the
+queue is not full. That slot is free, and it is read (a hit is selected
+only with ``hq_count`` above 0) only after a push has written it again.
+This step rests on reading and was not proved, so the proof of mutant 13
+holds up to that step.
+
+5.3 Not done
+------------
+
+* Mutants 14 and 100 were not run. For 14, a proof in ``epoch_drain``
+  needs the whole 256 x 32 array in both sides, because the mutant changes
+  entries that have already been read, and assumptions on the tag
+  pipeline's lookup and append patterns, each proved in ``tag_pipe``.
+  For 100, ``mrsp_valid`` differs at the port of ``media_port`` while the
+  core is in reset, so a proof needs the consumers in scope, the
+  interface's rules on resets and media responses, and two clocks.
+* The ``hq_addr`` step of mutant 13 in ``dram_port`` rests on reading.
+* The first attempts at mutant 101, with separate power-up values in the
+  two sides or with the registers without a reset left in place (7,458
+  latches), gave no answer in 4 to 7 minutes and were stopped. A first
+  control for mutant 13 (way 3 enabled only for writes) gave no answer in
+  600 s, because its difference needs the 2,048-cycle invalidation walk
+  to end, and was replaced by the control in the table.
+* Neither module was run without a patch.
