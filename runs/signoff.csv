@@ -74,3 +74,29 @@ pcc_slice_eco1,setup_slack_ns,0.017483
 pcc_slice_eco1,synth_cells,55223
 pcc_slice_eco1,timed_endpoints,77728
 pcc_slice_eco1,wire_length_um,820481
+pcc_slice_eco2,bench_drain_cycles_per_line,4
+pcc_slice_eco2,bench_drain_cycles_per_line_600ns,4.725
+pcc_slice_eco2,bench_epoch_gap_cycles,354
+pcc_slice_eco2,bench_evict_cycles_per_line,10
+pcc_slice_eco2,bench_fence_latency_under_hits_ns,2504
+pcc_slice_eco2,bench_hit_cycles_per_line,2
+pcc_slice_eco2,bench_hit_cycles_per_line_during_drain,2.512
+pcc_slice_eco2,bench_host_hit_cycles_per_line,2
+pcc_slice_eco2,bench_host_to_dram_read_cycles,9.71
+pcc_slice_eco2,bench_host_to_dram_write_cycles,10.71
+pcc_slice_eco2,bench_miss_mix_cycles_per_line,4.008
+pcc_slice_eco2,bench_mixed_cycles_per_line,1.78
+pcc_slice_eco2,cell_area_um2,11940.3
+pcc_slice_eco2,core_area_um2,53497.3
+pcc_slice_eco2,die_area_um2,54515.6
+pcc_slice_eco2,excepted_endpoints,1762
+pcc_slice_eco2,exceptions,26
+pcc_slice_eco2,hold_slack_ns,0.006021
+pcc_slice_eco2,max_delays_ns,5
+pcc_slice_eco2,period_ns,1
+pcc_slice_eco2,power_mw,77.1135
+pcc_slice_eco2,registers_added,1
+pcc_slice_eco2,setup_slack_ns,0.034274
+pcc_slice_eco2,synth_cells,59787
+pcc_slice_eco2,timed_endpoints,77732
+pcc_slice_eco2,wire_length_um,830841
