@@ -91,10 +91,14 @@ eco2-synth: $(ECO2_SIGNOFF_NETLIST)
 ECO2_LIBERTY   = $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)
 ECO2_START_ODB = $(ECO2_START)/$(DESIGN_NAME).odb
 
-# The grade's routed database comes from make grade, which signoff-1.3
-# runs first. No rule here makes it: in the grade's own sub-make the same
-# path is the flow's final database, and a second recipe would replace
-# the flow's and recurse.
+# The grade's routed database comes from make grade-final when it is
+# missing. In the grade's own sub-make the same path is the flow's final
+# database, so the rule stands only outside it: a second recipe there
+# would replace the flow's and recurse.
+ifneq ($(abspath $(FLOW_BUILD)),$(GRADE_DIR)/flow)
+$(ECO2_START)/$(DESIGN_NAME).odb $(ECO2_START)/$(DESIGN_NAME).v:
+	$(MAKE) --no-print-directory grade-final
+endif
 $(ECO2_EDITS): $(ECO2_SYNTH_NETLIST) $(ECO2_START)/$(DESIGN_NAME).v flow/eco_patch.py
 	$(PYTHON) flow/eco_patch.py --old $(ECO2_START)/$(DESIGN_NAME).v --new $(ECO2_SYNTH_NETLIST) \
 	  --top $(DESIGN_NAME) --liberty $(ECO2_LIBERTY) --keep-ports '$(SCAN_OUT_PORT)*' --prefix eco2_ \
