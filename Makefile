@@ -49,7 +49,7 @@ model-test:
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
-ci: model-test checks-test model-faults mutant-kills bench eco2-bench flow-ci equiv early floorplan-check floorplan-check-case
+ci: model-test eco2-model-test checks-test model-faults mutant-kills bench eco2-bench flow-ci equiv early floorplan-check floorplan-check-case
 
 # The sign-off of release 1.3, both modes at every corner: its one layout
 # against the 1 GHz limits and against the 850 MHz limits. make rebuilds
