@@ -45,6 +45,11 @@ R24   layout of R23     sign-off      +34.6     0        +6.0      0          0 
 R25   043ed8e           sign-off part +34.4     0        +6.0      0          0       11,920        r25_grade_lockup_eco.rst
 R26   2fca6e1           three         +34.4     0        +6.0      0          0       11,920        r26_release_1_2.rst
                         sign-offs
+R27   3431a1b           equivalence   n/a       n/a      n/a       n/a        n/a     n/a           r27_survivor_proofs.rst
+R28   69922e5           model check   n/a       n/a      n/a       n/a        n/a     n/a           doc/models.rst, 4.1
+R29   81a1442           bench         n/a       n/a      n/a       n/a        n/a     n/a           r29_slice_rule_tests.rst
+R30   cc21593           ECO           +35.2     0        +7.9      0          0       11,940        r30_eco2.rst
+R31   81a1442           sign-off      +34.3     0        +6.0      0          0       11,940        r31_release_1_3.rst
 ===== ================= ============= ========= ======== ========= ========== ======= ============= ===============
 
 "before ec0fe80" marks runs on the working tree while the core units were
@@ -103,3 +108,17 @@ recorded figures. R22, R23 and R25 ran in working trees whose files were
 committed as the commits named. R26 is ``make signoff`` on a fresh clone
 of 2fca6e1 with an empty build folder, 8 threads, which rebuilt all three
 releases (see the record).
+
+R27 to R31 are release 1.3. R27 gave the four mutant survivors to the
+equivalence checker, which proved none, and then to an open model
+checker, which proved 13 and 101 at the scope of their modules. R28 ran
+the Murphi models and their mutants after the models were brought to the
+specification. R29 ran release 1.3's testbench on release 1.2's and
+1.1's RTL, where its new checks fail as they must. R30 is the ECO on the
+grade's routed database; its row gives the flow's final figures. R31
+signed off the ECO layout against the 1 GHz and the 850 MHz limits with
+``--record`` and ran every own check on it at each grade, in a working
+tree whose layout files were built from the commits named (see the
+record). Its row gives the figures at 1 GHz; the worst setup path is
+clk_link's at both grades. Timing figures of R30 and R31 are at
+clk_core 1.0 ns. Release 1.3 has no release run from a fresh clone yet.

@@ -23,6 +23,14 @@ synthesis of the patched copy and the edits (1 min 43 s at 8 threads).
 2. Patch
 ========
 
+Synthesis of the patched copy gave 59,795 cells, against 55,779 for the
+grade's own synthesis of release 1.2, at nearly the same area (27,701
+against 27,612 um2 of cells). Synthesis mapped the unchanged logic
+differently, with more and smaller cells. The ECO takes only the cones of
+the changed registers from this netlist, so the difference does not
+reach the layout. It is the sign-off's ``synth_cells`` figure of release
+1.3 (59,787, the same count without the eight macros).
+
 No list of registers was written. The patch script compared every
 register input of the two netlists on 1,024 random patterns, which found
 none of the changed inputs except the new flop's, and then compared each

@@ -100,3 +100,29 @@ pcc_slice_eco2,setup_slack_ns,0.034274
 pcc_slice_eco2,synth_cells,59787
 pcc_slice_eco2,timed_endpoints,77732
 pcc_slice_eco2,wire_length_um,830841
+pcc_slice_eco2_850,bench_drain_cycles_per_line,4
+pcc_slice_eco2_850,bench_drain_cycles_per_line_600ns,4.123
+pcc_slice_eco2_850,bench_epoch_gap_cycles,310
+pcc_slice_eco2_850,bench_evict_cycles_per_line,9.228
+pcc_slice_eco2_850,bench_fence_latency_under_hits_ns,2893
+pcc_slice_eco2_850,bench_hit_cycles_per_line,2
+pcc_slice_eco2_850,bench_hit_cycles_per_line_during_drain,2.523
+pcc_slice_eco2_850,bench_host_hit_cycles_per_line,2
+pcc_slice_eco2_850,bench_host_to_dram_read_cycles,8.95
+pcc_slice_eco2_850,bench_host_to_dram_write_cycles,10.22
+pcc_slice_eco2_850,bench_miss_mix_cycles_per_line,3.875
+pcc_slice_eco2_850,bench_mixed_cycles_per_line,1.704
+pcc_slice_eco2_850,cell_area_um2,11940.3
+pcc_slice_eco2_850,core_area_um2,53497.3
+pcc_slice_eco2_850,die_area_um2,54515.6
+pcc_slice_eco2_850,excepted_endpoints,1762
+pcc_slice_eco2_850,exceptions,26
+pcc_slice_eco2_850,hold_slack_ns,0.006021
+pcc_slice_eco2_850,max_delays_ns,6.176
+pcc_slice_eco2_850,period_ns,1.176
+pcc_slice_eco2_850,power_mw,66.0336
+pcc_slice_eco2_850,registers_added,1
+pcc_slice_eco2_850,setup_slack_ns,0.034274
+pcc_slice_eco2_850,synth_cells,59787
+pcc_slice_eco2_850,timed_endpoints,77732
+pcc_slice_eco2_850,wire_length_um,830841
