@@ -221,7 +221,7 @@ DR-24 The rate derivations were for 64 entries   minor    The specification's ra
       write latency is 300 core cycles.                   entries (section 8.5).                   sign-off: 4.000. Last passed in R26.
 DR-25 A mutant that survives in the grade's      minor    None while the bench is locked for the   the grade's mutants check; a survivor
       changed logic cannot get a test, since the          grade: a survivor is listed with its     is listed in the release note,
-      bench is locked.                                    number and reason, and its test waits    section 1.3.
+      bench is locked.                                    number and reason, and its test waits    section 2.4.
                                                           until the lock lifts.
 ===== ========================================== ======== ======================================== ========================================
 

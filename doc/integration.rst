@@ -629,3 +629,71 @@ of section 7, and the SRAMs stand in the same places. The grade's LEF
 abstract is byte for byte release 1.1's (run R21), pin shapes and
 blockages included, so the top level's floorplan and routing take either
 grade unchanged.
+
+11. Release 1.3
+===============
+
+Release 1.3 fixes CONTROL.slice_id once a request has passed the slice
+check (Pumice-PCC slice interface, section 5.1) and replaces releases 1.1
+and 1.2 for a new integration, at either grade. It is release 1.2's
+layout changed by a functional ECO (run R30), signed off against the
+1 GHz limits and against the 850 MHz limits. Figures in this section
+come from run R31, which signed off the layout at both grades in the
+working build, unless another run is named. Release 1.3 has not yet had
+its release run from a clean checkout.
+
+11.1 What software must do
+--------------------------
+
+Software must write CONTROL.slice_id after each core reset and before the
+slice's first host request, and must read apb_pslverr of that write. A
+write that completes with apb_pslverr at 1 was refused, because a request
+of the number already in CONTROL had passed the slice check since the
+core reset. The register then keeps that number until the next core
+reset, and the slice must be reset before it can take another. A write
+of the number already held completes normally at any time. Requests of
+another slice, and requests taken before the write, are answered with
+DECODE_ERR and do not close the rule, so host traffic that starts before
+the write does no harm. A reset of the link, media or APB domain alone
+leaves both the number and the rule as they are. ID reads 0x5043_0103.
+
+11.2 Pins, outline and views
+----------------------------
+
+Ports, pin shapes and places, pin order and the die outline are release
+1.1's, which the sign-off command's frozen check confirms against release
+1.2's DEF, and the LEF abstract is byte for byte release 1.2's. Clock
+trees and the place of every release 1.2 cell are kept. The top level
+therefore takes release 1.3 with no change to its floorplan or routing.
+One GDS, netlist, SPEF and LEF serve both grades, and Liberty and SDC are
+written for each grade from its own constraints.
+
+=============== ================================ ==================================
+Grade           Liberty (SS, TT, FF) and SDC      Clocks
+=============== ================================ ==================================
+1 GHz           ``build/eco2/views``              section 10.1
+850 MHz         ``build/eco2/views_850``          section 3.1
+=============== ================================ ==================================
+
+11.3 Clock trees and scan
+-------------------------
+
+The ECO's one flop joins clk_core leaf net ``clknet_leaf_8_clk_core``,
+2.2 um from its leaf buffer, and no clock buffer was added. At SS the
+clk_core insertion and skew equal release 1.2's of run R26. The table
+below gives the own clock-tree check on release 1.3's layout at SS with
+the 1 GHz constraints (run R31, in ps).
+
+========== ======= ========== ========= ======
+Clock      Sinks   Insertion  Skew      Min
+========== ======= ========== ========= ======
+clk_core   13,670  333.1      44.0      289.1
+clk_link   3,228   330.5      24.9      305.7
+clk_media  1,528   301.9      16.2      285.6
+pclk       75      305.1      1.3       303.9
+========== ======= ========== ========= ======
+
+The clk_core to clk_media arrival difference at crossing flops is
+32.6 ps at SS (release 1.2: 32.9 ps) and 20.4 ps at FF. The flop is stitched at the tail of scan
+chain 3, which ends in clk_core and now holds 2,311 flops; the other
+seven chains are unchanged.

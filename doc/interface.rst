@@ -259,7 +259,8 @@ writeback entries are allocated. The bit rises in the core cycle after the
 allocation that takes the last free entry (the cycle in which that line's
 DRAM read stands in the writeback buffer's read register), and falls in
 the core cycle after an entry is freed: a drain line's entry when the
-media port takes beat 1 of its write, an eviction line's entry when its
+media port unit takes beat 1 of its write into its request queue of three
+beats, which can be before the transfer at the pins, an eviction line's entry when its
 media write is acknowledged and no read from the buffer still uses it, and
 a line cancelled by a media reset when both its beats are held.
 

@@ -6,7 +6,134 @@
 Pumice-PCC slice release notes
 ==============================
 
-1. Release 1.2, the 1 GHz grade
+1. Release 1.3, a fixed slice number
+====================================
+
+Release 1.3 closes release 1.1's limitation 4. CONTROL.slice_id is fixed
+from the first host request after a core reset that passes the slice
+check until the next core reset, so every cached page, dirty line and
+media address belongs to the slice number in CONTROL. A write that would
+change slice_id once the rule has closed completes with apb_pslverr and
+leaves the register unchanged, and ID reads 0x5043_0103 (interface,
+section 5.1). The change is a functional ECO on release 1.2's routed
+database, and the one layout is signed off against both the 1 GHz and
+the 850 MHz limits, so release 1.3 replaces releases 1.1 and 1.2 for a
+new integration. Its sources are release 1.2's patched copy with the
+patches in ``eco2/`` applied after those of ``eco/`` and ``grade/``.
+
+1.1 Contents
+------------
+
+The release consists of the repository at the commit named in the README
+and the views that ``make eco2-views`` builds from the ECO database.
+
+=============================== ==================================================
+Item                            Where
+=============================== ==================================================
+RTL, testbench and model        ``eco2/*.patch``, applied by ``make eco2-tree`` to
+patches                         ``build/eco2/tree`` (1 GHz) and
+                                ``build/eco2/tree_850`` (850 MHz)
+ECO stage                       ``flow/eco2.mk``, ``flow/eco_patch.py``,
+                                ``flow/functional_eco.tcl``, ``make eco2`` into
+                                ``build/eco2/final``
+Sign-off configurations         ``signoff/pcc_slice_eco2.toml`` (1 GHz limits),
+                                ``signoff/pcc_slice_eco2_850.toml`` (850 MHz)
+GDS, routed netlist, SPEF, LEF  ``build/eco2/views``
+Liberty and SDC, 1 GHz          ``build/eco2/views``
+Liberty and SDC, 850 MHz        ``build/eco2/views_850``
+Run records                     ``runs/r27_survivor_proofs.rst``,
+                                ``runs/r29_slice_rule_tests.rst``,
+                                ``runs/r30_eco2.rst``,
+                                ``runs/r31_release_1_3.rst``; models in the
+                                Pumice-PCC slice model check, section 4
+=============================== ==================================================
+
+1.2 What changed
+----------------
+
+- RTL: ``req_ingress`` raises ``slice_check_pass`` when it takes a request
+  header of the current slice from the host FIFO, and ``apb_regs`` holds
+  the rule in the new flop ``slice_fixed`` and refuses a changing CONTROL
+  write (specification, section 4.13). Four registers change their next
+  state and one is added.
+- Layout: the ECO added 208 cells (198 from the patch, the flop and 9
+  repair buffers) and removed 20 gates of the old CONTROL logic. No
+  release 1.2 cell moved or changed size. The flop joins clk_core leaf
+  net ``clknet_leaf_8_clk_core`` 2.2 um from its buffer and the tail of
+  scan chain 3, which now holds 2,311 flops, so no lockup latch was added
+  (run R30). Ports, pins, pin order and outline are release 1.1's.
+- Testbench: test=apb is rewritten to the rule, with the cases of
+  design review findings DR-26 and DR-28, and STATUS bits 14 and 15 are
+  checked at their sample cycles where a port places them (section 3.3,
+  limitation 2). On release 1.2's and 1.1's RTL the new checks fail
+  (run R29).
+- Reference model: the rule, the same-cycle case included, STATUS bit 15
+  and a lower bound on bit 14.
+- Verification beside the release: the Murphi models now follow the
+  specification's decisions, and their mutants are part of ``make model``
+  (run R28). Mutant survivors 13 and 101 are proved equal to the RTL by
+  an open model checker, 14 and 100 keep their reading arguments
+  (run R27).
+
+1.3 Sign-off
+------------
+
+Release 1.3's layout passes the sign-off at both grades in run R31, in
+the working build: SIGNOFF PASS for ``pcc_slice_eco2`` (1 GHz limits)
+and ``pcc_slice_eco2_850`` (850 MHz limits), 29 checks each, among them
+the frozen check against release 1.2's DEF (ports, pins, pin order,
+outline, clock tree and placement, the 20 removed gates and the added
+flop excepted) and the goals on the ECO's size. Setup slack is +34.3 ps
+at SS (clk_link's host response path, at both grades), hold +6.0 ps at
+FF, the IR drop 2.29% at 1 GHz and 1.95% at 850 MHz, and every own check
+passes at both grades (insertion 333.1 ps, skew 44.0 ps, core-media
+difference 32.6 / 20.4 ps, hold cells 2.68%, SLVT 1.48%, FIFO to DRAM
+request 5 / 6 cycles, every chain shifts with chain 3 at 2,311 flops, no
+control output unknown after reset, views within 10 ps of flat timing).
+The routed netlist is proved equal to the patched RTL by the equivalence
+checker (run R30). The release run, ``make signoff`` on a fresh clone,
+has not been made, so release 1.3 is not yet released.
+
+1.4 Known limitations
+---------------------
+
+Limitations 1 and 3 of release 1.1 (section 3.3), 1 to 3 of release 1.2
+(section 2.4) and 1, 2 and 4 to 7 of release 1.0 (section 4.3) hold for
+release 1.3 too. Release 1.1's limitations 2 and 4 are closed in release
+1.3, and so is release 1.0's limitation 8 (run R28). Release 1.0's
+limitation 7 is closed in part (run R27). The limitations below are new.
+
+1. Mutant survivors 14 and 100 are not proved. The equivalence checker
+   gave no answer or a difference at the macro pins on all four survivors
+   (run R27). 13 and 101 were proved at the scope of their modules with
+   an open model checker, 13 up to one step in ``dram_port`` that rests
+   on reading. In release 1.3's draw the four are numbered 13, 14, 101
+   and 102. ``make mutant-equiv`` fails on its four undecided cases.
+2. The interface frees a drain line's writeback entry when the media port
+   takes its beat 1, which the slice's port logic does ahead of the
+   transfer at the pins. The testbench therefore checks the fall of
+   STATUS bit 15 after drain lines against a count of lines taken at the
+   pins, not at a cycle. After a media reset the interface gives no cycle
+   for the fall, and the testbench requires 0 from the sixth clk_core
+   edge after the pin falls, which is where the RTL clears it. The fall of
+   bit 14 follows the drain's lookup, which no port shows, and is
+   checked only after a later port event.
+3. The reference model cannot see when a request is taken from the FIFO
+   or when a CONTROL write lands, and judges the rule within windows
+   derived from the interface. With no earlier APB access, a CONTROL
+   write's window reaches back 1 us. Its upper bound on STATUS bit 15
+   holds only while it follows every set.
+4. The ECO's goals on added, removed and moved cells and rerouted nets
+   were set after the stage's first run, from its patch report.
+5. The Murphi models still treat the drain's lookup and clean as events,
+   not as tag-port slots. The RTL skips a frame that is already in the
+   draining-page table, which the specification's section 4.9 does not
+   state.
+6. test=apb stops at 20 errors, so on release 1.2's and 1.1's RTL it ended
+   before its sweeps of the CONTROL write and its STATUS bit 15 cases
+   (run R29).
+
+2. Release 1.2, the 1 GHz grade
 ===============================
 
 Release 1.2 is a faster speed grade of release 1.1: the same function at
@@ -19,7 +146,7 @@ bench that release 1.1 passed. Its sources are release 1.1's patched copy
 with one RTL patch of its own, and its layout is built anew by release
 1.0's flow stages in release 1.1's frame (``grade/README.rst``).
 
-1.1 Contents
+2.1 Contents
 ------------
 
 =============================== ==================================================
@@ -43,7 +170,7 @@ Run records                     ``runs/r22_grade_baseline.rst`` (baseline),
                                 (release run)
 =============================== ==================================================
 
-1.2 What changed
+2.2 What changed
 ----------------
 
 - Clocks: clk_core 1.000 ns and clk_media 2.000 ns, with 30.0 and 60.0 ps
@@ -61,7 +188,7 @@ Run records                     ``runs/r22_grade_baseline.rst`` (baseline),
 - Views: the ports' Liberty timing changes (integration notes, section
   10), and the clk_core and clk_media pins each drive an input buffer.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 Release 1.2 is signed off by run R26: ``make signoff`` on a fresh clone
@@ -79,11 +206,11 @@ DRAM request 5 / 6 cycles, every chain shifts, no control output unknown
 after reset, and its views load with the model within 10 ps of flat
 timing.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
-Limitations 1 to 4 of release 1.1 (section 2.3) and 1, 2 and 4 to 8 of
-release 1.0 (section 3.3) hold for release 1.2 too. The limitations below
+Limitations 1 to 4 of release 1.1 (section 3.3) and 1, 2 and 4 to 8 of
+release 1.0 (section 4.3) hold for release 1.2 too. The limitations below
 are new.
 
 1. Release 1.1's run of the baseline found no failing path at 1 GHz
@@ -93,7 +220,7 @@ are new.
    worst slack of the slice is within the spread of placement (run R23).
 2. The mutants of the sign-off command are drawn from the grade's RTL.
    Survivors 13, 14, 100 and 101 are release 1.1's, none in the grade's
-   changed logic, and their arguments are release 1.0's (section 3.3,
+   changed logic, and their arguments are release 1.0's (section 4.3,
    limitation 7). A survivor in changed logic would wait for a test until
    the bench lock lifts.
 3. The grade's design description keeps release 1.1's flow SDC entry
@@ -101,7 +228,7 @@ are new.
    in clock periods and RTL files; the sign-off command notes this, and
    the configuration's func mode reads ``constraints/func_1ghz.sdc``.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 changes the function of release 1.0 by an ECO on its routed
@@ -112,7 +239,7 @@ when each bit rises and falls and when a read samples it. Release 1.0's
 sources, testbench and layout scripts are unchanged, and the change
 stands as patches in ``eco/`` that make applies to a copy of the tree.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release consists of the repository at the commit named in the README
@@ -132,7 +259,7 @@ Run records                     ``runs/r20_release_1_1.rst`` (the ECO),
                                 ``runs/r21_release_1_1_clean.rst`` (sign-off)
 =============================== ==================================================
 
-2.2 The ECO
+3.2 The ECO
 -----------
 
 The patch adds 82 cells and removes 18. No release 1.0 cell moved or
@@ -148,10 +275,10 @@ with 29 checks, release 1.1 with 30, their record checks comparing every
 recorded figure), with every own check passing on both layouts. The
 layouts, views and figures equal those of runs R19 and R20.
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
-Limitations 1, 2 and 4 to 8 of release 1.0 (section 3.3) hold for release
+Limitations 1, 2 and 4 to 8 of release 1.0 (section 4.3) hold for release
 1.1 too. Limitation 3 is removed: the shift-mode SDC view holds the scan
 flops' SE pins at 1 in place of the scan_en port, so a fresh OpenSTA
 session times the host and media ports in shift mode, and the view check
@@ -160,31 +287,35 @@ fails on any port group with no timed path. The limitations below are new.
 1. The list of changed registers (``eco/registers.txt``) is written by
    hand from the RTL patch. The ECO script's random-pattern comparison of
    the other registers is no proof; the equivalence checks are.
-2. The testbench checks that STATUS bits 14 and 15 clear only after a
-   later port event that implies the release, so a design that cleared
-   them late would pass. Bit 15 is exercised with eviction lines only,
-   not with drain lines or lines cancelled by a media reset, and the rule
-   that a write waits while the log is full is not checked through bit
-   14. The reference model bounds bit 14 only from above and does not
-   model bit 15.
+2. Closed in release 1.3. The testbench checks that STATUS bits 14 and 15
+   clear only after a later port event that implies the release, so a
+   design that cleared them late would pass. Bit 15 is exercised with
+   eviction lines only, not with drain lines or lines cancelled by a media
+   reset, and the rule that a write waits while the log is full is not
+   checked through bit 14. The reference model bounds bit 14 only from
+   above and does not model bit 15. Release 1.3's checks of both bits
+   in test=fence and test=drain pass on release 1.1's and 1.2's RTL
+   (run R29), so they found no fault of those releases.
 3. Release 1.0's views, when ``make views-1.0`` writes them again from
    the current commits, carry the changed shift-mode SDC view; the views
    handed off with release 1.0 are those of run R19, whose shift view
-   leaves the host and media ports untimed (section 3.3, limitation 3).
-4. A tag entry holds no slice bits, so if CONTROL.slice_id is changed
-   while pages are cached, a page of the old slice hits for the page with
-   the same set and tag in the new one. Its dirty lines are then written
-   to the new slice's media lines, and a later fence is acknowledged
-   without them reaching their own. The interface allows the change
-   whenever no request is outstanding and says nothing of cached pages,
-   so this is a gap of the specification that the RTL follows, in
-   releases 1.0 to 1.2 alike. Until the specification settles it,
-   slice_id must be written only after a core reset and before the first
-   host request. test=apb changes slice_id with nothing outstanding and
-   never reads an aliased page, so no run makes the case; its test waits
-   until the bench lock of release 1.2 lifts.
+   leaves the host and media ports untimed (section 4.3, limitation 3).
+4. Closed in release 1.3. A tag entry holds no slice bits, so if
+   CONTROL.slice_id is changed while pages are cached, a page of the old
+   slice hits for the page with the same set and tag in the new one. Its
+   dirty lines are then written to the new slice's media lines, and a
+   later fence is acknowledged without them reaching their own. The
+   interface allows the change whenever no request is outstanding and says
+   nothing of cached pages, so this is a gap of the specification that the
+   RTL follows, in releases 1.0 to 1.2 alike. Until the specification
+   settles it, slice_id must be written only after a core reset and before
+   the first host request. test=apb changes slice_id with nothing
+   outstanding and never reads an aliased page, so no run makes the case;
+   its test waits until the bench lock of release 1.2 lifts. Release
+   1.3's test=apb reads such an aliased page on release 1.1's and 1.2's
+   RTL (run R29).
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 hands ``pcc_slice`` to chip integration. Its database is the
@@ -193,7 +324,7 @@ in run R19, with an empty build folder and 8 threads. The sign-off command
 ended SIGNOFF PASS on it, every own check passed, and the pending list is
 empty.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release consists of the repository at that commit and the views that
@@ -215,7 +346,7 @@ Integration notes               ``doc/integration.rst``
 Run records                     ``runs/``, R19 for this release
 =============================== ==================================================
 
-3.2 Main figures
+4.2 Main figures
 ----------------
 
 The main figures of run R19 are listed below. The README gives every
@@ -238,7 +369,7 @@ Static IR drop, worst rail      1.79%
 Power at TT, sustained workload 65.8 mW (estimate)
 =============================== ======================================
 
-3.3 Known limitations
+4.3 Known limitations
 ---------------------
 
 The limitations below are known at this release.

@@ -1342,7 +1342,11 @@ test=reset_min    resets at 100 ns, alone and together, from a random state
                   and in each cycle of a transfer between clocks
 test=hazard       requests meeting on one line, page or set at spacings of 0
                   to 4 cycles; both alignments of clk_media
-test=apb          register map, slave errors, counters
+test=apb          register map, slave errors, counters; in release 1.3 the
+                  slice number rule (section 4.13): writes before and after
+                  the rule closes, the CONTROL write swept against a passing
+                  and a DECODE_ERR request, a core reset alone under
+                  traffic, and link and APB resets alone
 test=random       random traffic against the reference model
 test=directed     three groups of directed cases, with every domain reset
                   between them: one case for each of the design review
