@@ -102,7 +102,8 @@ signoff-1.2: grade-tree grade grade-view-files grade-final-picture $(ECO1_DEF)
 
 # Release 1.3 stands on the databases of releases 1.0 to 1.2; the 850 MHz
 # sign-off reads the same layout after the 1 GHz one
-signoff-1.3: $(FINAL_GDS) $(ECO1_GDS) grade grade-gds eco2-tree $(ECO2_GDS) $(ECO2_DEF) eco2-views eco2-picture
+signoff-1.3: $(FINAL_GDS) $(ECO1_GDS) grade grade-gds eco2-tree $(ECO2_GDS) $(ECO2_DEF) $(ECO2_SIGNOFF_NETLIST) \
+             eco2-views eco2-picture
 	status=0; \
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(ECO2_SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_DIR) || status=$$?; \
 	$(if $(strip $(ECO2_SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(ECO2_SIGNOFF_CHECKS) || status=1;) \
