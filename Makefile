@@ -25,6 +25,7 @@ include tests/mutants.mk
 include flow/eco.mk
 include flow/grade.mk
 include flow/eco2.mk
+include tests/status_cycles.mk
 include tests/proofs.mk
 
 # ----------------------------------------------------------------------------
