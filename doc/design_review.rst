@@ -241,7 +241,7 @@ DR-26 On slice 2 a read of slice 2 taken from    serious  The rule closes only o
       the FIFO in the cycle of the write                  passes the slice check; a DECODE_ERR     against a passing and a DECODE_ERR
       CONTROL=2 is checked against 0; as "the             request leaves it open (interface 5.1,   request, and a core reset alone under
       first accepted request" it closed the               specification 4.13).                     slice-2 traffic followed by the
-      rule at 0, and every later request got                                                       rewrite. Passed in run R31; the same
+      rule at 0, and every later request got                                                       rewrite. Passed in R31 and R33; the same
       DECODE_ERR. After a core reset alone the                                                     run fails on release 1.2's RTL (R29).
       same race is lost whenever the host's
       first request beats the rewrite.
@@ -250,8 +250,8 @@ DR-27 No register of release 1.2 records that a  serious  One scan flop on clk_c
       and release 1.1's ECO stage stops on any            the ECO stage adds registers, hangs the  the own clock-tree, crossing and scan
       register that the routed database lacks.            flop on the nearest clk_core leaf net    shift checks at both grades, and the
                                                           and stitches it at the tail of a chain   equivalence proof of the routed
-                                                          that ends in clk_core (run R30).         netlist (runs R30 and R31).
-DR-28 test=apb wrote CONTROL=2 after dozens of   minor    Release 1.3's testbench and model        test=apb on release 1.3's RTL (R31),
+                                                          that ends in clk_core (run R30).         netlist (runs R30, R31, R33).
+DR-28 test=apb wrote CONTROL=2 after dozens of   minor    Release 1.3's testbench and model        test=apb on release 1.3's RTL (R33),
       host requests and later 0 and 1; under the          patches rewrite those steps to the rule  and on release 1.2's RTL, where the
       rule these writes complete with                     and apply the rule, the same-cycle case  new checks fail (R29).
       apb_pslverr, and the model accepted any             included.

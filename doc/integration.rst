@@ -639,8 +639,9 @@ and 1.2 for a new integration, at either grade. It is release 1.2's
 layout changed by a functional ECO (run R30), signed off against the
 1 GHz limits and against the 850 MHz limits. Figures in this section
 come from run R31, which signed off the layout at both grades in the
-working build, unless another run is named. Release 1.3 has not yet had
-its release run from a clean checkout.
+working build, unless another run is named. The release run R33, ``make
+signoff`` on a fresh clone of commit 4267dfd, rebuilt the same layout and
+views and repeated every figure.
 
 11.1 What software must do
 --------------------------

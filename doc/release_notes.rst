@@ -44,8 +44,10 @@ Liberty and SDC, 850 MHz        ``build/eco2/views_850``
 Run records                     ``runs/r27_survivor_proofs.rst``,
                                 ``runs/r29_slice_rule_tests.rst``,
                                 ``runs/r30_eco2.rst``,
-                                ``runs/r31_release_1_3.rst``; models in the
-                                Pumice-PCC slice model check, section 4
+                                ``runs/r31_release_1_3.rst``,
+                                ``runs/r33_release_1_3_clean.rst`` (release
+                                run), ``runs/r34_status_cycles.rst``; models
+                                in the Pumice-PCC slice model check, section 4
 =============================== ==================================================
 
 1.2 What changed
@@ -66,7 +68,9 @@ Run records                     ``runs/r27_survivor_proofs.rst``,
   design review findings DR-26 and DR-28, and STATUS bits 14 and 15 are
   checked at their sample cycles where a port places them (section 3.3,
   limitation 2). On release 1.2's and 1.1's RTL the new checks fail
-  (run R29).
+  (runs R29 and R34). A monitor bound to the RTL checks both STATUS bits
+  in the cycles that the interface gives (``tests/status_cycles``, run
+  R34).
 - Reference model: the rule, the same-cycle case included, STATUS bit 15
   and a lower bound on bit 14.
 - Verification beside the release: the Murphi models now follow the
@@ -78,10 +82,11 @@ Run records                     ``runs/r27_survivor_proofs.rst``,
 1.3 Sign-off
 ------------
 
-Release 1.3's layout passes the sign-off at both grades in run R31, in
-the working build: SIGNOFF PASS for ``pcc_slice_eco2`` (1 GHz limits)
-and ``pcc_slice_eco2_850`` (850 MHz limits), 29 checks each, among them
-the frozen check against release 1.2's DEF (ports, pins, pin order,
+Release 1.3 is signed off by run R33: ``make signoff`` on a fresh clone
+of commit 4267dfd, with an empty build folder, rebuilt releases 1.0 to
+1.2 and the ECO and ended SIGNOFF PASS for ``pcc_slice_eco2`` (1 GHz
+limits) and ``pcc_slice_eco2_850`` (850 MHz limits), 30 checks each,
+among them the record check against run R31's figures and the frozen check against release 1.2's DEF (ports, pins, pin order,
 outline, clock tree and placement, the 20 removed gates and the added
 flop excepted) and the goals on the ECO's size. Setup slack is +34.3 ps
 at SS (clk_link's host response path, at both grades), hold +6.0 ps at
@@ -91,8 +96,10 @@ difference 32.6 / 20.4 ps, hold cells 2.68%, SLVT 1.48%, FIFO to DRAM
 request 5 / 6 cycles, every chain shifts with chain 3 at 2,311 flops, no
 control output unknown after reset, views within 10 ps of flat timing).
 The routed netlist is proved equal to the patched RTL by the equivalence
-checker (run R30). The release run, ``make signoff`` on a fresh clone,
-has not been made, so release 1.3 is not yet released.
+checker (run R30). The layout equals run R31's, and releases 1.0 to 1.2
+were rebuilt equal to run R26's. The first release run (R32, commit
+d3fb079) failed five checks on a missing synthesis netlist, which commit
+4267dfd builds.
 
 1.4 Known limitations
 ---------------------
@@ -109,15 +116,16 @@ limitation 7 is closed in part (run R27). The limitations below are new.
    an open model checker, 13 up to one step in ``dram_port`` that rests
    on reading. In release 1.3's draw the four are numbered 13, 14, 101
    and 102. ``make mutant-equiv`` fails on its four undecided cases.
-2. The interface frees a drain line's writeback entry when the media port
-   takes its beat 1, which the slice's port logic does ahead of the
-   transfer at the pins. The testbench therefore checks the fall of
-   STATUS bit 15 after drain lines against a count of lines taken at the
-   pins, not at a cycle. After a media reset the interface gives no cycle
-   for the fall, and the testbench requires 0 from the sixth clk_core
-   edge after the pin falls, which is where the RTL clears it. The fall of
-   bit 14 follows the drain's lookup, which no port shows, and is
-   checked only after a later port event.
+2. The falls of STATUS bit 14 after the drain's lookup and of bit 15
+   after drain lines follow events that no port shows. The testbench
+   checks them after a later port event or against a count of lines at
+   the pins. The monitor of run R34 checks both bits at the interface's
+   cycles, but on the RTL only and with the sample at the second
+   clk_core edge, and outside CI and ``make signoff``. The cycles at
+   which an eviction line counts as acknowledged, at which a forward stops
+   using its entry and at which a media reset frees entries are not given
+   by the interface, and the monitor and the testbench take them from the
+   RTL.
 3. The reference model cannot see when a request is taken from the FIFO
    or when a CONTROL write lands, and judges the rule within windows
    derived from the interface. With no earlier APB access, a CONTROL
@@ -129,9 +137,11 @@ limitation 7 is closed in part (run R27). The limitations below are new.
    not as tag-port slots. The RTL skips a frame that is already in the
    draining-page table, which the specification's section 4.9 does not
    state.
-6. test=apb stops at 20 errors, so on release 1.2's and 1.1's RTL it ended
-   before its sweeps of the CONTROL write and its STATUS bit 15 cases
-   (run R29).
+6. test=apb stops at 20 errors, so on release 1.2's and 1.1's RTL the
+   bench of run R29 ended before its sweeps of the CONTROL write and its
+   STATUS bit 15 cases. Run R34 let both go on past that limit: the
+   sweeps fail on both releases as the rule requires, and the bit 15
+   cases pass.
 
 2. Release 1.2, the 1 GHz grade
 ===============================

@@ -50,6 +50,12 @@ R28   69922e5           model check   n/a       n/a      n/a       n/a        n/
 R29   81a1442           bench         n/a       n/a      n/a       n/a        n/a     n/a           r29_slice_rule_tests.rst
 R30   cc21593           ECO           +35.2     0        +7.9      0          0       11,940        r30_eco2.rst
 R31   81a1442           sign-off      +34.3     0        +6.0      0          0       11,940        r31_release_1_3.rst
+R32   d3fb079           sign-off,     +34.3     0        +6.0      0          0       11,940        r33_release_1_3_clean.rst
+                        failed
+R33   4267dfd           four          +34.3     0        +6.0      0          0       11,940        r33_release_1_3_clean.rst
+                        layouts, two
+                        sign-offs
+R34   3f72f32           bench         n/a       n/a      n/a       n/a        n/a     n/a           r34_status_cycles.rst
 ===== ================= ============= ========= ======== ========= ========== ======= ============= ===============
 
 "before ec0fe80" marks runs on the working tree while the core units were
@@ -109,7 +115,7 @@ committed as the commits named. R26 is ``make signoff`` on a fresh clone
 of 2fca6e1 with an empty build folder, 8 threads, which rebuilt all three
 releases (see the record).
 
-R27 to R31 are release 1.3. R27 gave the four mutant survivors to the
+R27 to R34 are release 1.3. R27 gave the four mutant survivors to the
 equivalence checker, which proved none, and then to an open model
 checker, which proved 13 and 101 at the scope of their modules. R28 ran
 the Murphi models and their mutants after the models were brought to the
@@ -121,4 +127,10 @@ signed off the ECO layout against the 1 GHz and the 850 MHz limits with
 tree whose layout files were built from the commits named (see the
 record). Its row gives the figures at 1 GHz; the worst setup path is
 clk_link's at both grades. Timing figures of R30 and R31 are at
-clk_core 1.0 ns. Release 1.3 has no release run from a fresh clone yet.
+clk_core 1.0 ns. R32 and R33 are ``make signoff`` on fresh clones with
+empty build folders, 8 threads. R32 rebuilt every layout but failed five
+checks of the 1 GHz sign-off on a synthesis netlist that the make target
+did not build, and stopped there. R33, with that step added, rebuilt
+releases 1.0 to 1.2 equal to R26 and release 1.3 equal to R31, and
+signed off both configurations. R34 ran the STATUS cycle monitor on
+release 1.3's RTL, its faults and the RTL of releases 1.2 and 1.1.
