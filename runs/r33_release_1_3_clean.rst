@@ -122,6 +122,7 @@ synthesis, mutants 28 of 30 and 18 of 20 with survivors 13, 14, 101 and
 
 The sign-off of releases 1.0 to 1.2 (``make signoff-releases``) was not
 run again; their layouts were compared with R26's instead. Commits after
-4267dfd add the STATUS cycle monitor (run R34) and documents only, and
-change no file that ``make signoff`` reads, so the release was not
-rebuilt from them.
+4267dfd add the STATUS cycle monitor (run R34), the include of its
+targets in the Makefile and documents only, and change no input of the
+stages or configurations that ``make signoff`` runs, so the release was
+not rebuilt from them.
