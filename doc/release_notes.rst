@@ -85,10 +85,11 @@ Run records                     ``runs/r27_survivor_proofs.rst``,
 Release 1.3 is signed off by run R33: ``make signoff`` on a fresh clone
 of commit 4267dfd, with an empty build folder, rebuilt releases 1.0 to
 1.2 and the ECO and ended SIGNOFF PASS for ``pcc_slice_eco2`` (1 GHz
-limits) and ``pcc_slice_eco2_850`` (850 MHz limits), 30 checks each,
-among them the record check against run R31's figures and the frozen check against release 1.2's DEF (ports, pins, pin order,
-outline, clock tree and placement, the 20 removed gates and the added
-flop excepted) and the goals on the ECO's size. Setup slack is +34.3 ps
+limits) and ``pcc_slice_eco2_850`` (850 MHz limits), 30 checks each.
+Among them are the record check against run R31's figures, the frozen
+check against release 1.2's DEF (ports, pins, pin order, outline, clock
+tree and placement, the 20 removed gates and the added flop excepted)
+and the goals on the ECO's size. Setup slack is +34.3 ps
 at SS (clk_link's host response path, at both grades), hold +6.0 ps at
 FF, the IR drop 2.29% at 1 GHz and 1.95% at 850 MHz, and every own check
 passes at both grades (insertion 333.1 ps, skew 44.0 ps, core-media
