@@ -93,6 +93,22 @@ export SCAN_ASYNC_INPUTS  = $(RESET_PORTS)
 export SCAN_END_AVOID     = u_host_link.u_req_fifo.g_entry* u_host_link.u_rsp_fifo.g_entry*
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Release 1.4 sets SPARE_STAGE to 1 (flow/spares.mk). The specification's
+# floorplan section derives the pitch and the mix of an island from the
+# changes of record: kind:cell:count. Every island also holds one TIEHI and
+# one TIELO cell. SPARE_UNITS are the units with an island of their own.
+export SPARE_STAGE        ?=
+export SPARE_PITCH        = 28
+export SPARE_MIX          = sdfh:SDFHx1_ASAP7_75t_L:1 nand2:NAND2x1_ASAP7_75t_L:3 nor2:NOR2x1_ASAP7_75t_L:3 \
+                            aoi22:AOI22x1_ASAP7_75t_L:1 oai22:OAI22x1_ASAP7_75t_L:1 xnor2:XNOR2x1_ASAP7_75t_L:2 \
+                            inv:INVx1_ASAP7_75t_L:4 buf:BUFx4f_ASAP7_75t_L:1
+export SPARE_TIEHI        = TIEHIx1_ASAP7_75t_L
+export SPARE_TIELO        = TIELOx1_ASAP7_75t_L
+export SPARE_UNITS        = u_apb u_ingress
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_LIB_FILES    = $(SYNTH_LIB_FILES) $(call ss_libs,SLVT)

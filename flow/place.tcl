@@ -24,6 +24,19 @@ source $::env(FLOW_SCRIPTS)/scan.tcl
 scan_stitch $reports/scan_chains.txt
 write_db $results/3_1_scan.odb
 
+# ----------------------------------------------------------------------------
+# Spare cells (release 1.4)
+# ----------------------------------------------------------------------------
+# Islands of spare cells, made after the chains so that no spare flop joins
+# one, and placed FIXED before the timing-driven placement places the
+# design around them.
+if {$::env(SPARE_STAGE) eq "1"} {
+  source $::env(FLOW_SCRIPTS)/spares.tcl
+  spare_islands $reports/spare_islands.txt
+  write_db $results/3_2_spares.odb
+  write_def $results/3_2_spares.def
+}
+
 # The bounds on the scan ports apply once the lockup latches exist, so the
 # constraints are read again before timing drives the placement.
 read_sdc $::env(SDC_FILE)

@@ -136,6 +136,10 @@ proc scan_stitch {report_file} {
     if {[[$inst getMaster] getName] ne $::env(SCAN_FLOP)} {
       continue
     }
+    # Spare flops have their clock tied low and belong to no chain
+    if {[string match "spare_*" [$inst getName]]} {
+      continue
+    }
     lassign [scan_net_source [[$inst findITerm CLK] getNet]] kind source
     if {$kind ne "port" || [lsearch -exact $::env(SCAN_DOMAINS) $source] < 0} {
       error "scan: no clock port of SCAN_DOMAINS reaches [$inst getName]"
