@@ -59,8 +59,9 @@ report_scenes 5_1_grt
 report_stage 5_1_grt
 
 # Overflow ends the stage, because detailed routing never closes from there.
-set overflow [count_markers $reports/5_1_congestion.rpt]
-puts "global route: $overflow congested places"
+set markers  [count_markers $reports/5_1_congestion.rpt]
+set overflow [count_overflow $reports/5_1_congestion.rpt]
+puts "global route: $markers congested places, $overflow over the edge's tracks"
 if {$overflow > 0} {
   puts "global route: overflow, see $reports/5_1_congestion.rpt"
   exit 1

@@ -182,3 +182,27 @@ proc count_markers {file} {
   }
   return $count
 }
+
+# Congestion markers whose usage exceeds the physical tracks of the edge.
+# A marker within them has only run into the adjustment that global
+# routing reserves for the detailed router, which can still use those
+# tracks. A marker without both figures counts as overflow.
+proc count_overflow {file} {
+  set count 0
+  if {[file exists $file]} {
+    set report [open $file]
+    set open_marker 0
+    foreach line [split [read $report] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr count $open_marker
+        set open_marker 1
+      } elseif {$open_marker && [regexp {capacity:(\d+) usage:(\d+)} $line - capacity usage]} {
+        incr count [expr {$usage > $capacity}]
+        set open_marker 0
+      }
+    }
+    incr count $open_marker
+    close $report
+  }
+  return $count
+}
