@@ -24,10 +24,13 @@ def utilization(design, macros):
     return 100.0 * area / core, area, core
 
 
-def slvt_share(design, macros):
+def slvt_share(design, macros, roles):
+    """Cells by threshold; unused spares and spare tie cells are left out."""
     counts = {"LVT": 0, "RVT": 0, "SLVT": 0}
     for name, (master, _) in design["components"].items():
         if checklib.is_physical_only(master, macros) or macros.get(master, {}).get("class", "").startswith("BLOCK"):
+            continue
+        if roles.get(name) in ("tie", "unused"):
             continue
         threshold = checklib.threshold_of(master)
         if threshold is None:
@@ -56,8 +59,14 @@ def main():
 
     # SLVT share
     design = checklib.read_def(args.def_file)
-    counts, total = slvt_share(design, macros)
+    roles = checklib.spare_roles(design, args.def_file, lefs, macros)
+    counts, total = slvt_share(design, macros, roles)
     share = 100.0 * counts["SLVT"] / total
+    left_out = sum(1 for role in roles.values() if role != "used")
+    print("spares left out                         %8d  (%d unused, %d tie cells)"
+          % (left_out, sum(1 for role in roles.values() if role == "unused"),
+             sum(1 for role in roles.values() if role == "tie")))
+    print("used spares counted                     %8d" % sum(1 for role in roles.values() if role == "used"))
     print("cells (no taps, fill, decap or macros)  %8d" % total)
     for threshold in checklib.THRESHOLDS:
         print("  %-5s                                 %8d  %6.2f %%" % (threshold, counts[threshold],

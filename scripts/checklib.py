@@ -182,8 +182,12 @@ def _open_text(path):
     return open(path)
 
 
-def read_def(path):
-    """Die, rows and components of a DEF; sizes in um."""
+def read_def(path, status=False):
+    """Die, rows and components of a DEF; sizes in um.
+
+    With status, each component also carries its placement status
+    (PLACED, FIXED, COVER, UNPLACED or None): (master, placed, status).
+    """
     need_file(path, "DEF")
     design = {"units": None, "die": None, "rows": [], "components": {}}
     section = None
@@ -205,10 +209,17 @@ def read_def(path):
                 if words[0] != "-" or len(words) < 3:
                     raise CannotRun("unparsed DEF component line: %s" % " ".join(words)[:120])
                 placed = None
+                placement = None
                 for index, word in enumerate(words):
                     if word in ("PLACED", "FIXED", "COVER") and words[index + 1] == "(":
                         placed = (int(words[index + 2]), int(words[index + 3]), words[index + 5])
-                design["components"][words[1]] = (words[2], placed)
+                        placement = word
+                    elif word == "UNPLACED":
+                        placement = word
+                if status:
+                    design["components"][words[1]] = (words[2], placed, placement)
+                else:
+                    design["components"][words[1]] = (words[2], placed)
                 continue
             words = stripped.split()
             if words[0] == "UNITS" and len(words) >= 4:
@@ -229,6 +240,171 @@ def read_def(path):
     if not design["components"]:
         raise CannotRun("DEF %s has no components" % path)
     return design
+
+
+def read_lef_pins(paths):
+    """Direction and use of every pin of every macro: macro -> pin -> (direction, use)."""
+    pins = {}
+    for path in paths:
+        need_file(path, "LEF")
+        macro = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) > 1:
+                macro = words[1]
+                pins[macro] = {}
+                pin = None
+            elif macro and words[0] == "PIN" and len(words) > 1:
+                pin = words[1]
+                pins[macro][pin] = ("", "SIGNAL")
+            elif pin and words[0] == "DIRECTION" and len(words) > 1:
+                pins[macro][pin] = (words[1], pins[macro][pin][1])
+            elif pin and words[0] == "USE" and len(words) > 1:
+                pins[macro][pin] = (pins[macro][pin][0], words[1])
+            elif words[0] == "END" and len(words) > 1:
+                if pin and words[1] == pin:
+                    pin = None
+                elif macro and words[1] == macro:
+                    macro = None
+    return pins
+
+
+def signal_pins(pins, master, direction):
+    """Signal and clock pins of a master in one direction (INPUT or OUTPUT)."""
+    if master not in pins:
+        raise CannotRun("no LEF pins for %s" % master)
+    return [pin for pin, (way, use) in pins[master].items()
+            if way == direction and use not in ("POWER", "GROUND")]
+
+
+def read_def_nets(path):
+    """Connections of every net of a DEF: net -> [(instance, pin)].
+
+    A port is given as ("PIN", name). Routing is skipped. A DEF without a
+    NETS section, or with fewer nets than it declares, cannot be read.
+    """
+    need_file(path, "DEF")
+    nets = {}
+    declared = None
+    ended = False
+    name = None
+    connections = None
+    collecting = False
+    opened = []
+    with _open_text(path) as handle:
+        for line in handle:
+            if declared is None:
+                if line.startswith("NETS "):
+                    words = line.split()
+                    if len(words) < 2 or not words[1].isdigit():
+                        raise CannotRun("unparsed DEF line: %s" % line.strip()[:120])
+                    declared = int(words[1])
+                continue
+            stripped = line.strip()
+            if not stripped or stripped.startswith("#"):
+                continue
+            if name is None:
+                if stripped.startswith("END NETS"):
+                    ended = True
+                    break
+                words = stripped.split()
+                if words[0] != "-" or len(words) < 2:
+                    raise CannotRun("unparsed DEF net line: %s" % stripped[:120])
+                name = words[1]
+                connections = nets.setdefault(name, [])
+                collecting = True
+                words = words[2:]
+            elif collecting:
+                words = stripped.split()
+            else:
+                words = ()
+
+            # Connections come first, then the net's options and routing.
+            for word in words if collecting else ():
+                if opened:
+                    if word == ")":
+                        if len(opened) < 3 or opened[0] != "(":
+                            raise CannotRun("unparsed connection of net %s: %s" % (name, " ".join(opened)))
+                        connections.append((opened[1], opened[2]))
+                        opened = []
+                    else:
+                        opened.append(word)
+                elif word == "(":
+                    opened = [word]
+                elif word.startswith("+") or word.startswith(";"):
+                    collecting = False
+                    break
+                else:
+                    raise CannotRun("unparsed DEF net line of %s: %s" % (name, stripped[:120]))
+            if stripped.endswith(";"):
+                if opened:
+                    raise CannotRun("unclosed connection in net %s" % name)
+                name = None
+                collecting = False
+    if declared is None:
+        raise CannotRun("DEF %s has no NETS section" % path)
+    if not ended or name is not None:
+        raise CannotRun("the NETS section of %s is cut short" % path)
+    if len(nets) != declared:
+        raise CannotRun("DEF %s declares %d nets and holds %d" % (path, declared, len(nets)))
+    return nets
+
+
+def pin_nets(nets):
+    """Net of each (instance, pin)."""
+    found = {}
+    for net, connections in nets.items():
+        for connection in connections:
+            found[connection] = net
+    return found
+
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# A spare is unused while every input is on a net driven by a tie cell.
+# Unused spares and the spare tie cells stay out of the cell shares; a used
+# spare counts by the role that it takes.
+SPARE_TIE = re.compile(r"^spare_.*_tie")
+TIE_CLASSES = ("CORE TIEHIGH", "CORE TIELOW")
+
+
+def is_spare(name):
+    return name.lstrip("\\").startswith("spare_")
+
+
+def spare_roles(design, def_path, lefs, macros):
+    """Role of every spare instance: "tie", "unused" or "used".
+
+    Nets are read only when the DEF holds spares, so a DEF without them
+    needs no NETS section.
+    """
+    spares = [name for name in design["components"] if is_spare(name)]
+    if not spares:
+        return {}
+    pins = read_lef_pins(lefs)
+    nets = read_def_nets(def_path)
+    tie_nets = set()
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            master = design["components"].get(instance, (None,))[0]
+            if master and macros.get(master, {}).get("class") in TIE_CLASSES \
+                    and pin in signal_pins(pins, master, "OUTPUT"):
+                tie_nets.add(net)
+    connected = pin_nets(nets)
+    roles = {}
+    for name in spares:
+        master = design["components"][name][0]
+        if SPARE_TIE.match(name.lstrip("\\")):
+            roles[name] = "tie"
+            continue
+        inputs = signal_pins(pins, master, "INPUT")
+        tied = all(connected.get((name, pin)) in tie_nets for pin in inputs)
+        roles[name] = "unused" if tied else "used"
+    return roles
 
 
 def core_area_um2(design):

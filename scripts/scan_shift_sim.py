@@ -230,6 +230,10 @@ def main():
             continue
         if flops == 0:
             misses.append("chain %d holds no flop" % chain)
+        # Spare flops have their clocks tied low, so one in a chain stops it.
+        for flop in path:
+            if flop.startswith("spare_"):
+                misses.append("chain %d holds the spare flop %s" % (chain, flop))
         traced.append((flops, inversions))
         print("%-6d %8d %11d  %s -> %s" % (chain, flops, inversions, path[0] if path else "-",
                                            path[-1] if path else "-"))

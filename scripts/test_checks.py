@@ -3,6 +3,7 @@
 # ============================================================================
 
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -27,6 +28,25 @@ def run(script, *arguments):
 
 def case(*parts):
     return os.path.join(CASES, *parts)
+
+
+def edited(source, name, replacements=(), drop=None, end_at=None):
+    """A copy of a case with text replaced, lines dropped or its end cut off, in the build folder."""
+    os.makedirs(OUT, exist_ok=True)
+    with open(source) as handle:
+        text = handle.read()
+    if end_at:
+        text = text[:text.index(end_at)] + "END DESIGN\n"
+    for old, new in replacements:
+        if old not in text:
+            raise AssertionError("%s not found in %s" % (old, source))
+        text = text.replace(old, new, 1)
+    if drop:
+        text = "".join(line for line in text.splitlines(True) if drop not in line)
+    path = os.path.join(OUT, name)
+    with open(path, "w") as handle:
+        handle.write(text)
+    return path
 
 
 def patched_rtl(name, patch):
@@ -117,6 +137,124 @@ class HoldClassesTest(CheckCase):
 
     def test_unchecked_endpoint(self):
         self.assertMisses(self.gated_run("unchecked.sdc"), "u_reg0/SI has no hold check in either mode")
+
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+SPARE_MIX = ("sdfh:SDFHx1_ASAP7_75t_L:1 nand2:NAND2x1_ASAP7_75t_L:3 nor2:NOR2x1_ASAP7_75t_L:2 "
+             "aoi22:AOI22x1_ASAP7_75t_L:1 oai22:OAI22x1_ASAP7_75t_L:1 xnor2:XNOR2x1_ASAP7_75t_L:2 "
+             "inv:INVx1_ASAP7_75t_L:3 buf:BUFx4f_ASAP7_75t_L:1")
+ISLANDS = case("spares", "islands.def")
+
+# Spare buffer of island g01_00 taken off its tie and put on a functional net
+USED_BUFFER = (("( spare_g01_00_buf_1 A ) + USE", "+ USE"),
+               ("( u_channel_buf A )", "( u_channel_buf A ) ( spare_g01_00_buf_1 A )"))
+
+
+class SpareCheckTest(CheckCase):
+    def spare_run(self, def_file, islands="3"):
+        return run("spare_check.py", "--def", def_file, "--mix", SPARE_MIX, "--islands", islands)
+
+    def test_good(self):
+        result = self.spare_run(ISLANDS)
+        self.assertPasses(result)
+        self.assertIn("spare_reach_um                             23.30", result[1])
+        self.assertIn("channel 48.36 to 60.36 um, 5.40 to 47.40 um high (u_ram_west, u_ram_east): 2 cells, "
+                      "farthest u_channel_buf", result[1])
+
+    def test_input_on_functional_net(self):
+        damaged = edited(ISLANDS, "spare_functional.def",
+                         (("( spare_g00_00_nand2_1 A ) ( spare_g00_00_nand2_1 B )", "( spare_g00_00_nand2_1 A )"),
+                          ("( u_west_inv A )", "( u_west_inv A ) ( spare_g00_00_nand2_1 B )")))
+        self.assertMisses(self.spare_run(damaged),
+                          "spare_g00_00_nand2_1/B is on net n_west, not on a tie net of island g00_00")
+
+    def test_tie_net_reaches_logic(self):
+        damaged = edited(ISLANDS, "spare_tie_load.def",
+                         ((" ( u_east_reg SI )", ""),
+                          ("( spare_g01_00_tielo_1 L )", "( spare_g01_00_tielo_1 L ) ( u_east_reg SI )")))
+        self.assertMisses(self.spare_run(damaged),
+                          "tie net spare_g01_00_lo of island g01_00 also reaches u_east_reg/SI")
+
+    def test_island_missing(self):
+        damaged = edited(ISLANDS, "spare_missing.def", (("NETS 16 ;", "NETS 14 ;"),), drop="spare_c0_0_")
+        self.assertMisses(self.spare_run(damaged), "the DEF has 2 islands, the specification gives 3")
+
+    def test_reach(self):
+        damaged = edited(ISLANDS, "spare_far.def", (("PLACED ( 100440 40500 )", "PLACED ( 108000 57780 )"),))
+        self.assertMisses(self.spare_run(damaged), "cells are farther than 30.0 um from a spare sdfh, "
+                                                   "the farthest u_east_reg at 46.44 um")
+
+    def test_no_nets(self):
+        damaged = edited(ISLANDS, "spare_no_nets.def", end_at="NETS 16 ;")
+        self.assertCannotRun(self.spare_run(damaged), "has no NETS section")
+
+    def test_unparsed_net(self):
+        damaged = edited(ISLANDS, "spare_unparsed.def", (("( u_channel_nand A )", "u_channel_nand A )"),))
+        self.assertCannotRun(self.spare_run(damaged), "unparsed DEF net line of n_channel")
+
+    def test_unknown_cell(self):
+        damaged = edited(ISLANDS, "spare_unknown_cell.def", (("BUFx2_ASAP7_75t_R", "BUFx2_OTHER_KIT"),))
+        self.assertCannotRun(self.spare_run(damaged), "no LEF view of BUFx2_OTHER_KIT")
+
+    def test_no_spares(self):
+        self.assertCannotRun(self.spare_run(case("cell_mix", "placed.def")), "no spare_ cell")
+
+    def spare_map(self, name, shift_x=0):
+        """A spare map of the case as the flow writes it, one cell optionally moved."""
+        rows = ["# spare map of %s" % ISLANDS, "instance,island,kind,cell,x_um,y_um,orient,status"]
+        orients = {"N": "R0", "FS": "MX"}
+        with open(ISLANDS) as handle:
+            for match in re.finditer(r"- (spare_(\w+)_([a-z0-9]+)_\d+) (\S+) \+ FIXED \( (\d+) (\d+) \) (\S+)",
+                                     handle.read()):
+                x = int(match.group(5)) + (shift_x if len(rows) == 2 else 0)
+                rows.append("%s,%s,%s,%s,%.3f,%.3f,%s,FIRM" % (match.group(1), match.group(2), match.group(3),
+                                                               match.group(4), x / 1000.0,
+                                                               int(match.group(6)) / 1000.0,
+                                                               orients[match.group(7)]))
+        path = os.path.join(OUT, name)
+        with open(path, "w") as handle:
+            handle.write("\n".join(rows) + "\n")
+        return path
+
+    def test_map_read_back(self):
+        result = run("spare_check.py", "--def", ISLANDS, "--mix", SPARE_MIX, "--islands", "3",
+                     "--map", self.spare_map("spares_good.csv"))
+        self.assertPasses(result)
+        self.assertIn("0 differences from the DEF", result[1])
+
+    def test_map_moved_cell(self):
+        result = run("spare_check.py", "--def", ISLANDS, "--mix", SPARE_MIX, "--islands", "3",
+                     "--map", self.spare_map("spares_moved.csv", shift_x=54))
+        self.assertMisses(result, "spare map gives x_um")
+
+
+# Unused spares leave both shares. The used spare buffer is a hold cell and
+# takes the hold share over 10 %, which it could not with the unused spares
+# in the standard-cell area.
+class SpareShareTest(CheckCase):
+    def test_hold_unused(self):
+        result = run("hold_share.py", "--def", ISLANDS)
+        self.assertPasses(result)
+        self.assertIn("spares left out                                  48  (42 unused, 6 tie cells)", result[1])
+        self.assertIn("hold_share_pct                                 0.00", result[1])
+
+    def test_hold_used_buffer(self):
+        result = run("hold_share.py", "--def", edited(ISLANDS, "spare_used_buffer.def", USED_BUFFER))
+        self.assertMisses(result, "hold cells take 10.26 %")
+        self.assertIn("used spares counted                               1  (1 as hold cells)", result[1])
+
+    def test_slvt_unused(self):
+        result = run("cell_mix.py", "--def", ISLANDS, "--floorplan-def", case("cell_mix", "floorplan.def"))
+        self.assertPasses(result)
+        self.assertIn("slvt_share_pct                             16.67", result[1])
+
+    def test_slvt_used_buffer(self):
+        result = run("cell_mix.py", "--def", edited(ISLANDS, "spare_used_buffer.def", USED_BUFFER),
+                     "--floorplan-def", case("cell_mix", "floorplan.def"))
+        self.assertPasses(result)
+        self.assertIn("slvt_share_pct                             14.29", result[1])
 
 
 # ----------------------------------------------------------------------------
@@ -222,6 +360,12 @@ class ScanShiftSimTest(CheckCase):
     def test_enable_tied_low(self):
         self.assertMisses(self.scan_run(self.damaged("scan_no_enable", "u_cross2", "SE"), "no_enable"),
                           "chain 1: 32 of 64 bits wrong")
+
+    # The spare flop shifts, so the trace is the only miss.
+    def test_spare_in_chain(self):
+        result = self.scan_run(case("spares", "chain_spare.v"), "chain_spare")
+        self.assertMisses(result, "chain 1 holds the spare flop spare_g00_00_sdfh_1")
+        self.assertIn("scan_shift_sim: FAIL (1 miss)", result[1])
 
 
 class XcheckSimTest(CheckCase):
