@@ -10,7 +10,7 @@ CONFIG     := signoff/pcc_slice.toml
 PYTHON     ?= python3
 
 .PHONY: all ci deps bench model model-test flow-ci early floorplan-check signoff signoff-releases signoff-1.0 signoff-1.1 \
-        signoff-1.2 signoff-1.3 signoff-1.3-850 views views-1.0 clean
+        signoff-1.2 signoff-1.3 signoff-1.3-850 signoff-1.4 signoff-1.4-850 views views-1.0 clean
 
 all: flow-ci
 
@@ -25,6 +25,7 @@ include tests/mutants.mk
 include flow/eco.mk
 include flow/grade.mk
 include flow/eco2.mk
+include flow/spares.mk
 include tests/status_cycles.mk
 include tests/proofs.mk
 
@@ -50,16 +51,18 @@ model-test:
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
-ci: model-test eco2-model-test checks-test model-faults mutant-kills bench eco2-bench flow-ci equiv early floorplan-check floorplan-check-case
+ci: model-test eco2-model-test checks-test model-faults mutant-kills bench eco2-bench spares-flow-ci spares-equiv spares-early \
+    spares-floorplan-check floorplan-check-case
 
-# The sign-off of release 1.3, both modes at every corner: its one layout
+# The sign-off of release 1.4, both modes at every corner: its one layout
 # against the 1 GHz limits and against the 850 MHz limits. make rebuilds
-# every database it stands on from the checkout (release 1.0's, the release
-# 1.1 ECO on it, the 1 GHz grade's own layout) and then the release 1.3 ECO
-# on the grade's. The earlier releases' sign-off is signoff-releases. The
-# project's own checks follow each sign-off, named in the *_CHECKS
-# variables, and run even where the command fails. A run needs about 36 GB,
-# so they go one after the other and nothing else runs beside.
+# what it stands on from the checkout: release 1.3's patched copy, its own
+# layout, and release 1.3's layout (releases 1.0 to 1.2 and the ECO on the
+# grade), whose DEF the frozen check reads. The earlier releases' sign-off
+# is signoff-releases. The project's own checks follow each sign-off, named
+# in the *_CHECKS variables, and run even where the command fails. A run
+# needs about 36 GB, so they go one after the other and nothing else runs
+# beside.
 SIGNOFF_JOBS        ?= 8
 SIGNOFF_DIR         ?= $(BUILD)/signoff/full
 ECO1_SIGNOFF_DIR    ?= $(BUILD)/signoff/eco1
@@ -78,9 +81,14 @@ ECO2_850_SIGNOFF_CHECKS ?= own-checks-eco2-850
 ECO2_SIGNOFF_FLAGS   ?= $(SIGNOFF_FLAGS)
 ECO2_850_SIGNOFF_FLAGS ?= $(ECO2_SIGNOFF_FLAGS)
 
-signoff: signoff-1.3 signoff-1.3-850
+SPARES_SIGNOFF_CHECKS     ?= own-checks-spares
+SPARES_850_SIGNOFF_CHECKS ?= own-checks-spares-850
+SPARES_SIGNOFF_FLAGS      ?= $(SIGNOFF_FLAGS)
+SPARES_850_SIGNOFF_FLAGS  ?= $(SPARES_SIGNOFF_FLAGS)
 
-signoff-releases: signoff-1.0 signoff-1.1 signoff-1.2
+signoff: signoff-1.4 signoff-1.4-850
+
+signoff-releases: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3-850
 
 signoff-1.0: $(FINAL_GDS) $(FINAL_DEF) $(SIGNOFF_NETLIST) views-1.0 final-picture
 	status=0; \
@@ -114,6 +122,19 @@ signoff-1.3-850: signoff-1.3
 	status=0; \
 	signoff run $(ECO2_850_CONFIG) -j $(SIGNOFF_JOBS) $(ECO2_850_SIGNOFF_FLAGS) --out $(ECO2_850_SIGNOFF_DIR) || status=$$?; \
 	$(if $(strip $(ECO2_850_SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(ECO2_850_SIGNOFF_CHECKS) || status=1;) \
+	exit $$status
+
+# Release 1.4 reads release 1.3's DEF for its frozen check
+signoff-1.4: eco2-tree $(ECO2_DEF) spares spares-views spares-islands-picture
+	status=0; \
+	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) $(SPARES_SIGNOFF_FLAGS) --out $(SPARES_SIGNOFF_DIR) || status=$$?; \
+	$(if $(strip $(SPARES_SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(SPARES_SIGNOFF_CHECKS) || status=1;) \
+	exit $$status
+
+signoff-1.4-850: signoff-1.4
+	status=0; \
+	signoff run $(SPARES_850_CONFIG) -j $(SIGNOFF_JOBS) $(SPARES_850_SIGNOFF_FLAGS) --out $(SPARES_850_SIGNOFF_DIR) || status=$$?; \
+	$(if $(strip $(SPARES_850_SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(SPARES_850_SIGNOFF_CHECKS) || status=1;) \
 	exit $$status
 
 # Hand-off views: release 1.1's from the ECO database, release 1.0's from
