@@ -10,7 +10,7 @@ CONFIG     := signoff/pcc_slice.toml
 PYTHON     ?= python3
 
 .PHONY: all ci deps bench model model-test flow-ci early floorplan-check signoff signoff-releases signoff-1.0 signoff-1.1 \
-        signoff-1.2 signoff-1.3 signoff-1.3-850 signoff-1.4 signoff-1.4-850 views views-1.0 clean
+        signoff-1.2 signoff-1.3 signoff-1.3-850 signoff-1.4 signoff-1.4-850 releases views views-1.0 clean
 
 all: flow-ci
 
@@ -57,9 +57,9 @@ ci: model-test eco2-model-test checks-test model-faults mutant-kills bench eco2-
 # The sign-off of release 1.4, both modes at every corner: its one layout
 # against the 1 GHz limits and against the 850 MHz limits. make rebuilds
 # what it stands on from the checkout: release 1.3's patched copy, its own
-# layout, and release 1.3's layout (releases 1.0 to 1.2 and the ECO on the
-# grade), whose DEF the frozen check reads. The earlier releases' sign-off
-# is signoff-releases. The project's own checks follow each sign-off, named
+# layout, and release 1.3's layout (the grade's and the ECO on it), whose
+# DEF the frozen check reads. The earlier releases' sign-off is
+# signoff-releases, and their layouts alone are releases. The project's own checks follow each sign-off, named
 # in the *_CHECKS variables, and run even where the command fails. A run
 # needs about 36 GB, so they go one after the other and nothing else runs
 # beside.
@@ -89,6 +89,10 @@ SPARES_850_SIGNOFF_FLAGS  ?= $(SPARES_SIGNOFF_FLAGS)
 signoff: signoff-1.4 signoff-1.4-850
 
 signoff-releases: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3-850
+
+# The layouts of releases 1.0 to 1.3 without their sign-off, for the
+# release run's comparison with the last one that signed them off
+releases: $(FINAL_DEF) $(FINAL_GDS) $(ECO1_DEF) $(ECO1_GDS) grade $(ECO2_DEF) $(ECO2_GDS)
 
 signoff-1.0: $(FINAL_GDS) $(FINAL_DEF) $(SIGNOFF_NETLIST) views-1.0 final-picture
 	status=0; \

@@ -359,7 +359,11 @@ def check_scan(design, settings, misses):
     for net, connections in design["nets"].items():
         if ("PIN", enable_port) in connections:
             enable_nets.update(n for n, inverted in through_buffers(net) if not inverted)
-    flops = {name for name, (master, _) in components.items() if master.startswith(flop_prefix)}
+    # Spare flops have SE tied low and belong to no chain
+    flops = {name for name, (master, _) in components.items()
+             if master.startswith(flop_prefix) and not name.startswith("spare_")}
+    spare_flops = {name for name, (master, _) in components.items()
+                   if master.startswith(flop_prefix) and name.startswith("spare_")}
     gates = {name for name, (master, _) in components.items() if master.startswith("ICG")}
     for name in sorted(flops | gates):
         if pin_net.get((name, "SE")) not in enable_nets:
@@ -400,7 +404,7 @@ def check_scan(design, settings, misses):
         while net is not None:
             nets = [n for n, _ in through_buffers(net)]
             loads = [(comp, pin) for n in nets for comp, pin in design["nets"].get(n, [])
-                     if comp != "PIN" and ((pin == "SI" and comp in flops)
+                     if comp != "PIN" and ((pin == "SI" and (comp in flops or comp in spare_flops))
                                           or (pin == "D" and components[comp][0].startswith(lockup_prefix)))]
             if any(("PIN", end) in design["nets"].get(n, []) for n in nets):
                 if end_domain and last is not None:
@@ -418,6 +422,8 @@ def check_scan(design, settings, misses):
                 length = None
                 break
             seen.add(comp)
+            if comp in spare_flops:
+                misses.add("chain %d holds the spare flop %s" % (chain, comp))
             if pin == "SI":
                 length += 1
                 last = comp
@@ -432,6 +438,8 @@ def check_scan(design, settings, misses):
     counted = [length for length in lengths if length is not None]
     if len(counted) == chains and max(counted) - min(counted) > 1:
         misses.add("chain lengths differ by %d flops" % (max(counted) - min(counted)))
+    if spare_flops:
+        print("spare flops: %d, on no chain" % len(spare_flops - seen))
     missing = len(flops - seen)
     if counted and missing:
         misses.add("%d scan flops are on no chain" % missing)
