@@ -913,6 +913,119 @@ minimum of two tracks. The host pins take the west 95 um, the DRAM pins
 the next 83 um and the media pins the east 89 um, above the regions that
 own them. APB, clocks, resets and scan are on the south edge.
 
+6.4 Spare cells
+---------------
+
+Release 1.4 carries islands of spare cells in the base layers, so that a
+later change of a flop or two and a few gates can be made in metal only.
+Its RTL is release 1.3's, laid out anew in release 1.1's frame.
+
+Every island holds the same mix, derived from the two changes of record
+mapped to cells by hand. Release 1.1 read ``log_full`` and ``wb_full``
+in STATUS bits 14 and 15 and moved the ID to 0x5043_0101. Release 1.3
+fixed CONTROL.slice_id after the first request that passes the slice
+check and moved the ID to 0x5043_0103. The mapping below uses the
+existing nets of the routed netlist (QN of the flops, the decoded
+register selects and the write strobe of CONTROL).
+
+================================ ========================================== =========================
+Change and function              Cells                                      Island
+================================ ========================================== =========================
+1.1, STATUS[14] and [15]         2 NAND2 (select and flag), 2 NOR2 (with    ``apb``
+                                 access_write), into the two read-word
+                                 flops that held 0
+1.1, ``wb_full``                 1 INV of the free-index search's hit       nearest the search
+1.1, ID bit 0                    1 NOR2 and 1 INV into the read mux         ``apb``
+1.3, check passed (ingress)      1 NOR2, 1 NAND2 (``pass_n``), 1 BUF for    ``ingress``
+                                 the wire to the APB registers
+1.3, ``slice_fixed`` flop        1 SDFHx1, 1 AOI22 and 1 INV (reset and     ``apb``
+                                 set), 1 NAND2 (fixed or passed)
+1.3, write refused               2 XNOR2 (slice bits against QN), 2 NOR2,   ``apb``
+                                 1 NAND2
+1.3, write enable and PSLVERR    1 INV and 1 NOR2 (enable), 1 INV and       ``apb``
+                                 1 NAND2 (read error)
+1.3, ID bit 1                    1 NOR2 and 1 INV into the read mux         ``apb``
+================================ ========================================== =========================
+
+The largest part is release 1.3's in the APB registers: 1 SDFHx1,
+3 NAND2, 4 NOR2, 1 AOI22, 2 XNOR2 and 4 INV. An island therefore holds the
+cells below, in which an OAI22 with one input pair tied high serves as
+the fourth NOR2. Each change then fits in the two islands nearest its
+logic, and an AOI22 with one pair tied low can stand in for a NAND2. The
+cells are LVT, as the design's flops and most of its logic are.
+
+=========== ====================== ===== ============
+Kind        Cell                   Count Width (um)
+=========== ====================== ===== ============
+``sdfh``    SDFHx1_ASAP7_75t_L     1     1.350
+``nand2``   NAND2x1_ASAP7_75t_L    3     0.324
+``nor2``    NOR2x1_ASAP7_75t_L     3     0.324
+``aoi22``   AOI22x1_ASAP7_75t_L    1     0.540
+``oai22``   OAI22x1_ASAP7_75t_L    1     0.540
+``xnor2``   XNOR2x1_ASAP7_75t_L    2     0.648
+``inv``     INVx1_ASAP7_75t_L      4     0.162
+``buf``     BUFx4f_ASAP7_75t_L     1     0.432
+``tiehi``   TIEHIx1_ASAP7_75t_L    1     0.162
+``tielo``   TIELOx1_ASAP7_75t_L    1     0.162
+=========== ====================== ===== ============
+
+The 18 cells (16 spares and two tie cells) take 7.074 um of row and are
+placed in two rows, so an island is 3.564 x 0.540 um. Every input of a
+spare is tied to its island's TIEHI (NAND2 and AOI22) or TIELO (every
+other input, the flop's CLK, D, SE and SI included), and no spare output
+is connected. Cells are named ``spare_<island>_<kind>_<n>``, and the tie
+nets ``spare_<island>_hi`` and ``spare_<island>_lo``. The spares are made
+after the scan chains are stitched and before timing-driven placement,
+placed FIXED, and the stitcher skips every ``spare_`` cell, so no spare
+is a chain member or a clock sink. Spare gates and tie cells are
+dont_touch. Spare flops are not, because the tree builder stops on a
+dont_touch flop, and their tied clocks keep them out of every tree.
+
+Every standard cell must lie within 30 um (Manhattan, centre to centre)
+of a spare of each kind. On a square grid the point farthest from every
+grid point is one pitch away, and the cells of one kind lie within
+1.7 um across and 0.14 um up or down of their island's centre, so the
+pitch is 28 um. The islands stand as follows.
+
+1. Grid. A row of points lies on the centre line of the north band
+   (182.1 um), and rows follow every 28 um down to 14.1 um (7 rows). The
+   10 columns are centred on the core, from 12.1 um to 264.1 um. A point
+   on a macro or its halo moves to the nearest edge of the standard-cell
+   area in each direction where that is within 14 um, and is dropped if
+   it then lies in a channel or within 14 um of an island. 41 points
+   remain: all 7 in each of the five columns clear of the macros, the
+   north-band point of each column over a tag strip, and 2 of the column
+   over the SRAMs on the east edge.
+2. Channels. Each strip of rows between two macros side by side that is
+   narrower than the pitch and taller than it gets a column of islands
+   down its centre line, 28 um apart from 14 um below the strips' top.
+   These are the two tag channels and the gap between the tag pairs
+   (12 um), since a cell in that gap is more than 30 um from either
+   channel. Each holds 6 islands, 18 in all.
+3. Units. One island stands at the mean place of the registers of the APB
+   registers (``apb``) and one at those of the request ingress
+   (``ingress``), where both changes of record landed.
+
+================================== ============================
+Item                               Figure
+================================== ============================
+Islands                            61 (41 grid, 18 channel, 2 unit)
+Spare cells                        976 (16 an island)
+Cells with the tie cells           1,098
+Standard-cell area of the islands  116.5 um2 (1.910 um2 an island)
+================================== ============================
+
+The islands take about 1.4% of the placed cells and about 1% of the
+standard-cell area. That is more than a 30 um grid would take, because
+the pitch leaves room for the spread of an island's cells and the gap
+between the tag pairs needs a column of its own. The spare check holds
+the routed layout to the count and mix of every island, its size, the
+ties and the reach. The hold-buffer and SLVT shares (sections 7.3 and
+8.3) leave out an unused spare (every input on its island's tie cells)
+and the tie cells of the islands. A spare that a later change uses
+counts by the role it takes, so a used spare buffer or inverter counts
+as a hold buffer. Placed cells and the cell ceiling count every spare.
+
 7. Power, clocks and scan
 =========================
 
