@@ -109,6 +109,20 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         results = dict(zip(sessions, pool.map(run, sessions)))
 
+    # Unused spare flops have their clock pins tied low and are no sinks.
+    # A used spare without one clock stays a miss.
+    lefs = args.lef if args.lef else checklib.kit_lefs(checklib.platform_dir(args.platform))
+    design = checklib.read_def(args.def_file)
+    roles = checklib.spare_roles(design, args.def_file, lefs, checklib.read_lef_macros(lefs))
+    unused = {name.lstrip("\\") for name, role in roles.items() if role == "unused"}
+    for result in results.values():
+        kept = [pin for pin in result["noclock"] if pin.rsplit("/", 1)[0] not in unused]
+        result["spares_left_out"] = len(result["noclock"]) - len(kept)
+        result["noclock"] = kept
+    if unused:
+        print("unused spare flops left out: %d of %d unused spares"
+              % (max(result["spares_left_out"] for result in results.values()), len(unused)))
+
     misses = []
 
     # Skew and insertion
