@@ -221,7 +221,7 @@ DR-24 The rate derivations were for 64 entries   minor    The specification's ra
       write latency is 300 core cycles.                   entries (section 8.5).                   sign-off: 4.000. Last passed in R26.
 DR-25 A mutant that survives in the grade's      minor    None while the bench is locked for the   the grade's mutants check; a survivor
       changed logic cannot get a test, since the          grade: a survivor is listed with its     is listed in the release note,
-      bench is locked.                                    number and reason, and its test waits    section 2.4.
+      bench is locked.                                    number and reason, and its test waits    section 3.4.
                                                           until the lock lifts.
 ===== ========================================== ======== ======================================== ========================================
 
@@ -256,4 +256,33 @@ DR-28 test=apb wrote CONTROL=2 after dozens of   minor    Release 1.3's testbenc
       rule these writes complete with                     and apply the rule, the same-cycle case  new checks fail (R29).
       apb_pslverr, and the model accepted any             included.
       change with nothing outstanding.
+===== ========================================== ======== ======================================== ========================================
+
+5. Review of release 1.4
+========================
+
+The plan's section on release 1.4 was checked against the floorplan's
+regions, the order of the flow's stages and the own checks of every
+target, in release 1.4 and in a later change that uses the spares in metal
+only. The findings are listed below with the test or run that covers
+each.
+
+===== ========================================== ======== ======================================== ========================================
+Id    Failing case                               Sev.     Fix, or reason for none                  Covered by, and last passed
+===== ========================================== ======== ======================================== ========================================
+DR-29 A tag pair with its channel is 56.6 um     serious  A column of islands down each channel    the spare check on the routed layout:
+      wide and 166.6 um tall, so with islands             and down the gap between the tag pairs,  reach over every standard cell to each
+      only on a grid beside the strips a                  28 um apart, and a grid row on the       kind, with the farthest cell in each
+      compare or T2 cell on a channel's centre            north band's centre line (specification  channel named, and the island count and
+      line is about 50 um from the nearest                section 6.4).                            mix against the specification (R35,
+      island, out of the 30 um reach.                                                              R37).
+DR-30 Spare flops made before the chains are     serious  Spares are made after stitching and      the scan shift simulation of the routed
+      stitched join them: a stitcher that                 before timing-driven placement, and the  netlist (8 of 8 chains), the chain
+      takes SDFHx1 flops by location strings              stitcher skips every ``spare_`` cell.    trace's rule against a spare flop, which
+      about five into each chain, and their                                                        fails on a netlist that strings one in,
+      tied clocks stop every chain.                                                                and the floorplan check (R35, R37).
+DR-31 In a later metal-only change a spare       minor    The hold-buffer and SLVT shares leave    the shares' cases with unused and used
+      buffer that fixes hold keeps its                    out only unused spares (every input on   spares, and the shares on release 1.4's
+      ``spare_`` name, so a share that leaves             its island's tie cells) and count a      layout at both grades (R36, R37).
+      out every spare would miss it.                      used one by its role.
 ===== ========================================== ======== ======================================== ========================================

@@ -14,7 +14,7 @@ The interface (section 5, APB registers) places the fall of STATUS bit
 drain line's beat 1 is taken by the media port, events that no port
 shows. Release 1.3's bench therefore checks those two falls only after a
 later port event or against a count of lines at the pins (release note,
-section 1.4, limitation 2). The monitor in ``tests/status_cycles`` counts
+section 2.4, limitation 2). The monitor in ``tests/status_cycles`` counts
 the interface's events inside the slice and requires both bits, and the
 word of every STATUS read, in the cycle that the interface gives. It was
 run with the twelve runs of the bench on commit 3f72f32, with 4 threads:
