@@ -698,3 +698,95 @@ The clk_core to clk_media arrival difference at crossing flops is
 32.6 ps at SS (release 1.2: 32.9 ps) and 20.4 ps at FF. The flop is stitched at the tail of scan
 chain 3, which ends in clk_core and now holds 2,311 flops; the other
 seven chains are unchanged.
+
+12. Release 1.4
+===============
+
+Release 1.4 replaces release 1.3 for a new integration, at either grade.
+Its function is release 1.3's, from the same RTL, and its ports, pin
+shapes and places, pin order and outline are release 1.3's, which the
+sign-off command's frozen check confirms against release 1.3's DEF. The
+layout is new: it is built from synthesis at 1 GHz in release 1.1's
+frame and carries 61 islands of spare cells (Pumice-PCC slice
+specification, section 6.4), so that a later change of a flop or two and
+a few gates can be made in metal only. Figures in this section come from
+run R36, the sign-off of the layout in the working build, which the
+release run R37 repeated, unless another run is named.
+
+12.1 Views
+----------
+
+One GDS, netlist, SPEF and LEF serve both grades. Liberty and SDC are
+written for each grade from its own constraints, and the spare map lists
+every spare and tie cell with its island, kind, cell, place, orientation
+and status. It is written by ``flow/spare_map.tcl`` from the routed
+database and read back against the DEF by the spare check.
+
+=============== ================================== ========================================
+Grade           Liberty (SS, TT, FF) and SDC       Also there
+=============== ================================== ========================================
+1 GHz           ``build/spares/flow/views``        GDS, netlist, SPEF, LEF, spare map
+                                                   (``pcc_slice_spares.csv``)
+850 MHz         ``build/spares/flow/views_850``    the same files, copied
+=============== ================================== ========================================
+
+The LEF abstract is byte for byte release 1.3's (and so release 1.2's),
+pin shapes and blockages included, so the top level's floorplan and
+routing take release 1.4 unchanged. The Liberty models have the same
+pins and arcs as release 1.3's, and their figures move with the new
+layout. The clock pins are listed below at SS with the 1 GHz
+constraints (``scripts/lib_ports.py``).
+
+========= ============== ============== ==================== ====================
+Clock pin Capacitance fF Capacitance fF Clock tree path ps   Clock tree path ps
+          1.3            1.4            1.3                  1.4
+========= ============== ============== ==================== ====================
+clk_core  0.6319         2.4625         257.1 to 390.5       238.2 to 355.6
+clk_link  0.7053         0.7326         261.3 to 380.4       263.0 to 382.7
+clk_media 0.6444         0.6815         252.7 to 363.6       268.1 to 380.4
+pclk      0.7596         0.8207         277.8 to 391.0       274.6 to 388.3
+========= ============== ============== ==================== ====================
+
+The clk_core tree of release 1.4 reached the insertion target (section
+7.2 of the specification) without a padding buffer at its root, where
+release 1.2's got one, so its pin drives the root buffer of the tree
+directly and loads the top's clock net with 2.46 fF at SS instead of
+0.63 fF. The port groups' setup, hold and
+output delays keep to the port budgets of section 10.2, which the
+sign-off command checks.
+
+12.2 Clock trees and scan
+-------------------------
+
+The spare flops have their clock pins tied low, so they are in no tree
+and the sinks are release 1.3's. The own clock-tree check gives, at SS
+with the 1 GHz constraints (in ps):
+
+========== ======= ========== ========= ======
+Clock      Sinks   Insertion  Skew      Min
+========== ======= ========== ========= ======
+clk_core   13,670  313.9      38.6      275.4
+clk_link   3,228   330.5      34.1      296.4
+clk_media  1,528   316.1      11.8      304.3
+pclk       75      302.1      1.2       300.9
+========== ======= ========== ========= ======
+
+The clk_core to clk_media arrival difference at crossing flops is
+34.2 ps at SS and 22.3 ps at FF. The scan chains hold the design's
+18,483 flops in 8 chains of 2,311 and 2,310, restitched by location for
+the new placement, so a chain's members and order differ from release
+1.3's. No spare flop is in a chain.
+
+12.3 A metal-only change
+------------------------
+
+A later change uses the spare map to find the islands nearest its logic.
+Its cells take the spares of the kinds it needs. The inputs of a spare
+are taken off the island's tie nets (``spare_<island>_hi`` and
+``spare_<island>_lo``) and connected, with its output, by new wires and
+vias only. A spare flop's CLK joins the nearest leaf net of its clock,
+and its SE and SI stay tied low, so it stays out of the chains. The
+sign-off configuration of such a release keeps ``base_layers`` in its
+frozen table against release 1.4's DEF, and the spare check then counts
+the used spares by the role they take (a used buffer or inverter is a
+hold buffer in the hold-buffer share).
