@@ -6,7 +6,115 @@
 Pumice-PCC slice release notes
 ==============================
 
-1. Release 1.3, a fixed slice number
+1. Release 1.4, spare cells in the base layers
+==============================================
+
+Release 1.4 is a base-layer revision of release 1.3. Its RTL is release
+1.3's patched copy, unchanged, laid out anew from synthesis at 1 GHz in
+release 1.1's frame with 61 islands of spare cells, so that a later
+change of a flop or two and a few gates can be made in metal only. The
+one layout is signed off against the 1 GHz and the 850 MHz limits, so
+release 1.4 replaces release 1.3 for a new integration. Function, ports,
+pins, pin order and outline are release 1.3's.
+
+1.1 Contents
+------------
+
+The release consists of the repository at the commit named in the README
+and the views that ``make spares-views spares-map`` builds.
+
+=============================== ==================================================
+Item                            Where
+=============================== ==================================================
+Sources                         release 1.3's patched copies
+                                (``build/eco2/tree``, ``build/eco2/tree_850``),
+                                with no patch of its own
+Spare stage                     ``flow/spares.tcl``, sourced by
+                                ``flow/place.tcl``; settings in
+                                ``flow/config.mk`` (spare cells) and
+                                ``flow/spares.mk``
+Sign-off configurations         ``signoff/pcc_slice_spares.toml`` (1 GHz limits),
+                                ``signoff/pcc_slice_spares_850.toml`` (850 MHz)
+GDS, routed netlist, SPEF, LEF, ``build/spares/flow/views``
+spare map
+Liberty and SDC, 1 GHz          ``build/spares/flow/views``
+Liberty and SDC, 850 MHz        ``build/spares/flow/views_850``
+Spare check                     ``scripts/spare_check.py`` (``make check-spares``)
+Run records                     ``runs/r35_spares_layout.rst``,
+                                ``runs/r36_spares_signoff.rst``,
+                                ``runs/r37_release_1_4.rst`` (release run)
+=============================== ==================================================
+
+1.2 What changed
+----------------
+
+- Layout: built anew from synthesis at 1 GHz with the grade's settings
+  in release 1.1's frame, with the macros in their places and the pins
+  placed by the same scripts. A spare stage after scan stitching places
+  61 islands of 18 cells (one SDFHx1, three NAND2, three NOR2, an AOI22,
+  an OAI22, two XNOR2, four INV, a BUFx4f, a TIEHI and a TIELO) on a
+  28 um grid, down the tag channels and beside the APB registers and the
+  ingress, FIXED, with every input tied (specification, section 6.4).
+  Every standard cell lies within 28.35 um of a spare of each kind.
+- Cells: 76,217 placed, of which 1,098 are spare and tie cells (1.44% of
+  the placed cells, 0.97% of the standard-cell area). Synthesis maps
+  release 1.3's copy into 59,795 cells, against 55,779 for release 1.2's
+  (run R30), so the layout holds about 3,800 more logic cells than
+  release 1.3's.
+- Flow: the stitcher skips every ``spare_`` cell, global route stops only
+  on congestion over an edge's tracks (run R35), and the floorplan, chain,
+  clock-tree, hold-buffer and SLVT checks know the spares.
+- Views: the LEF is byte for byte release 1.3's. The Liberty models have
+  the same pins and arcs with the new layout's figures, and the clk_core
+  pin loads the top's clock net with 2.46 fF instead of 0.63 fF
+  (integration notes, section 12). The spare map is a new view.
+
+1.3 Sign-off
+------------
+
+Release 1.4 is signed off by run R37: ``make signoff`` on a fresh clone
+of commit 4e8716a, with an empty build folder, rebuilt release 1.3's
+layout and release 1.4's and ended SIGNOFF PASS for
+``pcc_slice_spares`` (1 GHz limits) and ``pcc_slice_spares_850``
+(850 MHz limits), 30 checks each. Among them are the frozen check
+against release 1.3's DEF (ports, pins, pin order and outline), the
+equivalence of the routed netlist to release 1.3's RTL and the record
+check against run R36's figures. Setup slack is +89.9 ps at SS
+(clk_link's host response path, at both grades), hold +7.2 ps at FF, the
+IR drop 2.09% at 1 GHz and 1.82% at 850 MHz, and every own check passes
+at both grades (insertion 330.5 ps, skew 38.6 ps, core-media difference
+34.2 / 22.3 ps, hold cells 2.84%, SLVT 4.05%, FIFO to DRAM request 5 / 6
+cycles, every chain shifts, no control output unknown after reset, views
+within 10 ps of flat timing, and the spare check with a reach of
+28.35 um). The layout and views equal run R36's, and releases 1.0 to 1.3
+were rebuilt equal to run R33's in a second fresh clone.
+
+1.4 Known limitations
+---------------------
+
+The limitations of release 1.3 (section 2.4) hold for release 1.4, apart
+from limitation 4, which concerned the ECO's goals. The limitations below
+are new.
+
+1. The plan expected about 45 islands and about 1% of the placed cells.
+   The specification's derivation gives 61 islands and 1.44%, because
+   the pitch leaves 2 um for the spread of an island's cells within the
+   30 um reach and the gap between the tag pairs needs a column of its
+   own.
+2. The hand mapping of the two changes of record to spare cells is worked
+   in the specification's table, not tried: no metal-only change has been
+   made on release 1.4.
+3. The spare check requires every spare unused. A later metal-only
+   release needs a check that allows used spares by name.
+4. Synthesis of release 1.3's copy gives about 4,000 more cells than that
+   of release 1.2's, at nearly the same area, so release 1.4's own figures
+   (hold cells, SLVT share, insertion) are not release 1.3's, though each
+   meets its limit.
+5. The floorplan check's rule against a spare flop in a chain was seen to
+   fail only as a broken chain (a spare flop's SI added to a chain net),
+   not by its own message.
+
+2. Release 1.3, a fixed slice number
 ====================================
 
 Release 1.3 closes release 1.1's limitation 4. CONTROL.slice_id is fixed
@@ -21,7 +129,7 @@ the 850 MHz limits, so release 1.3 replaces releases 1.1 and 1.2 for a
 new integration. Its sources are release 1.2's patched copy with the
 patches in ``eco2/`` applied after those of ``eco/`` and ``grade/``.
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release consists of the repository at the commit named in the README
@@ -50,7 +158,7 @@ Run records                     ``runs/r27_survivor_proofs.rst``,
                                 in the Pumice-PCC slice model check, section 4
 =============================== ==================================================
 
-1.2 What changed
+2.2 What changed
 ----------------
 
 - RTL: ``req_ingress`` raises ``slice_check_pass`` when it takes a request
@@ -66,7 +174,7 @@ Run records                     ``runs/r27_survivor_proofs.rst``,
   (run R30). Ports, pins, pin order and outline are release 1.1's.
 - Testbench: test=apb is rewritten to the rule, with the cases of
   design review findings DR-26 and DR-28, and STATUS bits 14 and 15 are
-  checked at their sample cycles where a port places them (section 3.3,
+  checked at their sample cycles where a port places them (section 4.3,
   limitation 2). On release 1.2's and 1.1's RTL the new checks fail
   (runs R29 and R34). A monitor bound to the RTL checks both STATUS bits
   in the cycles that the interface gives (``tests/status_cycles``, run
@@ -79,7 +187,7 @@ Run records                     ``runs/r27_survivor_proofs.rst``,
   an open model checker, 14 and 100 keep their reading arguments
   (run R27).
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 Release 1.3 is signed off by run R33: ``make signoff`` on a fresh clone
@@ -102,11 +210,11 @@ were rebuilt equal to run R26's. The first release run (R32, commit
 d3fb079) failed five checks on a missing synthesis netlist, which commit
 4267dfd builds.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
-Limitations 1 and 3 of release 1.1 (section 3.3), 1 to 3 of release 1.2
-(section 2.4) and 1, 2 and 4 to 7 of release 1.0 (section 4.3) hold for
+Limitations 1 and 3 of release 1.1 (section 4.3), 1 to 3 of release 1.2
+(section 3.4) and 1, 2 and 4 to 7 of release 1.0 (section 5.3) hold for
 release 1.3 too. Release 1.1's limitations 2 and 4 are closed in release
 1.3, and so is release 1.0's limitation 8 (run R28). Release 1.0's
 limitation 7 is closed in part (run R27). The limitations below are new.
@@ -144,7 +252,7 @@ limitation 7 is closed in part (run R27). The limitations below are new.
    sweeps fail on both releases as the rule requires, and the bit 15
    cases pass.
 
-2. Release 1.2, the 1 GHz grade
+3. Release 1.2, the 1 GHz grade
 ===============================
 
 Release 1.2 is a faster speed grade of release 1.1: the same function at
@@ -157,7 +265,7 @@ bench that release 1.1 passed. Its sources are release 1.1's patched copy
 with one RTL patch of its own, and its layout is built anew by release
 1.0's flow stages in release 1.1's frame (``grade/README.rst``).
 
-2.1 Contents
+3.1 Contents
 ------------
 
 =============================== ==================================================
@@ -181,7 +289,7 @@ Run records                     ``runs/r22_grade_baseline.rst`` (baseline),
                                 (release run)
 =============================== ==================================================
 
-2.2 What changed
+3.2 What changed
 ----------------
 
 - Clocks: clk_core 1.000 ns and clk_media 2.000 ns, with 30.0 and 60.0 ps
@@ -199,7 +307,7 @@ Run records                     ``runs/r22_grade_baseline.rst`` (baseline),
 - Views: the ports' Liberty timing changes (integration notes, section
   10), and the clk_core and clk_media pins each drive an input buffer.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 Release 1.2 is signed off by run R26: ``make signoff`` on a fresh clone
@@ -217,11 +325,11 @@ DRAM request 5 / 6 cycles, every chain shifts, no control output unknown
 after reset, and its views load with the model within 10 ps of flat
 timing.
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
-Limitations 1 to 4 of release 1.1 (section 3.3) and 1, 2 and 4 to 8 of
-release 1.0 (section 4.3) hold for release 1.2 too. The limitations below
+Limitations 1 to 4 of release 1.1 (section 4.3) and 1, 2 and 4 to 8 of
+release 1.0 (section 5.3) hold for release 1.2 too. The limitations below
 are new.
 
 1. Release 1.1's run of the baseline found no failing path at 1 GHz
@@ -231,7 +339,7 @@ are new.
    worst slack of the slice is within the spread of placement (run R23).
 2. The mutants of the sign-off command are drawn from the grade's RTL.
    Survivors 13, 14, 100 and 101 are release 1.1's, none in the grade's
-   changed logic, and their arguments are release 1.0's (section 4.3,
+   changed logic, and their arguments are release 1.0's (section 5.3,
    limitation 7). A survivor in changed logic would wait for a test until
    the bench lock lifts.
 3. The grade's design description keeps release 1.1's flow SDC entry
@@ -239,7 +347,7 @@ are new.
    in clock periods and RTL files; the sign-off command notes this, and
    the configuration's func mode reads ``constraints/func_1ghz.sdc``.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 changes the function of release 1.0 by an ECO on its routed
@@ -250,7 +358,7 @@ when each bit rises and falls and when a read samples it. Release 1.0's
 sources, testbench and layout scripts are unchanged, and the change
 stands as patches in ``eco/`` that make applies to a copy of the tree.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release consists of the repository at the commit named in the README
@@ -270,7 +378,7 @@ Run records                     ``runs/r20_release_1_1.rst`` (the ECO),
                                 ``runs/r21_release_1_1_clean.rst`` (sign-off)
 =============================== ==================================================
 
-3.2 The ECO
+4.2 The ECO
 -----------
 
 The patch adds 82 cells and removes 18. No release 1.0 cell moved or
@@ -286,10 +394,10 @@ with 29 checks, release 1.1 with 30, their record checks comparing every
 recorded figure), with every own check passing on both layouts. The
 layouts, views and figures equal those of runs R19 and R20.
 
-3.3 Known limitations
+4.3 Known limitations
 ---------------------
 
-Limitations 1, 2 and 4 to 8 of release 1.0 (section 4.3) hold for release
+Limitations 1, 2 and 4 to 8 of release 1.0 (section 5.3) hold for release
 1.1 too. Limitation 3 is removed: the shift-mode SDC view holds the scan
 flops' SE pins at 1 in place of the scan_en port, so a fresh OpenSTA
 session times the host and media ports in shift mode, and the view check
@@ -310,7 +418,7 @@ fails on any port group with no timed path. The limitations below are new.
 3. Release 1.0's views, when ``make views-1.0`` writes them again from
    the current commits, carry the changed shift-mode SDC view; the views
    handed off with release 1.0 are those of run R19, whose shift view
-   leaves the host and media ports untimed (section 4.3, limitation 3).
+   leaves the host and media ports untimed (section 5.3, limitation 3).
 4. Closed in release 1.3. A tag entry holds no slice bits, so if
    CONTROL.slice_id is changed while pages are cached, a page of the old
    slice hits for the page with the same set and tag in the new one. Its
@@ -326,7 +434,7 @@ fails on any port group with no timed path. The limitations below are new.
    1.3's test=apb reads such an aliased page on release 1.1's and 1.2's
    RTL (run R29).
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 hands ``pcc_slice`` to chip integration. Its database is the
@@ -335,7 +443,7 @@ in run R19, with an empty build folder and 8 threads. The sign-off command
 ended SIGNOFF PASS on it, every own check passed, and the pending list is
 empty.
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The release consists of the repository at that commit and the views that
@@ -357,7 +465,7 @@ Integration notes               ``doc/integration.rst``
 Run records                     ``runs/``, R19 for this release
 =============================== ==================================================
 
-4.2 Main figures
+5.2 Main figures
 ----------------
 
 The main figures of run R19 are listed below. The README gives every
@@ -380,7 +488,7 @@ Static IR drop, worst rail      1.79%
 Power at TT, sustained workload 65.8 mW (estimate)
 =============================== ======================================
 
-4.3 Known limitations
+5.3 Known limitations
 ---------------------
 
 The limitations below are known at this release.

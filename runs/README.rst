@@ -56,6 +56,12 @@ R33   4267dfd           four          +34.3     0        +6.0      0          0 
                         layouts, two
                         sign-offs
 R34   3f72f32           bench         n/a       n/a      n/a       n/a        n/a     n/a           r34_status_cycles.rst
+R35   c3af5a9           routed        +89.2     0        +7.6      0          0       12,058        r35_spares_layout.rst
+R36   layout of R35     two           +89.9     0        +7.2      0          0       12,058        r36_spares_signoff.rst
+                        sign-offs
+R37   4e8716a           two           +89.9     0        +7.2      0          0       12,058        r37_release_1_4.rst
+                        layouts, two
+                        sign-offs
 ===== ================= ============= ========= ======== ========= ========== ======= ============= ===============
 
 "before ec0fe80" marks runs on the working tree while the core units were
@@ -134,3 +140,15 @@ did not build, and stopped there. R33, with that step added, rebuilt
 releases 1.0 to 1.2 equal to R26 and release 1.3 equal to R31, and
 signed off both configurations. R34 ran the STATUS cycle monitor on
 release 1.3's RTL, its faults and the RTL of releases 1.2 and 1.1.
+
+R35 to R37 are release 1.4. R35 is the layout with its spare islands, in
+a working tree whose flow files were committed as c6733b3 to c3af5a9,
+after three layouts that stopped at global route or on a fault of the
+islands; its row gives the flow's final figures, timed at clk_core
+1.0 ns. R36 signed off that layout against both grades' limits with
+``--record`` and ran every own check at each grade; its row gives the
+sign-off command's figures at 1 GHz. R37 is ``make signoff`` on a fresh clone of
+4e8716a with an empty build folder, 8 threads, beside a second clone of
+6b1f7f7 that rebuilt the layouts of releases 1.0 to 1.3 (``make
+releases``). It rebuilt release 1.4 equal to R36 and releases 1.0 to 1.3
+equal to R33, and signed off both configurations.
