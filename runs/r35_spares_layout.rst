@@ -133,6 +133,14 @@ check finds the 61 spare flops on no chain. The placed netlist with its
 islands is equal to release 1.3's RTL by the equivalence checker
 (``make spares-equiv``, exit 0).
 
+The spare check was seen to fail on copies of the first layout's islands
+(with the mix of that layout and the clock pins tied): with one NAND2
+input moved to a functional net it names the pin and the net, and with
+island g07_03 deleted it gives ``the DEF has 60 islands, the
+specification gives 61`` and six reach misses, the farthest cell at
+31.82 um. Its unit cases fail
+the same way in CI (``make checks-test``).
+
 6. Unchecked
 ============
 
