@@ -10,7 +10,8 @@ CONFIG     := signoff/pcc_slice.toml
 PYTHON     ?= python3
 
 .PHONY: all ci deps bench model model-test flow-ci early floorplan-check signoff signoff-releases signoff-1.0 signoff-1.1 \
-        signoff-1.2 signoff-1.3 signoff-1.3-850 signoff-1.4 signoff-1.4-850 releases views views-1.0 clean
+        signoff-1.2 signoff-1.3 signoff-1.3-850 signoff-1.4 signoff-1.4-850 signoff-1.5 signoff-1.5-850 releases views \
+        views-1.0 clean
 
 all: flow-ci
 
@@ -26,6 +27,8 @@ include flow/eco.mk
 include flow/grade.mk
 include flow/eco2.mk
 include flow/spares.mk
+include flow/eco3.mk
+-include tests/eco3_bench.mk
 include tests/status_cycles.mk
 include tests/proofs.mk
 
@@ -85,14 +88,18 @@ SPARES_SIGNOFF_CHECKS     ?= own-checks-spares
 SPARES_850_SIGNOFF_CHECKS ?= own-checks-spares-850
 SPARES_SIGNOFF_FLAGS      ?= $(SIGNOFF_FLAGS)
 SPARES_850_SIGNOFF_FLAGS  ?= $(SPARES_SIGNOFF_FLAGS)
+ECO3_SIGNOFF_CHECKS       ?= own-checks-eco3
+ECO3_850_SIGNOFF_CHECKS   ?= own-checks-eco3-850
+ECO3_SIGNOFF_FLAGS        ?= $(SIGNOFF_FLAGS)
+ECO3_850_SIGNOFF_FLAGS    ?= $(ECO3_SIGNOFF_FLAGS)
 
-signoff: signoff-1.4 signoff-1.4-850
+signoff: signoff-1.5 signoff-1.5-850
 
-signoff-releases: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3-850
+signoff-releases: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3-850 signoff-1.4 signoff-1.4-850
 
-# The layouts of releases 1.0 to 1.3 without their sign-off, for the
+# The layouts of releases 1.0 to 1.4 without their sign-off, for the
 # release run's comparison with the last one that signed them off
-releases: $(FINAL_DEF) $(FINAL_GDS) $(ECO1_DEF) $(ECO1_GDS) grade $(ECO2_DEF) $(ECO2_GDS)
+releases: $(FINAL_DEF) $(FINAL_GDS) $(ECO1_DEF) $(ECO1_GDS) grade $(ECO2_DEF) $(ECO2_GDS) spares
 
 signoff-1.0: $(FINAL_GDS) $(FINAL_DEF) $(SIGNOFF_NETLIST) views-1.0 final-picture
 	status=0; \
@@ -139,6 +146,20 @@ signoff-1.4-850: signoff-1.4
 	status=0; \
 	signoff run $(SPARES_850_CONFIG) -j $(SIGNOFF_JOBS) $(SPARES_850_SIGNOFF_FLAGS) --out $(SPARES_850_SIGNOFF_DIR) || status=$$?; \
 	$(if $(strip $(SPARES_850_SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(SPARES_850_SIGNOFF_CHECKS) || status=1;) \
+	exit $$status
+
+# Release 1.5 is release 1.4's database changed in metal only; the
+# 850 MHz sign-off reads the same layout after the 1 GHz one
+signoff-1.5: spares eco3-tree eco3-synth eco3 eco3-gds eco3-views eco3-picture
+	status=0; \
+	signoff run $(ECO3_CONFIG) -j $(SIGNOFF_JOBS) $(ECO3_SIGNOFF_FLAGS) --out $(ECO3_SIGNOFF_DIR) || status=$$?; \
+	$(if $(strip $(ECO3_SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(ECO3_SIGNOFF_CHECKS) || status=1;) \
+	exit $$status
+
+signoff-1.5-850: signoff-1.5
+	status=0; \
+	signoff run $(ECO3_850_CONFIG) -j $(SIGNOFF_JOBS) $(ECO3_850_SIGNOFF_FLAGS) --out $(ECO3_850_SIGNOFF_DIR) || status=$$?; \
+	$(if $(strip $(ECO3_850_SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(ECO3_850_SIGNOFF_CHECKS) || status=1;) \
 	exit $$status
 
 # Hand-off views: release 1.1's from the ECO database, release 1.0's from

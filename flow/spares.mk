@@ -106,7 +106,8 @@ SPARE_REACH        ?= 30
 check-spares:
 	$(PYTHON) scripts/spare_check.py --def $(CHECK_DEF) --mix '$(SPARE_MIX)' --islands $(SPARE_ISLANDS) \
 	  --island-width-um $(SPARE_ISLAND_WIDTH) --reach-um $(SPARE_REACH) --pitch-um $(SPARE_PITCH) \
-	  $(if $(CHECK_SPARE_MAP),--map $(CHECK_SPARE_MAP))
+	  $(if $(CHECK_SPARE_MAP),--map $(CHECK_SPARE_MAP)) $(if $(strip $(CHECK_SPARE_USED)),--used $(CHECK_SPARE_USED)) \
+	  $(if $(CHECK_SPARE_BASE),--base-def $(CHECK_SPARE_BASE))
 
 # Release 1.4's layout at each grade, with that grade's periods,
 # constraints, views and parasitics
