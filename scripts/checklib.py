@@ -365,15 +365,52 @@ def pin_nets(nets):
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# A spare is unused while every input is on a net driven by a tie cell.
-# Unused spares and the spare tie cells stay out of the cell shares; a used
-# spare counts by the role that it takes.
+# A spare is unused while every input is on a tie net of its own island and
+# its output is on no net. Unused spares and the spare tie cells stay out of
+# the cell shares; a used spare counts by the role that it takes.
 SPARE_TIE = re.compile(r"^spare_.*_tie")
+SPARE_PARTS = re.compile(r"^spare_(\w+)_([a-z][a-z0-9]*)_(\d+)$")
 TIE_CLASSES = ("CORE TIEHIGH", "CORE TIELOW")
 
 
 def is_spare(name):
     return name.lstrip("\\").startswith("spare_")
+
+
+def spare_island(name):
+    """Island of spare_<island>_<kind>_<n>, or None."""
+    match = SPARE_PARTS.match(name.lstrip("\\"))
+    return match.group(1) if match else None
+
+
+def spare_tie_nets(components, nets, pins, macros):
+    """Island of every net that a spare tie cell drives: net -> island."""
+    islands = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            master = components.get(instance, (None,))[0]
+            if master and is_spare(instance) and macros.get(master, {}).get("class") in TIE_CLASSES \
+                    and pin in signal_pins(pins, master, "OUTPUT"):
+                islands[net] = spare_island(instance)
+    return islands
+
+
+def spare_used(name, master, connected, pins, tie_nets):
+    """Pins that make a spare used: inputs off its island's tie nets, a connected output.
+
+    Returns [(pin, net or None)], empty for an unused spare.
+    """
+    island = spare_island(name)
+    found = []
+    for pin in signal_pins(pins, master, "INPUT"):
+        net = connected.get((name, pin))
+        if net is None or tie_nets.get(net) != island:
+            found.append((pin, net))
+    for pin in signal_pins(pins, master, "OUTPUT"):
+        net = connected.get((name, pin))
+        if net is not None:
+            found.append((pin, net))
+    return found
 
 
 def spare_roles(design, def_path, lefs, macros):
@@ -387,23 +424,17 @@ def spare_roles(design, def_path, lefs, macros):
         return {}
     pins = read_lef_pins(lefs)
     nets = read_def_nets(def_path)
-    tie_nets = set()
-    for net, connections in nets.items():
-        for instance, pin in connections:
-            master = design["components"].get(instance, (None,))[0]
-            if master and macros.get(master, {}).get("class") in TIE_CLASSES \
-                    and pin in signal_pins(pins, master, "OUTPUT"):
-                tie_nets.add(net)
+    tie_nets = spare_tie_nets(design["components"], nets, pins, macros)
     connected = pin_nets(nets)
     roles = {}
     for name in spares:
         master = design["components"][name][0]
         if SPARE_TIE.match(name.lstrip("\\")):
             roles[name] = "tie"
-            continue
-        inputs = signal_pins(pins, master, "INPUT")
-        tied = all(connected.get((name, pin)) in tie_nets for pin in inputs)
-        roles[name] = "unused" if tied else "used"
+        elif spare_used(name, master, connected, pins, tie_nets):
+            roles[name] = "used"
+        else:
+            roles[name] = "unused"
     return roles
 
 

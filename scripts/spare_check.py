@@ -33,10 +33,11 @@ def parse_mix(text):
 
 ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MXR90": "FW", "MX": "FS", "MYR90": "FE"}
 MAP_COLUMNS = ["instance", "island", "kind", "cell", "x_um", "y_um", "orient", "status"]
+MAP_FLAGS = ["used", "dont_touch"]
 
 
-def read_back_map(path, spare_names, components, mix, units):
-    """Differences between the spare map and the DEF's spare cells."""
+def read_map(path):
+    """Rows of a spare map by instance, and its flag columns."""
     checklib.need_file(path, "spare map")
     rows = {}
     header = None
@@ -47,16 +48,31 @@ def read_back_map(path, spare_names, components, mix, units):
                 continue
             fields = line.split(",")
             if header is None:
-                if fields != MAP_COLUMNS:
-                    raise CannotRun("spare map %s has the header %s, not %s" % (path, line, ",".join(MAP_COLUMNS)))
+                flags = fields[len(MAP_COLUMNS):]
+                if fields[:len(MAP_COLUMNS)] != MAP_COLUMNS or len(set(flags)) != len(flags) \
+                        or any(flag not in MAP_FLAGS for flag in flags):
+                    raise CannotRun("spare map %s has the header %s, not %s with any of %s"
+                                    % (path, line, ",".join(MAP_COLUMNS), ",".join(MAP_FLAGS)))
                 header = fields
                 continue
-            if len(fields) != len(MAP_COLUMNS):
+            if len(fields) != len(header):
                 raise CannotRun("unparsed spare map line: %s" % line[:120])
-            rows[fields[0]] = dict(zip(MAP_COLUMNS, fields))
+            row = dict(zip(header, fields))
+            for flag in flags:
+                if row[flag] not in ("0", "1"):
+                    raise CannotRun("spare map gives %s %s for %s, not 0 or 1" % (flag, row[flag], fields[0]))
+            rows[fields[0]] = row
     if header is None:
         raise CannotRun("spare map %s has no header" % path)
+    return rows, flags
 
+
+def read_back_map(rows, spare_names, components, mix, units, used, listed, flops):
+    """Differences between the spare map and the DEF's spare cells.
+
+    used: spares that the DEF shows in use. listed: the spares named by
+    --used, or None. flops: spare flops, which carry no dont_touch.
+    """
     differences = []
     names = {name.lstrip("\\") for name in spare_names}
     for name in sorted(names - set(rows)):
@@ -75,9 +91,21 @@ def read_back_map(path, spare_names, components, mix, units):
             expected["y_um"] = "%.3f" % (placed[1] / units)
             row = dict(row, orient=ORIENTS.get(row["orient"], row["orient"]))
             expected["orient"] = placed[2]
+        if "used" in row:
+            expected["used"] = "1" if name in used else "0"
         for column, value in expected.items():
             if row[column] != value:
                 differences.append("spare map gives %s %s for %s, the DEF %s" % (column, row[column], name, value))
+        if "used" in row and listed is not None and row["used"] != ("1" if name in listed else "0"):
+            differences.append("spare map gives used %s for %s, which --used %s"
+                               % (row["used"], name, "lists" if name in listed else "does not list"))
+        if "dont_touch" in row:
+            if name in flops and row["dont_touch"] != "0":
+                differences.append("spare map gives dont_touch 1 for the spare flop %s, which the tree builder "
+                                   "refuses" % name)
+            elif name not in flops and row["dont_touch"] != "1":
+                differences.append("spare map gives dont_touch 0 for %s, which must keep it"
+                                   % name)
     return differences
 
 
@@ -87,6 +115,29 @@ def parse_spare(name, kinds):
     if not match or (match.group(2) not in kinds and match.group(2) not in TIES) or int(match.group(3)) < 1:
         return None
     return match.group(1), match.group(2), int(match.group(3))
+
+
+def net_ends(connections, own, components, pins):
+    """Loads and other drivers of a net, leaving out one's own pin."""
+    loads = []
+    drivers = []
+    for instance, pin in connections:
+        if (instance, pin) == own:
+            continue
+        if instance == "PIN":
+            loads.append((instance, pin))
+            continue
+        direction = pins[components[instance][0]].get(pin, ("", ""))[0]
+        if not direction:
+            raise CannotRun("the LEF gives no pin %s of %s (instance %s)" % (pin, components[instance][0], instance))
+        (drivers if direction == "OUTPUT" else loads).append((instance, pin))
+    return loads, drivers
+
+
+def place_text(placed, units):
+    if placed is None:
+        return "no place"
+    return "(%.3f, %.3f) %s" % (placed[0] / units, placed[1] / units, placed[2])
 
 
 def cell_box(placed, size, units):
@@ -139,6 +190,13 @@ def main():
     parser.add_argument("--reach-um", type=float, default=30.0)
     parser.add_argument("--pitch-um", type=float, default=28.0, help="island pitch, which bounds a channel")
     parser.add_argument("--map", help="spare map (CSV) to read back against the DEF")
+    parser.add_argument("--used", nargs="+", metavar="NAME",
+                        help="spares that a change uses; every other spare must stay unused")
+    parser.add_argument("--base-def", help="DEF of the release whose spares the change started from; every spare "
+                                           "keeps its cell and place, and every spare not in --used its nets")
+    parser.add_argument("--require-dont-touch", action="store_true",
+                        help="fail unless the spare map has a dont_touch column, which --used also requires; "
+                             "the column is checked wherever a map has it")
     parser.add_argument("--report", help="copy of the printed report")
     args = parser.parse_args()
 
@@ -161,6 +219,7 @@ def main():
             if instance != "PIN" and instance not in components:
                 raise CannotRun("net %s names %s, which is not a component" % (net, instance))
     connected = checklib.pin_nets(nets)
+    tie_nets = checklib.spare_tie_nets(components, nets, pins, macros)
     row_height = checklib.row_height(design)
     lines = []
     misses = []
@@ -188,6 +247,21 @@ def main():
         if master != cells[kind]:
             misses.append("%s is a %s, the mix gives %s for %s" % (name, master, cells[kind], kind))
 
+    # Spares that the change uses
+    listed = None
+    if args.used:
+        listed = set()
+        for name in args.used:
+            parsed = parse_spare(name, mix)
+            if name not in components:
+                misses.append("--used names %s, which is not in the DEF" % name)
+            elif parsed is None:
+                misses.append("--used names %s, which is not a spare" % name)
+            elif parsed[1] in TIES:
+                misses.append("--used names %s, which is a tie cell, not a spare" % name)
+            else:
+                listed.add(name)
+
     # ------------------------------------------------------------------------
     # Island size
     # ------------------------------------------------------------------------
@@ -208,8 +282,9 @@ def main():
     # ------------------------------------------------------------------------
     # Ties and outputs
     # ------------------------------------------------------------------------
+    used_rows = []
     for island, kinds in islands.items():
-        tie_nets = {}
+        island_ties = {}
         for tie in TIES:
             for _, name in kinds.get(tie, []):
                 for pin in checklib.signal_pins(pins, components[name][0], "OUTPUT"):
@@ -217,26 +292,66 @@ def main():
                     if net is None:
                         misses.append("%s/%s drives no net" % (name, pin))
                     else:
-                        tie_nets[net] = (name, pin)
+                        island_ties[net] = (name, pin)
         members = set()
         for kind, entries in kinds.items():
             if kind in TIES:
                 continue
             for _, name in entries:
                 master = components[name][0]
-                for pin in checklib.signal_pins(pins, master, "INPUT"):
-                    members.add((name, pin))
+                inputs = checklib.signal_pins(pins, master, "INPUT")
+                members.update((name, pin) for pin in inputs)
+
+                # Spares in --used
+                if listed is not None and name in listed:
+                    places = []
+                    functional = 0
+                    for pin in inputs:
+                        net = connected.get((name, pin))
+                        places.append("%s=%s" % (pin, net or "-"))
+                        if net is None:
+                            misses.append("%s/%s is on no net" % (name, pin))
+                        elif net in tie_nets and tie_nets[net] != island:
+                            misses.append("%s/%s is on tie net %s of island %s, not of its own island %s"
+                                          % (name, pin, net, tie_nets[net], island))
+                        elif net not in tie_nets:
+                            functional += 1
+                    if not functional:
+                        misses.append("%s is in --used, but every input is still on a tie net or on no net" % name)
+                    for pin in checklib.signal_pins(pins, master, "OUTPUT"):
+                        net = connected.get((name, pin))
+                        if net is None:
+                            places.append("%s=-" % pin)
+                            misses.append("%s/%s is on no net, so the used spare drives nothing" % (name, pin))
+                            continue
+                        loads, drivers = net_ends(nets[net], (name, pin), components, pins)
+                        places.append("%s=%s (%d load%s)" % (pin, net, len(loads), "" if len(loads) == 1 else "s"))
+                        if not loads:
+                            misses.append("%s/%s drives net %s, which has no load" % (name, pin, net))
+                        for driver in drivers:
+                            misses.append("net %s of %s/%s is also driven by %s/%s" % ((net, name, pin) + driver))
+                    used_rows.append((name, island, kind, " ".join(places)))
+                    continue
+
+                # Spares left unused
+                if listed is not None:
+                    found = checklib.spare_used(name, master, connected, pins, tie_nets)
+                    if found:
+                        places = ["%s on %s" % (pin, "net " + net if net else "no net") for pin, net in found]
+                        misses.append("%s is used but not in --used: %s" % (name, ", ".join(places)))
+                        continue
+                for pin in inputs:
                     net = connected.get((name, pin))
                     if net is None:
                         misses.append("%s/%s is on no net, not tied by island %s" % (name, pin, island))
-                    elif net not in tie_nets:
+                    elif net not in island_ties:
                         misses.append("%s/%s is on net %s, not on a tie net of island %s" % (name, pin, net, island))
                 for pin in checklib.signal_pins(pins, master, "OUTPUT"):
                     net = connected.get((name, pin))
                     if net is not None and len(nets[net]) > 1:
                         loads = ["%s/%s" % item for item in nets[net] if item != (name, pin)]
                         misses.append("%s/%s drives net %s, which reaches %s" % (name, pin, net, " ".join(loads[:4])))
-        for net, driver in tie_nets.items():
+        for net, driver in island_ties.items():
             for item in nets[net]:
                 if item != driver and item not in members:
                     misses.append("tie net %s of island %s also reaches %s/%s" % (net, island, item[0], item[1]))
@@ -265,6 +380,13 @@ def main():
     show("%-10s %s" % ("total", " ".join("%6d" % sum(len(k.get(kind, [])) for k in islands.values())
                                           for kind in expected)))
     show()
+
+    if listed is not None:
+        show("Used spares (%d in --used)" % len(args.used))
+        show("%-24s %-8s %-6s %s" % ("spare", "island", "kind", "pins and nets"))
+        for row in sorted(used_rows):
+            show("%-24s %-8s %-6s %s" % row)
+        show()
 
     # ------------------------------------------------------------------------
     # Shares
@@ -364,14 +486,77 @@ def main():
                                                             kinds[worst_kind[index]], worst[index]))
 
     # ------------------------------------------------------------------------
+    # Against the base DEF
+    # ------------------------------------------------------------------------
+    if args.base_def:
+        base = checklib.read_def(args.base_def, status=True)
+        base_connected = checklib.pin_nets(checklib.read_def_nets(args.base_def))
+        base_spares = {name for name in base["components"] if checklib.is_spare(name)}
+        if not base_spares:
+            raise CannotRun("the base DEF %s has no spare_ cell" % args.base_def)
+        changes = []
+        for name in sorted(base_spares - set(spare_names)):
+            changes.append("%s of the base DEF is not in the DEF" % name)
+        for name in sorted(set(spare_names) - base_spares):
+            changes.append("%s is not in the base DEF" % name)
+        kept = 0
+        for name in sorted(base_spares & set(spare_names)):
+            master, placed, status = components[name]
+            base_master, base_placed, base_status = base["components"][name]
+            if master != base_master:
+                changes.append("%s is a %s, the base DEF has a %s" % (name, master, base_master))
+                continue
+            if placed != base_placed:
+                changes.append("%s is at %s, in the base DEF at %s"
+                               % (name, place_text(placed, units), place_text(base_placed, units)))
+            if status != base_status:
+                changes.append("%s is %s, in the base DEF %s" % (name, status, base_status))
+            if listed is not None and name in listed:
+                continue
+            kept += 1
+            for pin in checklib.signal_pins(pins, master, "INPUT") + checklib.signal_pins(pins, master, "OUTPUT"):
+                net = connected.get((name, pin))
+                base_net = base_connected.get((name, pin))
+                if net != base_net:
+                    changes.append("%s/%s is on %s, in the base DEF on %s"
+                                   % (name, pin, "net " + net if net else "no net",
+                                      "net " + base_net if base_net else "no net"))
+        show("base DEF %s: %d spares, %d held to their nets, %d changes"
+             % (args.base_def, len(base_spares), kept, len(changes)))
+        misses.extend(changes[:20])
+        if len(changes) > 20:
+            misses.append("... %d more changes against the base DEF" % (len(changes) - 20))
+
+    # ------------------------------------------------------------------------
     # Spare map
     # ------------------------------------------------------------------------
+    need_dont_touch = args.require_dont_touch or listed is not None
     if args.map:
-        differences = read_back_map(args.map, spare_names, components, mix, units)
-        show("spare map %s: %d rows, %d differences from the DEF" % (args.map, len(spare_names), len(differences)))
+        rows, flags = read_map(args.map)
+        if need_dont_touch and "dont_touch" not in flags:
+            raise CannotRun("spare map %s has no dont_touch column, which %s requires"
+                            % (args.map, "--used" if listed is not None else "--require-dont-touch"))
+        if listed is not None and "used" not in flags:
+            raise CannotRun("spare map %s has no used column, which --used requires" % args.map)
+        used = set()
+        flops = set()
+        for name in spare_names:
+            master = components[name][0]
+            if not checklib.SPARE_TIE.match(name.lstrip("\\")) \
+                    and checklib.spare_used(name, master, connected, pins, tie_nets):
+                used.add(name.lstrip("\\"))
+            if any(pins[master][pin] == ("INPUT", "CLOCK") for pin in pins[master]):
+                flops.add(name.lstrip("\\"))
+        differences = read_back_map(rows, spare_names, components, mix, units, used, listed, flops)
+        show("spare map %s: %d rows, %d differences from the DEF%s"
+             % (args.map, len(spare_names), len(differences), " (with %s)" % " and ".join(flags) if flags else ""))
         misses.extend(differences[:20])
         if len(differences) > 20:
             misses.append("... %d more differences between the spare map and the DEF" % (len(differences) - 20))
+    elif args.require_dont_touch:
+        raise CannotRun("--require-dont-touch needs a spare map (--map)")
+    elif listed is not None:
+        show("dont_touch and the used column not checked: no spare map (--map)")
 
     if args.report:
         with open(args.report, "w") as handle:

@@ -151,6 +151,38 @@ ISLANDS = case("spares", "islands.def")
 USED_BUFFER = (("( spare_g01_00_buf_1 A ) + USE", "+ USE"),
                ("( u_channel_buf A )", "( u_channel_buf A ) ( spare_g01_00_buf_1 A )"))
 
+# Spare NAND2 of island g00_00 with one input on a functional net
+USED_NAND = (("( spare_g00_00_nand2_1 A ) ( spare_g00_00_nand2_1 B )", "( spare_g00_00_nand2_1 A )"),
+             ("( u_west_inv A )", "( u_west_inv A ) ( spare_g00_00_nand2_1 B )"))
+
+
+def spare_map(name, shift_x=0, used=None, flags=()):
+    """A spare map of the case as the flow writes it, one cell optionally moved.
+
+    With used, the map has the used and dont_touch columns, dont_touch
+    set on every spare but the flops; flags overrides (instance, column).
+    """
+    columns = "instance,island,kind,cell,x_um,y_um,orient,status"
+    rows = ["# spare map of %s" % ISLANDS, columns + (",used,dont_touch" if used is not None else "")]
+    orients = {"N": "R0", "FS": "MX"}
+    overrides = dict(flags)
+    with open(ISLANDS) as handle:
+        for match in re.finditer(r"- (spare_(\w+)_([a-z0-9]+)_\d+) (\S+) \+ FIXED \( (\d+) (\d+) \) (\S+)",
+                                 handle.read()):
+            x = int(match.group(5)) + (shift_x if len(rows) == 2 else 0)
+            row = "%s,%s,%s,%s,%.3f,%.3f,%s,FIRM" % (match.group(1), match.group(2), match.group(3),
+                                                     match.group(4), x / 1000.0, int(match.group(6)) / 1000.0,
+                                                     orients[match.group(7)])
+            if used is not None:
+                spare = match.group(1)
+                row += ",%s,%s" % (overrides.get((spare, "used"), "1" if spare in used else "0"),
+                                   overrides.get((spare, "dont_touch"), "0" if match.group(3) == "sdfh" else "1"))
+            rows.append(row)
+    path = os.path.join(OUT, name)
+    with open(path, "w") as handle:
+        handle.write("\n".join(rows) + "\n")
+    return path
+
 
 class SpareCheckTest(CheckCase):
     def spare_run(self, def_file, islands="3"):
@@ -201,33 +233,167 @@ class SpareCheckTest(CheckCase):
     def test_no_spares(self):
         self.assertCannotRun(self.spare_run(case("cell_mix", "placed.def")), "no spare_ cell")
 
-    def spare_map(self, name, shift_x=0):
-        """A spare map of the case as the flow writes it, one cell optionally moved."""
-        rows = ["# spare map of %s" % ISLANDS, "instance,island,kind,cell,x_um,y_um,orient,status"]
-        orients = {"N": "R0", "FS": "MX"}
-        with open(ISLANDS) as handle:
-            for match in re.finditer(r"- (spare_(\w+)_([a-z0-9]+)_\d+) (\S+) \+ FIXED \( (\d+) (\d+) \) (\S+)",
-                                     handle.read()):
-                x = int(match.group(5)) + (shift_x if len(rows) == 2 else 0)
-                rows.append("%s,%s,%s,%s,%.3f,%.3f,%s,FIRM" % (match.group(1), match.group(2), match.group(3),
-                                                               match.group(4), x / 1000.0,
-                                                               int(match.group(6)) / 1000.0,
-                                                               orients[match.group(7)]))
-        path = os.path.join(OUT, name)
-        with open(path, "w") as handle:
-            handle.write("\n".join(rows) + "\n")
-        return path
-
     def test_map_read_back(self):
         result = run("spare_check.py", "--def", ISLANDS, "--mix", SPARE_MIX, "--islands", "3",
-                     "--map", self.spare_map("spares_good.csv"))
+                     "--map", spare_map("spares_good.csv"))
         self.assertPasses(result)
         self.assertIn("0 differences from the DEF", result[1])
 
     def test_map_moved_cell(self):
         result = run("spare_check.py", "--def", ISLANDS, "--mix", SPARE_MIX, "--islands", "3",
-                     "--map", self.spare_map("spares_moved.csv", shift_x=54))
+                     "--map", spare_map("spares_moved.csv", shift_x=54))
         self.assertMisses(result, "spare map gives x_um")
+
+
+# ----------------------------------------------------------------------------
+# Spares used by a metal-only change
+# ----------------------------------------------------------------------------
+# In used.def the inverter and a NAND2 of island g00_00 drive the second
+# input of u_channel_nand; the NAND2 keeps B on the island's TIEHI.
+USED = case("spares", "used.def")
+LISTED = ("spare_g00_00_inv_1", "spare_g00_00_nand2_1")
+
+
+def use_run(def_file, used=LISTED, *extra):
+    return run("spare_check.py", "--def", def_file, "--mix", SPARE_MIX, "--islands", "3", "--used", *used,
+               "--base-def", ISLANDS, *extra)
+
+
+def use_map(name, flags=()):
+    return spare_map(name, used=LISTED, flags=flags)
+
+
+class SpareUseTest(CheckCase):
+    def test_good(self):
+        result = use_run(USED)
+        self.assertPasses(result)
+        self.assertIn("spare_g00_00_nand2_1     g00_00   nand2  A=eco_west_n B=spare_g00_00_hi Y=eco_channel "
+                      "(1 load)", result[1])
+        self.assertIn("48 spares, 46 held to their nets, 0 changes", result[1])
+
+    def test_used_not_listed(self):
+        self.assertMisses(use_run(USED, LISTED[:1]),
+                          "spare_g00_00_nand2_1 is used but not in --used: A on net eco_west_n, Y on net eco_channel")
+
+    def test_listed_still_tied(self):
+        result = use_run(USED, LISTED + ("spare_g00_00_xnor2_1",))
+        self.assertMisses(result, "spare_g00_00_xnor2_1 is in --used, but every input is still on a tie net")
+        self.assertIn("spare_g00_00_xnor2_1/Y is on no net, so the used spare drives nothing", result[1])
+
+    def test_listed_output_unloaded(self):
+        damaged = edited(USED, "used_unloaded.def",
+                         (("( spare_g00_00_nand2_1 Y ) ( u_channel_nand B )", "( spare_g00_00_nand2_1 Y )"),
+                          ("( u_channel_nand A )", "( u_channel_nand A ) ( u_channel_nand B )")))
+        self.assertMisses(use_run(damaged), "spare_g00_00_nand2_1/Y drives net eco_channel, which has no load")
+
+    def test_output_second_driver(self):
+        damaged = edited(USED, "used_two_drivers.def",
+                         (("( u_channel_buf Y ) ", ""),
+                          ("( spare_g00_00_nand2_1 Y )", "( spare_g00_00_nand2_1 Y ) ( u_channel_buf Y )")))
+        self.assertMisses(use_run(damaged),
+                          "net eco_channel of spare_g00_00_nand2_1/Y is also driven by u_channel_buf/Y")
+
+    def test_input_on_other_island_tie(self):
+        damaged = edited(USED, "used_other_tie.def",
+                         (("      ( spare_g00_00_nand2_1 B )\n", ""),
+                          ("( spare_c0_0_tiehi_1 H )", "( spare_c0_0_tiehi_1 H ) ( spare_g00_00_nand2_1 B )")))
+        self.assertMisses(use_run(damaged), "spare_g00_00_nand2_1/B is on tie net spare_c0_0_hi of island "
+                                            "c0_0, not of its own island g00_00")
+
+    def test_unknown_names(self):
+        result = use_run(USED, LISTED + ("u_west_inv", "spare_g00_00_nand2_9", "spare_g00_00_tielo_1"))
+        self.assertMisses(result, "--used names u_west_inv, which is not a spare")
+        self.assertIn("--used names spare_g00_00_nand2_9, which is not in the DEF", result[1])
+        self.assertIn("--used names spare_g00_00_tielo_1, which is a tie cell, not a spare", result[1])
+
+    # Unlisted spares against the base DEF. A retied input is still on its
+    # island's tie nets, so only the base DEF shows the change.
+    def test_unlisted_moved(self):
+        damaged = edited(USED, "used_moved.def", (("FIXED ( 97038 24840 )", "FIXED ( 97092 24840 )"),))
+        self.assertMisses(use_run(damaged), "spare_g01_00_nor2_1 is at (97.092, 24.840) N, "
+                                            "in the base DEF at (97.038, 24.840) N")
+
+    def test_unlisted_resized(self):
+        damaged = edited(USED, "used_resized.def",
+                         (("spare_g01_00_nor2_1 NOR2x1_ASAP7_75t_L", "spare_g01_00_nor2_1 NOR2xp33_ASAP7_75t_L"),))
+        self.assertMisses(use_run(damaged),
+                          "spare_g01_00_nor2_1 is a NOR2xp33_ASAP7_75t_L, the base DEF has a NOR2x1_ASAP7_75t_L")
+
+    def test_unlisted_retied(self):
+        damaged = edited(USED, "used_retied.def",
+                         (("( spare_g01_00_nor2_1 A ) ( spare_g01_00_nor2_1 B )", "( spare_g01_00_nor2_1 B )"),
+                          ("( spare_g01_00_tiehi_1 H )", "( spare_g01_00_tiehi_1 H ) ( spare_g01_00_nor2_1 A )")))
+        result = use_run(damaged)
+        self.assertMisses(result, "spare_g01_00_nor2_1/A is on net spare_g01_00_hi, in the base DEF on net "
+                                  "spare_g01_00_lo")
+        self.assertIn("spare_check: FAIL (1 miss)", result[1])
+
+    # dont_touch and used from the spare map
+    def test_map_good(self):
+        result = use_run(USED, LISTED, "--map", use_map("used_good.csv"))
+        self.assertPasses(result)
+        self.assertIn("0 differences from the DEF (with used and dont_touch)", result[1])
+
+    def test_map_gate_free(self):
+        flags = ((("spare_g00_00_nand2_2", "dont_touch"), "0"),)
+        self.assertMisses(use_run(USED, LISTED, "--map", use_map("used_gate_free.csv", flags)),
+                          "spare map gives dont_touch 0 for spare_g00_00_nand2_2, which must keep it")
+
+    def test_map_flop_kept(self):
+        flags = ((("spare_c0_0_sdfh_1", "dont_touch"), "1"),)
+        self.assertMisses(use_run(USED, LISTED, "--map", use_map("used_flop_kept.csv", flags)),
+                          "spare map gives dont_touch 1 for the spare flop spare_c0_0_sdfh_1")
+
+    def test_map_used_wrong(self):
+        flags = ((("spare_g00_00_nand2_1", "used"), "0"),)
+        result = use_run(USED, LISTED, "--map", use_map("used_wrong.csv", flags))
+        self.assertMisses(result, "spare map gives used 0 for spare_g00_00_nand2_1, the DEF 1")
+        self.assertIn("spare map gives used 0 for spare_g00_00_nand2_1, which --used lists", result[1])
+
+    def test_map_without_dont_touch(self):
+        self.assertCannotRun(use_run(USED, LISTED, "--map", spare_map("used_old.csv")),
+                             "has no dont_touch column, which --used requires")
+
+    def test_require_dont_touch(self):
+        arguments = ("spare_check.py", "--def", ISLANDS, "--mix", SPARE_MIX, "--islands", "3", "--require-dont-touch")
+        self.assertCannotRun(run(*arguments, "--map", spare_map("islands_old.csv")),
+                             "has no dont_touch column, which --require-dont-touch requires")
+        self.assertCannotRun(run(*arguments), "--require-dont-touch needs a spare map")
+        self.assertPasses(run(*arguments, "--map", spare_map("islands_new.csv", used=())))
+
+
+# The spare map script on databases of the cases, read back by the check
+class SpareMapTest(CheckCase):
+    def database_map(self, source, name, free=""):
+        platform = checklib.platform_dir()
+        lefs = checklib.kit_lefs(platform)
+        folder = os.path.join(OUT, "spare_map")
+        os.makedirs(folder, exist_ok=True)
+        # The database reads no ROW that repeats in both directions, so
+        # each of the case's two rows is cut to one line.
+        single = (" DO 2100 BY 106 STEP 54 540 ;", " DO 2100 BY 1 STEP 54 0 ;")
+        rows = edited(source, name + ".def", (single, single))
+        env = dict(os.environ, TECH_LEF=lefs[0], SC_LEFS=" ".join(lefs[1:4]), MACRO_LEFS=" ".join(lefs[4:]),
+                   CASE_DEF=rows, CASE_ODB=os.path.join(folder, name + ".odb"), CASE_FREE=free,
+                   SPARE_MAP_ODB=os.path.join(folder, name + ".odb"), SPARE_MAP=os.path.join(folder, name + ".csv"))
+        for script in (case("spares", "make_odb.tcl"), os.path.join(REPO, "flow", "spare_map.tcl")):
+            subprocess.run(["openroad", "-no_splash", "-no_init", "-exit", script], env=env, cwd=REPO,
+                           stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL, check=True, timeout=300)
+        return env["SPARE_MAP"]
+
+    def test_used(self):
+        result = use_run(USED, LISTED, "--map", self.database_map(USED, "used"))
+        self.assertPasses(result)
+        self.assertIn("0 differences from the DEF (with used and dont_touch)", result[1])
+
+    def test_unused(self):
+        self.assertPasses(run("spare_check.py", "--def", ISLANDS, "--mix", SPARE_MIX, "--islands", "3",
+                              "--require-dont-touch", "--map", self.database_map(ISLANDS, "islands")))
+
+    def test_tie_cell_free(self):
+        result = use_run(USED, LISTED, "--map",
+                         self.database_map(USED, "used_tie_free", free="spare_g00_00_tielo_1"))
+        self.assertMisses(result, "spare map gives dont_touch 0 for spare_g00_00_tielo_1, which must keep it")
 
 
 # Unused spares leave both shares. The used spare buffer is a hold cell and
@@ -245,6 +411,19 @@ class SpareShareTest(CheckCase):
         self.assertMisses(result, "hold cells take 10.26 %")
         self.assertIn("used spares counted                               1  (1 as hold cells)", result[1])
 
+    def test_hold_used_nand(self):
+        result = run("hold_share.py", "--def", edited(ISLANDS, "spare_used_nand.def", USED_NAND))
+        self.assertPasses(result)
+        self.assertIn("used spares counted                               1  (0 as hold cells)", result[1])
+        self.assertIn("hold_share_pct                                 0.00", result[1])
+
+    # The used inverter of used.def drives logic, and still counts as a hold cell.
+    def test_hold_used_case(self):
+        result = run("hold_share.py", "--def", USED)
+        self.assertPasses(result)
+        self.assertIn("used spares counted                               2  (1 as hold cells)", result[1])
+        self.assertIn("hold_share_pct                                 3.80", result[1])
+
     def test_slvt_unused(self):
         result = run("cell_mix.py", "--def", ISLANDS, "--floorplan-def", case("cell_mix", "floorplan.def"))
         self.assertPasses(result)
@@ -255,6 +434,18 @@ class SpareShareTest(CheckCase):
                      "--floorplan-def", case("cell_mix", "floorplan.def"))
         self.assertPasses(result)
         self.assertIn("slvt_share_pct                             14.29", result[1])
+
+    def test_slvt_used_nand(self):
+        result = run("cell_mix.py", "--def", edited(ISLANDS, "spare_used_nand.def", USED_NAND),
+                     "--floorplan-def", case("cell_mix", "floorplan.def"))
+        self.assertPasses(result)
+        self.assertIn("used spares counted                            1", result[1])
+        self.assertIn("slvt_share_pct                             14.29", result[1])
+
+    def test_slvt_used_case(self):
+        result = run("cell_mix.py", "--def", USED, "--floorplan-def", case("cell_mix", "floorplan.def"))
+        self.assertPasses(result)
+        self.assertIn("slvt_share_pct                             12.50", result[1])
 
 
 # ----------------------------------------------------------------------------
