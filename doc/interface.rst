@@ -63,8 +63,9 @@ into the set (bits 24:14), the slice (bits 13:12), the 1 KB chunk
 CONTROL.slice_id is answered with status DECODE_ERR, with a response of
 its own kind. Such a fence closes no epoch. A request with a reserved op
 is one transfer and is answered with one write acknowledgement at status
-DECODE_ERR. In release 1.3, CONTROL.slice_id is fixed from the first
-request after a core reset that passes this check, as section 5.1 states.
+DECODE_ERR. Release 1.3 and later releases fix CONTROL.slice_id from the
+first request after a core reset that passes this check, as section 5.1
+states.
 Releases 1.0 to 1.2 allow slice_id to be changed whenever no request is
 outstanding, which leaves pages of the old slice number cached (release
 notes, limitation 4 of release 1.1).
@@ -72,6 +73,42 @@ notes, limitation 4 of release 1.1).
 A beat 1 that does not follow a beat 0 of a write, and a write whose beat 1
 never comes because another request follows beat 0, are dropped without a
 response and counted in FRAME_ERRORS.
+
+From release 1.5, host_req_ready is 0 in the link cycle after a transfer
+that causes a framing drop, and returns to 1 in the next cycle unless
+something else holds it low. Such a transfer is either a lone beat 1,
+which is itself dropped, or a request that follows an unfinished beat 0,
+which drops the held beat 0 and is itself kept. The link then drops at
+most one transfer in two link cycles. This is ordinary valid/ready
+backpressure, and it costs nothing while the link frames correctly.
+
+The link side counts drops in a 6-bit Gray count, which the core samples
+through a two-flop synchronizer and follows by at most one count per
+clk_core cycle. The rates at both grades are compared below.
+
+=========== ========= ================ ========= =====================
+Grade       clk_link  Drops, at most   clk_core  Counts taken, at most
+=========== ========= ================ ========= =====================
+850 MHz     1.000 ns  one per 2.0 ns   1.176 ns  one per 1.176 ns
+1 GHz       1.000 ns  one per 2.0 ns   1.000 ns  one per 1.000 ns
+=========== ========= ================ ========= =====================
+
+At either grade the core takes counts faster than the link can make them,
+so the count never runs 64 ahead of the core's and FRAME_ERRORS is exact.
+A drop reaches FRAME_ERRORS within one link cycle and five core cycles of
+the transfer that causes it (6.9 ns at 850 MHz, 6.0 ns at 1 GHz). The
+link cycle is the Gray count register's, and the core cycles are up to two
+edges to sample the count, the second synchronizer stage, the core's own
+count and the counter register. Drops at the pins are at least 2.0 ns
+apart, so at most four fit in that time at 850 MHz and three at 1 GHz.
+FRAME_ERRORS therefore trails the drops at the pins by at most four
+counts, and equals them once the link has made no drop for 7 ns.
+
+Releases up to 1.4 keep host_req_ready at 1 after a drop, so the link can
+drop one transfer every 1.0 ns. At the 850 MHz periods the count then
+runs 64 ahead after about 400 back-to-back drops, the core takes it as
+caught up, and 64 counts are lost each time, so 1,000 back-to-back drops
+read about 872.
 
 2.2 Response
 ------------
@@ -184,8 +221,9 @@ without apb_pslverr. Addresses are byte addresses of 32-bit registers.
 ======= ================ ====== ===================================================
 Offset  Name             Access Fields
 ======= ================ ====== ===================================================
-0x000   ID               RO     0x5043_0103 (release 1.0: 0x5043_0100,
-                                releases 1.1 and 1.2: 0x5043_0101)
+0x000   ID               RO     0x5043_0105 (release 1.0: 0x5043_0100,
+                                releases 1.1 and 1.2: 0x5043_0101,
+                                releases 1.3 and 1.4: 0x5043_0103)
 0x004   CONTROL          RW     [1:0] slice_id, reset 0; fixed once a
                                 request passes the slice check (5.1)
 0x008   STATUS           RO     [0] tags ready, [7:4] current epoch,
@@ -196,7 +234,8 @@ Offset  Name             Access Fields
 0x010   ECC_INJECT       RW     [5:0] bit A, [13:8] bit B, [16] double, [31] armed;
                                 armed clears when the error is written
 0x014   ECC_CORRECTED    RO     corrected tag entries written back, saturating
-0x018   ECC_UNCORRECTED  RO     uncorrectable tag errors, saturating
+0x018   ECC_UNCORRECTED  RO     uncorrectable tag entries not in POISONn,
+                                saturating
 0x020   POISON0          RW     [10:0] set, [13:12] way, [31] valid; writing
 0x024   POISON1          RW     valid 0 frees the entry and returns the way to
 0x028   POISON2          RW     use
@@ -213,21 +252,37 @@ The events counted are defined below. Counters are 32 bits and wrap,
 except the ECC counters, which saturate. All registers return to their
 reset values with rst_core_n, and none is changed by rst_apb_n.
 
-============= ===============================================================
-Counter       Counts
-============= ===============================================================
-HITS          each read or write whose lookup completes on a valid way that
-              is not evicting, once, including a read answered from the
-              writeback buffer for a page under drain
-MISSES        each request whose miss starts a fill, once
-FENCES        each fence that closed an epoch, when it is acknowledged, with
-              status OK or MEDIA_ERR
-DRAIN_LINES   16 for each dirty 1 KB chunk that the drain writes, counted as
-              each line is handed to the media port, lines sent again after a
-              media reset included
-EVICT_LINES   as DRAIN_LINES, for evictions
-FRAME_ERRORS  each host transfer dropped by framing
-============= ===============================================================
+=============== =============================================================
+Counter         Counts
+=============== =============================================================
+ECC_CORRECTED   each corrected tag entry written back, by the slot's own
+                write of that way or by the write-back that follows the
+                lookup
+ECC_UNCORRECTED each detection of an uncorrectable tag entry whose set and
+                way no valid POISON0 to POISON3 holds, by the compare that
+                keeps a repeat out of POISONn
+HITS            each read or write whose lookup completes on a valid way that
+                is not evicting, once, including a read answered from the
+                writeback buffer for a page under drain
+MISSES          each request whose miss starts a fill, once
+FENCES          each fence that closed an epoch, when it is acknowledged,
+                with status OK or MEDIA_ERR
+DRAIN_LINES     16 for each dirty 1 KB chunk that the drain writes, counted
+                as each line is handed to the media port, lines sent again
+                after a media reset included
+EVICT_LINES     as DRAIN_LINES, for evictions
+FRAME_ERRORS    each host transfer dropped by framing, exactly (section 2.1)
+=============== =============================================================
+
+A frame that finds every poison register taken by other frames is not
+logged, so it is counted again by each lookup that detects it, unless the
+last uncorrectable entry detected before it was the same frame. Releases
+up to 1.4 count every detection that the tag pipeline reports, and the
+pipeline holds back only a repeat of the last frame that it reported, so
+lookups A, B, A of two uncorrectable frames in consecutive slots count A
+twice. Releases up to 1.5 do not write a corrected entry back in the
+cases given in the Pumice-PCC slice specification, section 4.5, and do
+not count it in ECC_CORRECTED.
 
 A request that waits and replays is counted by the lookup that completes
 it. A read answered from the writeback buffer for an evicting page, and a
@@ -269,7 +324,7 @@ Release 1.0 reads STATUS bits 14 and 15 as 0.
 5.1 Slice number
 ----------------
 
-In release 1.3 the slice number is fixed while the slice may hold pages.
+From release 1.3 the slice number is fixed while the slice may hold pages.
 CONTROL.slice_id closes at the first host request after a core reset that
 passes the slice check: a read, a write's beat 0 or a fence whose slice
 field (host address bits 13:12) equals CONTROL.slice_id. The check is made

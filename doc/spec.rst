@@ -314,7 +314,10 @@ Framing errors are dropped in the link domain and counted. The response
 FIFO holds one response beat per entry (32 header bits and 256 data
 bits). The link side never presents beat 0 of read data without its
 beat 1. ``host_req_ready`` is 1 only while the FIFO has space, both sides
-are out of reset, and the core accepts new requests.
+are out of reset, and the core accepts new requests. From release 1.5 it
+is also 0 in the link cycle after a transfer that causes a framing drop,
+so that the link drops transfers more slowly than the core counts them
+(Pumice-PCC slice interface, section 2.1).
 
 4.3 Pipeline
 ------------
@@ -531,9 +534,32 @@ reserved op  one write acknowledgement with DECODE_ERR
 
 A single-bit error is corrected in T2. If the slot writes that way anyway,
 the write carries the corrected entry. Otherwise the corrected entry is
-written back at once, and ECC_CORRECTED counts the write-back. A
-double-bit error makes the way poisoned for that lookup and logs the set
-and way once (ECC_UNCORRECTED, POISONn).
+written back at once. ECC_CORRECTED counts the entry in either case.
+
+Releases up to 1.5 skip the write-back when the same slot writes another
+way's tag (a write hit that sets a dirty bit, a fill's tag write or a
+drain clean), and for the second way when two ways of the set hold
+single-bit errors. The stored entry then keeps its error, and
+ECC_CORRECTED does not count it. The fix needs a second tag write register (about 35 flops and a check
+encoder), which is more than the spare cells hold, so it waits for the
+next base-layer revision.
+
+An uncorrectable error makes the way poisoned for that lookup. Unless the
+way was already poisoned in the list that the lookup read in T1, or is
+the frame that the pipeline sent last, the tag pipeline sends its set and
+way to the APB registers as an event. The event is logged in the
+lowest-numbered free POISONn unless a valid poison register already holds
+the same set and way. ECC_UNCORRECTED uses the same compare and counts
+each event whose set and way are not in POISON0 to POISON3, so a frame is
+counted once while it is logged. A frame that finds every poison register
+taken by other frames is not logged, and each later event for it is
+counted again.
+
+The compare in the APB registers is needed because the pipeline's own
+filter is only one deep. A newly logged frame reaches the poison list in
+T1 two cycles after the lookup that logged it, so lookups A, B, A of two
+uncorrectable frames in consecutive slots send A twice. Releases up to
+1.4 counted every event, and counted A twice in that case.
 
 4.6 Wait queue
 --------------
@@ -835,6 +861,9 @@ syndrome equal to the column of a data bit or of a single check bit is
 corrected, and any other non-zero syndrome is uncorrectable. A corrected
 entry is written back at once by the lookup that found the error
 (section 4.5), and an uncorrectable one poisons its frame (rule 13).
+Releases up to 1.5 do not write a corrected entry back when the same slot
+writes another way of the set, or when it is the second of two corrected
+ways (section 4.5).
 
 The simulation models of the three macros are the project's own,
 because the kit's 64x256 view is an empty stub and its 2048x39 model ORs
@@ -1025,6 +1054,120 @@ ties and the reach. The hold-buffer and SLVT shares (sections 7.3 and
 and the tie cells of the islands. A spare that a later change uses
 counts by the role it takes, so a used spare buffer or inverter counts
 as a hold buffer. Placed cells and the cell ceiling count every spare.
+
+6.4.1 Release 1.5 mapping
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 makes three changes to release 1.4 in metal only, with the
+spares of two islands: ``apb`` and the grid island ``g00_01`` (west
+column, second row), which stands in the west region beside the host
+link interface. Spare inputs move from their island's tie nets to
+functional nets, a functional pin that a change moves onto another net is
+cut from its old one, and nets are created only for spare outputs. No
+cell is created, removed, moved or resized. No change needs a flop, so
+the clock trees and scan chains are unchanged. The ECO stage clears
+dont_touch on the used spares and on their islands' tie nets for the
+edits, and sets it again afterwards.
+
+The logic of each change and the spares that build it are listed below.
+The OAI22 keeps B2 on its island's low tie net, so it acts as
+NOT((A1 OR A2) AND B1).
+
+====== ============================================================ ====================== ==========
+Change Logic                                                        Spares, in order       Island
+====== ============================================================ ====================== ==========
+ecc    The counter's event input, formerly ``_018408_`` (QN of the  NOR2, INV, NOR2, OAI22 ``apb``
+       ``ev_uncorrected`` flop, the inverted event), becomes NOT(ev
+       AND POISON0 miss AND NOT ``_034188_``). Here ev is NOT
+       ``_018408_``, the POISON0 miss (POISON0 invalid, or its set
+       and way differ) is ``_034075_`` OR ``_021794_`` OR
+       ``_021803_``, and ``_034188_`` is a valid match in POISON1
+       to POISON3.
+ready  ``_076886_``, the NOR2 that makes ``host_req_ready`` from    INV, AOI22, INV, NAND2 ``g00_01``
+       ``req_ready_q``, takes on its B input NAND2(core running,
+       NOT frame drop) in place of the core reset net ``net3026``.
+       Core running is NOT ``net3026``, and frame drop is
+       (``_022969_`` AND ``_023176_``) OR (``_022967_`` AND NOT
+       ``_023176_``), a request while a write is open or a beat 1
+       while none is.
+id     Bit 1's AND5 of read_word, ``_083069_``, drops the ID select INV, NOR2              ``apb``
+       by taking its own D input ``_041543_`` on E in place of the
+       inverted select ``_041423_``. Bit 2's AND5, ``_083072_``,
+       takes on E its former input ``_041537_`` AND NOT the ID
+       select ``_041422_``. The ID then reads bit 1 as 0 and bit 2
+       as 1.
+====== ============================================================ ====================== ==========
+
+The nets of each change are listed below. A tapped net is an existing net
+that gains a spare input, a new net runs from a spare output to the
+inputs that it drives, and a cut moves a functional pin from one net to
+another. Each pin row of the mapping file eco3/mapping.txt, from which
+the ECO stage makes its edits, is a pin of this table, and each tie row a
+tie net of the count below, so the tables match the file row for row in
+meaning.
+
+====== ======== ==============================================================
+Change Item     Nets, pins and spares
+====== ======== ==============================================================
+ecc    spares   ``spare_apb_nor2_1``, ``spare_apb_inv_1``,
+                ``spare_apb_nor2_2`` and ``spare_apb_oai22_1``, in ``apb``
+ecc    taps     ``_034075_`` and ``_021794_`` (A and B of
+                ``spare_apb_nor2_1``), ``_018408_`` and ``_034188_`` (A and B
+                of ``spare_apb_nor2_2``), ``_021803_`` (A2 of
+                ``spare_apb_oai22_1``)
+ecc    new net  ``eco3_poison0_low_miss_n``, from Y of ``spare_apb_nor2_1`` to
+                A of ``spare_apb_inv_1``
+ecc    new net  ``eco3_poison0_low_miss``, from Y of ``spare_apb_inv_1`` to A1
+                of ``spare_apb_oai22_1``
+ecc    new net  ``eco3_uncorrected_new``, from Y of ``spare_apb_nor2_2`` to B1
+                of ``spare_apb_oai22_1``
+ecc    new net  ``eco3_uncorrected_count_n``, from Y of ``spare_apb_oai22_1``
+                to the three cut pins below
+ecc    cuts     ``remap13546`` B, ``remap13547`` A2 and ``remap13578`` A, each
+                from ``_018408_`` to ``eco3_uncorrected_count_n``
+ready  spares   ``spare_g00_01_inv_1``, ``spare_g00_01_aoi22_1``,
+                ``spare_g00_01_inv_2`` and ``spare_g00_01_nand2_1``, in
+                ``g00_01``
+ready  taps     ``_023176_`` (A of ``spare_g00_01_inv_1`` and A2 of
+                ``spare_g00_01_aoi22_1``), ``_022969_`` and ``_022967_`` (A1
+                and B1 of the AOI22), ``net3026`` (A of
+                ``spare_g00_01_inv_2``)
+ready  new net  ``eco3_frame_idle``, from Y of ``spare_g00_01_inv_1`` to B2 of
+                the AOI22
+ready  new net  ``eco3_frame_drop_n``, from Y of the AOI22 to B of
+                ``spare_g00_01_nand2_1``
+ready  new net  ``eco3_core_running``, from Y of ``spare_g00_01_inv_2`` to A
+                of the NAND2
+ready  new net  ``eco3_ready_hold``, from Y of the NAND2 to the cut pin below
+ready  cuts     ``_076886_`` B, from ``net3026`` to ``eco3_ready_hold``
+id     spares   ``spare_apb_inv_2`` and ``spare_apb_nor2_3``, in ``apb``
+id     taps     ``_041537_`` (A of ``spare_apb_inv_2``), ``_041422_`` (B of
+                ``spare_apb_nor2_3``)
+id     new net  ``eco3_id_bit2_other_n``, from Y of ``spare_apb_inv_2`` to A
+                of ``spare_apb_nor2_3``
+id     new net  ``eco3_id_bit2_other``, from Y of ``spare_apb_nor2_3`` to the
+                second cut pin below
+id     cuts     ``_083069_`` E, from ``_041423_`` to ``_041543_``, an existing
+                net
+id     cuts     ``_083072_`` E, from ``_041537_`` to ``eco3_id_bit2_other``
+====== ======== ==============================================================
+
+The touched nets are the mapping's nets and the tie nets of both used
+islands (``spare_apb_lo``, ``spare_apb_hi``, ``spare_g00_01_lo`` and
+``spare_g00_01_hi``). They alone are routed again, so at most 27 nets may
+be rerouted. Their count is worked out below. Each net is counted once,
+so ``_018408_``, which is both tapped and cut, counts once, and
+``_041423_``, which only loses a pin, counts too.
+
+=============== ============= ======== =====
+Change          Existing nets New nets Total
+=============== ============= ======== =====
+ecc             5             4        9
+ready           4             4        8
+id              4             2        6
+Tie nets        4             0        4
+**Total**       17            10       **27**
+=============== ============= ======== =====
 
 7. Power, clocks and scan
 =========================
