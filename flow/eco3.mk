@@ -104,7 +104,7 @@ eco3-start:
 	@test -f $(ECO3_START_ODB) || $(MAKE) --no-print-directory spares-final
 
 $(ECO3_STAMPS)/edit.sha: eco3-start FORCE
-	$(call eco3_stamp,$(ECO3_START_ODB) $(ECO3_MAPPING) flow/metal_eco.tcl,THREADS)
+	$(call eco3_stamp,$(ECO3_START_ODB) $(ECO3_MAPPING) flow/metal_eco.tcl,DESIGN_NAME)
 
 $(ECO3_EDIT_DEF) $(ECO3_TOUCHED): $(ECO3_STAMPS)/edit.sha
 	@mkdir -p $(ECO3_RESULTS) $(ECO3_REPORTS) $(ECO3_LOGS)
@@ -151,7 +151,7 @@ ECO3_VIEWS     := $(ECO3_DIR)/views
 ECO3_VIEWS_850 := $(ECO3_DIR)/views_850
 ECO3_MAP       := $(ECO3_VIEWS)/$(DESIGN_NAME)_spares.csv
 ECO3_PNG       := $(ECO3_FINAL)/$(DESIGN_NAME)_spares.png
-ECO3_USED_SPARES = $(shell awk '$$2 ~ /^spare_/ {print $$2}' $(ECO3_MAPPING) | sort -u)
+ECO3_USED_SPARES = $(shell awk '$$1 != "tie" && $$2 ~ /^spare_/ {print $$2}' $(ECO3_MAPPING) | sort -u)
 
 .PHONY: eco3-views eco3-map eco3-picture
 
