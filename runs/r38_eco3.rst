@@ -46,14 +46,14 @@ With the mapping applied to the same netlist it found none (``changed
 register inputs: 0``, ``changed outputs: 0``). The mapping uses ten
 spares and touches 27 nets.
 
-====== ========== ============================================ =======
-Change Island     Spares                                       Nets
-====== ========== ============================================ =======
-ecc    ``apb``    ``nor2_1``, ``inv_1``, ``nor2_2``, ``oai22_1`` 9
-ready  ``g00_01`` ``inv_1``, ``aoi22_1``, ``inv_2``, ``nand2_1`` 8
-id     ``apb``    ``inv_2``, ``nor2_3``                        6
-ties   both       low and high tie nets of each island         4
-====== ========== ============================================ =======
+====== ========== ============================================== =======
+Change Island     Spares                                         Nets
+====== ========== ============================================== =======
+ecc    ``apb``    ``nor2_1``, ``inv_1``, ``nor2_2``, ``oai22_1``   9
+ready  ``g00_01`` ``inv_1``, ``aoi22_1``, ``inv_2``, ``nand2_1``   8
+id     ``apb``    ``inv_2``, ``nor2_3``                            6
+ties   both       low and high tie nets of each island             4
+====== ========== ============================================== =======
 
 3. Stage
 ========
