@@ -28,7 +28,7 @@ include flow/grade.mk
 include flow/eco2.mk
 include flow/spares.mk
 include flow/eco3.mk
--include tests/eco3_bench.mk
+include tests/eco3_bench.mk
 include tests/status_cycles.mk
 include tests/proofs.mk
 
@@ -54,7 +54,7 @@ model-test:
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
-ci: model-test eco2-model-test checks-test model-faults mutant-kills bench eco2-bench spares-flow-ci spares-equiv spares-early \
+ci: model-test eco3-model-test checks-test model-faults mutant-kills bench eco3-bench spares-flow-ci spares-equiv spares-early \
     spares-floorplan-check floorplan-check-case
 
 # The sign-off of release 1.4, both modes at every corner: its one layout
