@@ -62,6 +62,12 @@ R36   layout of R35     two           +89.9     0        +7.2      0          0 
 R37   4e8716a           two           +89.9     0        +7.2      0          0       12,058        r37_release_1_4.rst
                         layouts, two
                         sign-offs
+R38   7b270c6           metal-only    +87.6     0        +7.2      0          0       12,058        r38_eco3.rst
+                        ECO, sign-off
+                        part
+R39   55a1bfd           two           +87.6     0        +7.2      0          0       12,058        r39_release_1_5.rst
+                        layouts, ECO,
+                        two sign-offs
 ===== ================= ============= ========= ======== ========= ========== ======= ============= ===============
 
 "before ec0fe80" marks runs on the working tree while the core units were
@@ -152,3 +158,15 @@ sign-off command's figures at 1 GHz. R37 is ``make signoff`` on a fresh clone of
 6b1f7f7 that rebuilt the layouts of releases 1.0 to 1.3 (``make
 releases``). It rebuilt release 1.4 equal to R36 and releases 1.0 to 1.3
 equal to R33, and signed off both configurations.
+
+R38 and R39 are release 1.5. R38 is the metal-only ECO on the working
+build's release 1.4 database, from the files committed as 7b270c6, with
+the sign-off command's groups but the bench's; its row gives the
+sign-off command's figures at 1 GHz. R39 is ``make signoff`` on a fresh
+clone of 55a1bfd with an empty build folder, 8 threads and
+``--record``. It rebuilt release 1.4, ran the ECO and signed off both
+configurations; its row gives the figures at 1 GHz. A first attempt on
+the same commit, whose machine was replaced before its 850 MHz sign-off
+ended, had rebuilt release 1.4 equal to R37 and release 1.5 equal to
+R38, beside a clone of b8ddeb1 that rebuilt releases 1.0 to 1.4 equal to
+R37 (``make releases``); the run record gives what was compared in each.

@@ -126,6 +126,56 @@ pcc_slice_eco2_850,setup_slack_ns,0.034274
 pcc_slice_eco2_850,synth_cells,59787
 pcc_slice_eco2_850,timed_endpoints,77732
 pcc_slice_eco2_850,wire_length_um,830841
+pcc_slice_eco3,bench_drain_cycles_per_line,4
+pcc_slice_eco3,bench_drain_cycles_per_line_600ns,4.725
+pcc_slice_eco3,bench_epoch_gap_cycles,354
+pcc_slice_eco3,bench_evict_cycles_per_line,10
+pcc_slice_eco3,bench_fence_latency_under_hits_ns,2504
+pcc_slice_eco3,bench_hit_cycles_per_line,2
+pcc_slice_eco3,bench_hit_cycles_per_line_during_drain,2.512
+pcc_slice_eco3,bench_host_hit_cycles_per_line,2
+pcc_slice_eco3,bench_host_to_dram_read_cycles,9.71
+pcc_slice_eco3,bench_host_to_dram_write_cycles,10.71
+pcc_slice_eco3,bench_miss_mix_cycles_per_line,4.008
+pcc_slice_eco3,bench_mixed_cycles_per_line,1.78
+pcc_slice_eco3,cell_area_um2,12058.5
+pcc_slice_eco3,core_area_um2,53497.3
+pcc_slice_eco3,die_area_um2,54515.6
+pcc_slice_eco3,excepted_endpoints,1762
+pcc_slice_eco3,exceptions,26
+pcc_slice_eco3,hold_slack_ns,0.007203
+pcc_slice_eco3,max_delays_ns,5
+pcc_slice_eco3,period_ns,1
+pcc_slice_eco3,power_mw,76.8512
+pcc_slice_eco3,setup_slack_ns,0.087639
+pcc_slice_eco3,synth_cells,55720
+pcc_slice_eco3,timed_endpoints,77732
+pcc_slice_eco3,wire_length_um,827340
+pcc_slice_eco3_850,bench_drain_cycles_per_line,4
+pcc_slice_eco3_850,bench_drain_cycles_per_line_600ns,4.123
+pcc_slice_eco3_850,bench_epoch_gap_cycles,310
+pcc_slice_eco3_850,bench_evict_cycles_per_line,9.228
+pcc_slice_eco3_850,bench_fence_latency_under_hits_ns,2893
+pcc_slice_eco3_850,bench_hit_cycles_per_line,2
+pcc_slice_eco3_850,bench_hit_cycles_per_line_during_drain,2.523
+pcc_slice_eco3_850,bench_host_hit_cycles_per_line,2
+pcc_slice_eco3_850,bench_host_to_dram_read_cycles,8.95
+pcc_slice_eco3_850,bench_host_to_dram_write_cycles,10.22
+pcc_slice_eco3_850,bench_miss_mix_cycles_per_line,3.875
+pcc_slice_eco3_850,bench_mixed_cycles_per_line,1.704
+pcc_slice_eco3_850,cell_area_um2,12058.5
+pcc_slice_eco3_850,core_area_um2,53497.3
+pcc_slice_eco3_850,die_area_um2,54515.6
+pcc_slice_eco3_850,excepted_endpoints,1762
+pcc_slice_eco3_850,exceptions,26
+pcc_slice_eco3_850,hold_slack_ns,0.007203
+pcc_slice_eco3_850,max_delays_ns,6.176
+pcc_slice_eco3_850,period_ns,1.176
+pcc_slice_eco3_850,power_mw,65.8242
+pcc_slice_eco3_850,setup_slack_ns,0.089766
+pcc_slice_eco3_850,synth_cells,55720
+pcc_slice_eco3_850,timed_endpoints,77732
+pcc_slice_eco3_850,wire_length_um,827340
 pcc_slice_spares,bench_drain_cycles_per_line,4
 pcc_slice_spares,bench_drain_cycles_per_line_600ns,4.725
 pcc_slice_spares,bench_epoch_gap_cycles,354
