@@ -286,3 +286,62 @@ DR-31 In a later metal-only change a spare       minor    The hold-buffer and SL
       ``spare_`` name, so a share that leaves             its island's tie cells) and count a      layout at both grades (R36, R37).
       out every spare would miss it.                      used one by its role.
 ===== ========================================== ======== ======================================== ========================================
+
+6. Review of release 1.4's function and of release 1.5
+======================================================
+
+Release 1.4's function was read against the interface and the
+specification in the units that host the counters, the poison log and the
+host framing, and the plan's section on release 1.5 was then checked
+against the spare cells, the ECO stage, the frozen check and the
+testbench at full poison registers, same-cycle POISONn writes, one
+domain's reset and both grades' clock ratios. The findings are listed
+below with the test or run that covers each. The bench cases and checks
+named last passed in run R39, the release run of release 1.5, and the
+runs on release 1.4's RTL and the two known-miss runs failed as listed
+in that run's record.
+
+===== ========================================== ======== ======================================== ========================================
+Id    Failing case                               Sev.     Fix, or reason for none                  Covered by, and last passed
+===== ========================================== ======== ======================================== ========================================
+DR-32 Frames A and B hold uncorrectable entries  minor    ECC_UNCORRECTED counts an event only     test=ecc, lookups A, B, A with free
+      and are looked up A, B, A in consecutive            when no poison register holds its set    poison registers (count 2) and with all
+      slots: the one-deep filter of the tag               and way, by the compare that keeps the   four taken (count 3); it fails on
+      pipeline holds only B, so A is reported             repeat out of POISONn (specification     release 1.4's RTL
+      twice and ECC_UNCORRECTED reads 3.                  4.5). Mapped onto spares in island       (``make eco3-bench-on-1.4``), and the
+                                                          ``apb``.                                 equivalence proof of the routed netlist
+DR-33 At 850 MHz the link drops a transfer       minor    host_req_ready is 0 in the link cycle    test=apb, 1,000 back-to-back drops read
+      every link cycle and the core reports one           after a transfer that causes a framing   exactly at the 850 MHz periods; it
+      a core cycle from a 6-bit Gray count;               drop (interface 2.1). Mapped onto        fails on release 1.4's RTL there
+      after about 400 drops the count is 64               spares in island ``g00_01``.             (``make eco3-bench-on-1.4-850``)
+      ahead and 64 counts are lost.
+DR-34 A corrected single-bit entry is not        minor    None in metal: a second tag write        ``make eco3-r27``, the directed run
+      written back when the same slot writes              register and check encoder exceed the    r27_writeback outside the sign-off,
+      another way of the set, and                         spares; listed for the next base-layer   which fails on release 1.5 as listed
+      ECC_CORRECTED misses it.                            revision (release notes, section 1.4).
+DR-35 The router's incremental mode moves        serious  Every untouched net is held as special   the frozen check's layers M1 to M9 and
+      neighbouring nets and clock trunks, so              wiring in a routing session of its own   V1 to V8 with the 27 touched nets as
+      nothing held the untouched wires and the            from the edited DEF, and the touched     exceptions, and the goal of at most 27
+      rerouted-net goal could not pass.                   nets' wiring is spliced into that DEF.   rerouted nets, at both grades (R38)
+DR-36 The spares, tie cells and tie nets carry   serious  The stage clears dont_touch on the used  the stage's log (10 spares and 4 tie
+      dont_touch, so the stage's first pin move           spares and their islands' tie nets,      nets set again), and the spare check
+      is refused.                                         moves the pins and sets it again; the    with the used spares by name, which
+                                                          final step sets it on every spare gate,  fails on a used spare that is not
+                                                          tie cell and tie net.                    listed (unit case) (R38)
+DR-37 "Ready falls after a dropped transfer"     serious  The rule names the transfer that causes  test=apb: ready at the edge after a
+      needs ready low after a write's beat 0              the drop, a lone beat 1 or a request     lone beat 1, after a request after an
+      that is dropped only when a later request           after an unfinished beat 0, and no test  unfinished beat 0 (a read after six
+      arrives; no test held ready, so a mutant            at either grade misses it.               idle cycles among them) and at the
+      removing the gate survived every 1 GHz                                                       edge after, at both grades; it fails
+      run.                                                                                         on release 1.4's RTL at both
+DR-38 With the four poison registers taken by    minor    The specification and the interface      test=ecc with all four registers taken
+      other frames, A, B, A counts A twice                state the rule as built: each detection  (count 3, registers unchanged)
+      against "logged once".                              whose set and way no register holds is
+                                                          counted.
+DR-39 Software clears the poison register of     minor    None in release 1.5, which was closed    ``make eco3-clear-relog``, the directed
+      a frame whose tag entry is still                    before the case was found: the clearing  run clear_relog outside the sign-off,
+      uncorrectable: the slot that rewrites the           slot's detection should be masked. It    which fails on release 1.5 as listed
+      entry detects it, logs it again into a              is listed in release notes section 1.4.
+      free register and counts it, unless the
+      tag pipeline's filter holds the frame.
+===== ========================================== ======== ======================================== ========================================

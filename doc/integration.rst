@@ -790,3 +790,76 @@ sign-off configuration of such a release keeps ``base_layers`` in its
 frozen table against release 1.4's DEF, and the spare check then counts
 the used spares by the role they take (a used buffer or inverter is a
 hold buffer in the hold-buffer share).
+
+13. Release 1.5
+===============
+
+Release 1.5 replaces release 1.4 for a new integration, at either grade.
+Its cells, their places, the fill and the clock trees are release 1.4's,
+and only metal and vias differ: 27 nets are routed again, and every other
+wire and via of the layers M1 to M9 is release 1.4's, which the sign-off
+command's frozen check confirms against release 1.4's DEF. Ports, pin
+shapes and places, pin order and outline are unchanged. Figures in this
+section come from run R38 unless another run is named.
+
+13.1 What the top level and software see
+----------------------------------------
+
+Three things change at the pins and in the registers.
+
+- host_req_ready is 0 in the link cycle after a transfer that causes a
+  framing drop (interface, section 2.1). A host that frames its writes
+  correctly never sees it. A host model or a top-level assertion that
+  expects ready to stay 1 after a dropped beat must take the new rule.
+  FRAME_ERRORS then counts every drop exactly at both grades.
+- ECC_UNCORRECTED counts a detection only when no poison register holds
+  its set and way (interface, section 5). Software that compared the
+  counter with the number of POISONn entries reads equal values while
+  the registers have room.
+- ID reads 0x5043_0105, so that software can tell the new counting and
+  backpressure from release 1.4's (0x5043_0103).
+
+A corrected single-bit tag entry is still not written back in the cases
+of the specification's section 4.5 note (release notes, section 1.4).
+
+13.2 Views
+----------
+
+One GDS, netlist, SPEF and LEF serve both grades, as in release 1.4, and
+Liberty and SDC are written for each grade. The spare map marks the ten
+used spares in its ``used`` column and gives each spare's dont_touch.
+
+=============== ================================== ========================================
+Grade           Liberty (SS, TT, FF) and SDC       Also there
+=============== ================================== ========================================
+1 GHz           ``build/eco3/views``               GDS, netlist, SPEF, LEF, spare map
+                                                   (``pcc_slice_spares.csv``)
+850 MHz         ``build/eco3/views_850``           the same files, copied
+=============== ================================== ========================================
+
+The differences from release 1.4's views are listed below.
+
+=============== ==========================================================
+View            Difference from release 1.4
+=============== ==========================================================
+LEF             the same lines, with the VDD and VSS pins first, because
+                the final database is read from the spliced DEF
+Liberty         host_req_ready's clock-to-output arc, now through the
+                framing logic: at SS its largest delay (slowest clock
+                slew, 92.16 fF) is 1,016.4 ps, the largest of the host
+                outputs; the worst figures of every other port group
+                and clock pin in ``scripts/lib_ports.py``'s summary are
+                release 1.4's within 0.1 ps
+SDC             identical
+Netlist, SPEF   the 35 pin moves and 10 new nets of the mapping, and the
+                parasitics of the 27 touched nets
+Spare map       ``used`` and ``dont_touch`` columns
+=============== ==========================================================
+
+13.3 Clock trees and scan
+-------------------------
+
+No change touches a clock net, a clock buffer or a scan connection, so
+the insertion delays, skews, the clk_core to clk_media difference and
+the scan chains are release 1.4's (section 12.2), which the own checks
+measured again on the release 1.5 layout.

@@ -6,7 +6,170 @@
 Pumice-PCC slice release notes
 ==============================
 
-1. Release 1.4, spare cells in the base layers
+1. Release 1.5, a metal-only functional ECO
+===========================================
+
+Release 1.5 is release 1.4 changed in metal and vias only. It fixes two
+faults of release 1.4's function that a reading of its RTL found, each
+with a case traced through it (design review, section 6):
+
+- ECC_UNCORRECTED counted one uncorrectable frame twice when two such
+  frames were looked up A, B, A in consecutive slots (DR-32). It now
+  counts a detection only when no poison register holds its set and way
+  (specification, section 4.5; interface, section 5).
+- FRAME_ERRORS lost counts in blocks of 64 at 850 MHz when framing drops
+  came back to back (DR-33). host_req_ready is now 0 in the link cycle
+  after a transfer that causes a framing drop, so drops are at least two
+  link cycles apart and the core counts each of them (interface,
+  section 2.1).
+
+ID reads 0x5043_0105. Every cell, its place, the fill and the clock trees
+are release 1.4's, and the changes use ten of release 1.4's spare cells,
+so release 1.5 replaces release 1.4 for a new integration at either
+grade. Its sources are release 1.3's patched copy with the patches in
+``eco3/`` applied after those of ``eco/``, ``grade/`` and ``eco2/``.
+
+1.1 Contents
+------------
+
+The release consists of the repository at the commit named in the README
+and the views that ``make eco3-views eco3-map`` builds from the ECO
+database.
+
+=============================== ==================================================
+Item                            Where
+=============================== ==================================================
+RTL, testbench and model        ``eco3/*.patch``, applied by ``make eco3-tree`` to
+patches                         ``build/eco3/tree`` (1 GHz) and
+                                ``build/eco3/tree_850`` (850 MHz)
+Mapping onto the spares         ``eco3/mapping.txt``; the specification's
+                                section 6.4.1 gives it as tables
+ECO stage                       ``flow/eco3.mk``, ``flow/metal_eco.tcl``,
+                                ``flow/metal_route.tcl``,
+                                ``flow/splice_nets.py``,
+                                ``flow/metal_final.tcl``, ``make eco3`` into
+                                ``build/eco3/final``
+Sign-off configurations         ``signoff/pcc_slice_eco3.toml`` (1 GHz limits),
+                                ``signoff/pcc_slice_eco3_850.toml`` (850 MHz)
+GDS, routed netlist, SPEF, LEF, ``build/eco3/views``
+spare map
+Liberty and SDC, 1 GHz          ``build/eco3/views``
+Liberty and SDC, 850 MHz        ``build/eco3/views_850``
+Run records                     ``runs/r38_eco3.rst``,
+                                ``runs/r39_release_1_5.rst`` (release run)
+=============================== ==================================================
+
+1.2 What changed
+----------------
+
+- RTL (``eco3/rtl.patch``): in ``apb_regs`` the ECC_UNCORRECTED counter
+  steps only when the detection's set and way are not in POISON0 to
+  POISON3; in ``host_link_if`` host_req_ready is gated by the framing
+  drop of the cycle before; the ID constant changes. 35 register inputs
+  and the output host_req_ready change their function.
+- Layout: the changes are mapped by hand onto release 1.4's routed
+  netlist: ten spares in islands ``apb`` and ``g00_01`` (four NOR2, four
+  INV, an OAI22, an AOI22 and a NAND2, counted by role), 35 pin moves and
+  10 new nets, 27 touched nets with the two islands' tie nets. The ECO
+  stage moves the pins, routes only the touched nets in a routing session
+  in which every other net is held as special wiring, and splices their
+  wiring into the edited DEF. No cell is added, removed, moved or
+  resized, the fill is release 1.4's, and no repair step runs (run R38).
+- Testbench (``eco3/tb.patch``): test=ecc gains the A, B, A case with
+  free and with full poison registers (counts 2 and 3, DR-32 and DR-38),
+  test=apb the ready checks after each kind of drop and 1,000
+  back-to-back drops counted exactly at the 850 MHz periods (DR-33,
+  DR-37). On release 1.4's RTL the new checks fail (``make
+  eco3-bench-on-1.4``, ``-on-1.4-850``). Two directed runs outside the
+  sign-off show the known misses 1 and 2 below (``make eco3-r27``,
+  ``make eco3-clear-relog``).
+- Reference model (``eco3/model.patch``): ID, the spacing of drops and an
+  upper bound on ECC_UNCORRECTED.
+- Checks: the spare check takes the used spares by name, and the spare
+  map and the layout picture mark them. ``make check-touched-paths`` times
+  the touched nets against release 1.4 at both grades.
+- Views: the LEF has release 1.4's lines with the supply pins first, the
+  Liberty models differ in host_req_ready's arc, and the SDC is release
+  1.4's (integration notes, section 13).
+
+1.3 Sign-off
+------------
+
+Release 1.5 is signed off by run R39: ``make signoff`` on a fresh clone
+of commit 55a1bfd, with an empty build folder, rebuilt release 1.4's
+layout from synthesis, ran the ECO on it and ended SIGNOFF PASS for
+``pcc_slice_eco3`` (1 GHz limits) and ``pcc_slice_eco3_850`` (850 MHz
+limits), 29 checks each. Among them are the frozen check against release
+1.4's DEF (24 of 24 items: base layers, clock tree, ports, pins, pin
+order, outline and each of the layers M1 to M9 and V1 to V8, the 27
+touched nets excepted), the goals (no cell added, removed, moved or
+resized, 27 rerouted nets of at most 27), the equivalence of the routed
+netlist to release 1.5's synthesized copy, which proves the hand mapping,
+and to its RTL, and release 1.5's bench. Setup slack is +87.6 ps at SS at
+1 GHz (``dram_rsp_valid`` into the DRAM response register, a path that
+the ECO does not touch) and +89.8 ps at 850 MHz (clk_link's host
+response path), hold +7.2 ps at FF, TT +207.6 / +15.2 ps, the IR drop
+2.09% at 1 GHz and 1.82% at 850 MHz, and mutants 28 of 30 and 18 of 20
+(survivors 13, 14, 101 and 102, none in the changed logic). Every own
+check passes at both grades (insertion 330.5 ps, skew 38.4 ps, core-media
+difference 34.2 / 22.2 ps, hold cells 2.84%, SLVT 4.05%, FIFO to DRAM
+request 5 / 6 cycles, every chain shifts, no control output unknown after
+reset, views within 10 ps of flat timing, the spare check with the ten
+used spares by name and the other 1,088 spares held to release 1.4's DEF,
+and the touched paths). The worst setup slack through the touched nets at
+SS is +98.6 ps at both grades (the ready change, +262.5 ps in release
+1.4), and every touched path's hold grew (runs R38 and R39). The 1 GHz
+figures equal those of a first attempt on the same commit and those that
+run R38 measured.
+
+1.4 Known limitations
+---------------------
+
+The limitations of release 1.4 (section 2.4) hold for release 1.5, apart
+from limitations 2 and 3, which release 1.5 closes: a metal-only change
+has now been made with the spares, and the spare check allows used
+spares by name. The limitations below are new.
+
+1. A corrected single-bit tag entry is not written back when the same
+   slot writes another way of the set with a fill's tag write or a drain
+   clean, and ECC_CORRECTED misses it (DR-34; specification, section
+   4.5). The fix needs a second tag write register, more than the spares
+   hold, and waits for the next base-layer revision. ``make eco3-r27``
+   shows it with a fill's tag write and fails. A write hit that sets a
+   dirty bit, the case first traced, does not show the fault, because the
+   write's second slot looks the set up again and writes the corrected
+   entry back.
+2. Software that clears the POISONn register of a frame whose tag entry
+   is still uncorrectable sees the frame logged again into a free
+   register and counted again, unless the tag pipeline's filter holds the
+   frame (DR-39). The case was found after the mapping was closed. ``make
+   eco3-clear-relog`` shows it and fails. A mask of the clearing slot's
+   detection may fit in a spare gate; it was not tried.
+3. The goals of no added, removed, moved or resized cell and of at most
+   27 rerouted nets were written from the mapping's count after the
+   stage's first run in a scratch folder, and before any sign-off run
+   (run R38), not before the stage first ran.
+4. The hold-buffer and SLVT shares count the four used inverters as hold
+   cells, by the rule that a used buffer or inverter is one, though they
+   serve the logic.
+5. The touched paths' slack against release 1.4 (``make
+   check-touched-paths``) is timed on the flow's extraction of both
+   layouts, not on the sign-off command's.
+6. The mapping's pre-check, the patch script's comparison of release
+   1.4's netlist with the mapping applied against release 1.5's
+   synthesized netlist, was run by hand (run R38) and is not a make
+   target. The sign-off command's equivalence check proves the routed
+   netlist in every release run.
+7. The LEF abstract lists the supply pins first, because the final
+   database is read from the spliced DEF, so it is not release 1.4's
+   byte for byte, though its lines are the same.
+8. On release 1.4's RTL at the 850 MHz periods, test=apb of release
+   1.5's bench also failed on read data and a fence about 36 us into the
+   run, besides its expected failures. The cause was not traced.
+9. The reference model checks ECC_UNCORRECTED against an upper bound
+   only.
+
+2. Release 1.4, spare cells in the base layers
 ==============================================
 
 Release 1.4 is a base-layer revision of release 1.3. Its RTL is release
@@ -17,7 +180,7 @@ one layout is signed off against the 1 GHz and the 850 MHz limits, so
 release 1.4 replaces release 1.3 for a new integration. Function, ports,
 pins, pin order and outline are release 1.3's.
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release consists of the repository at the commit named in the README
@@ -45,7 +208,7 @@ Run records                     ``runs/r35_spares_layout.rst``,
                                 ``runs/r37_release_1_4.rst`` (release run)
 =============================== ==================================================
 
-1.2 What changed
+2.2 What changed
 ----------------
 
 - Layout: built anew from synthesis at 1 GHz with the grade's settings
@@ -69,7 +232,7 @@ Run records                     ``runs/r35_spares_layout.rst``,
   pin loads the top's clock net with 2.46 fF instead of 0.63 fF
   (integration notes, section 12). The spare map is a new view.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 Release 1.4 is signed off by run R37: ``make signoff`` on a fresh clone
@@ -89,10 +252,10 @@ within 10 ps of flat timing, and the spare check with a reach of
 28.35 um). The layout and views equal run R36's, and releases 1.0 to 1.3
 were rebuilt equal to run R33's in a second fresh clone.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
-The limitations of release 1.3 (section 2.4) hold for release 1.4, apart
+The limitations of release 1.3 (section 3.4) hold for release 1.4, apart
 from limitation 4, which concerned the ECO's goals. The limitations below
 are new.
 
@@ -101,11 +264,12 @@ are new.
    the pitch leaves 2 um for the spread of an island's cells within the
    30 um reach and the gap between the tag pairs needs a column of its
    own.
-2. The hand mapping of the two changes of record to spare cells is worked
-   in the specification's table, not tried: no metal-only change has been
-   made on release 1.4.
-3. The spare check requires every spare unused. A later metal-only
-   release needs a check that allows used spares by name.
+2. Closed in release 1.5. The hand mapping of the two changes of record
+   to spare cells was worked in the specification's table, not tried: no
+   metal-only change had been made on release 1.4. Release 1.5 maps two
+   other changes onto ten spares (section 1).
+3. Closed in release 1.5. The spare check required every spare unused;
+   it now takes the used spares by name.
 4. Synthesis of release 1.3's copy gives about 4,000 more cells than that
    of release 1.2's, at nearly the same area, so release 1.4's own figures
    (hold cells, SLVT share, insertion) are not release 1.3's, though each
@@ -114,7 +278,7 @@ are new.
    fail only as a broken chain (a spare flop's SI added to a chain net),
    not by its own message.
 
-2. Release 1.3, a fixed slice number
+3. Release 1.3, a fixed slice number
 ====================================
 
 Release 1.3 closes release 1.1's limitation 4. CONTROL.slice_id is fixed
@@ -129,7 +293,7 @@ the 850 MHz limits, so release 1.3 replaces releases 1.1 and 1.2 for a
 new integration. Its sources are release 1.2's patched copy with the
 patches in ``eco2/`` applied after those of ``eco/`` and ``grade/``.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release consists of the repository at the commit named in the README
@@ -158,7 +322,7 @@ Run records                     ``runs/r27_survivor_proofs.rst``,
                                 in the Pumice-PCC slice model check, section 4
 =============================== ==================================================
 
-2.2 What changed
+3.2 What changed
 ----------------
 
 - RTL: ``req_ingress`` raises ``slice_check_pass`` when it takes a request
@@ -174,7 +338,7 @@ Run records                     ``runs/r27_survivor_proofs.rst``,
   (run R30). Ports, pins, pin order and outline are release 1.1's.
 - Testbench: test=apb is rewritten to the rule, with the cases of
   design review findings DR-26 and DR-28, and STATUS bits 14 and 15 are
-  checked at their sample cycles where a port places them (section 4.3,
+  checked at their sample cycles where a port places them (section 5.3,
   limitation 2). On release 1.2's and 1.1's RTL the new checks fail
   (runs R29 and R34). A monitor bound to the RTL checks both STATUS bits
   in the cycles that the interface gives (``tests/status_cycles``, run
@@ -187,7 +351,7 @@ Run records                     ``runs/r27_survivor_proofs.rst``,
   an open model checker, 14 and 100 keep their reading arguments
   (run R27).
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 Release 1.3 is signed off by run R33: ``make signoff`` on a fresh clone
@@ -210,11 +374,11 @@ were rebuilt equal to run R26's. The first release run (R32, commit
 d3fb079) failed five checks on a missing synthesis netlist, which commit
 4267dfd builds.
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
-Limitations 1 and 3 of release 1.1 (section 4.3), 1 to 3 of release 1.2
-(section 3.4) and 1, 2 and 4 to 7 of release 1.0 (section 5.3) hold for
+Limitations 1 and 3 of release 1.1 (section 5.3), 1 to 3 of release 1.2
+(section 4.4) and 1, 2 and 4 to 7 of release 1.0 (section 6.3) hold for
 release 1.3 too. Release 1.1's limitations 2 and 4 are closed in release
 1.3, and so is release 1.0's limitation 8 (run R28). Release 1.0's
 limitation 7 is closed in part (run R27). The limitations below are new.
@@ -252,7 +416,7 @@ limitation 7 is closed in part (run R27). The limitations below are new.
    sweeps fail on both releases as the rule requires, and the bit 15
    cases pass.
 
-3. Release 1.2, the 1 GHz grade
+4. Release 1.2, the 1 GHz grade
 ===============================
 
 Release 1.2 is a faster speed grade of release 1.1: the same function at
@@ -265,7 +429,7 @@ bench that release 1.1 passed. Its sources are release 1.1's patched copy
 with one RTL patch of its own, and its layout is built anew by release
 1.0's flow stages in release 1.1's frame (``grade/README.rst``).
 
-3.1 Contents
+4.1 Contents
 ------------
 
 =============================== ==================================================
@@ -289,7 +453,7 @@ Run records                     ``runs/r22_grade_baseline.rst`` (baseline),
                                 (release run)
 =============================== ==================================================
 
-3.2 What changed
+4.2 What changed
 ----------------
 
 - Clocks: clk_core 1.000 ns and clk_media 2.000 ns, with 30.0 and 60.0 ps
@@ -307,7 +471,7 @@ Run records                     ``runs/r22_grade_baseline.rst`` (baseline),
 - Views: the ports' Liberty timing changes (integration notes, section
   10), and the clk_core and clk_media pins each drive an input buffer.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 Release 1.2 is signed off by run R26: ``make signoff`` on a fresh clone
@@ -325,11 +489,11 @@ DRAM request 5 / 6 cycles, every chain shifts, no control output unknown
 after reset, and its views load with the model within 10 ps of flat
 timing.
 
-3.4 Known limitations
+4.4 Known limitations
 ---------------------
 
-Limitations 1 to 4 of release 1.1 (section 4.3) and 1, 2 and 4 to 8 of
-release 1.0 (section 5.3) hold for release 1.2 too. The limitations below
+Limitations 1 to 4 of release 1.1 (section 5.3) and 1, 2 and 4 to 8 of
+release 1.0 (section 6.3) hold for release 1.2 too. The limitations below
 are new.
 
 1. Release 1.1's run of the baseline found no failing path at 1 GHz
@@ -339,7 +503,7 @@ are new.
    worst slack of the slice is within the spread of placement (run R23).
 2. The mutants of the sign-off command are drawn from the grade's RTL.
    Survivors 13, 14, 100 and 101 are release 1.1's, none in the grade's
-   changed logic, and their arguments are release 1.0's (section 5.3,
+   changed logic, and their arguments are release 1.0's (section 6.3,
    limitation 7). A survivor in changed logic would wait for a test until
    the bench lock lifts.
 3. The grade's design description keeps release 1.1's flow SDC entry
@@ -347,7 +511,7 @@ are new.
    in clock periods and RTL files; the sign-off command notes this, and
    the configuration's func mode reads ``constraints/func_1ghz.sdc``.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 changes the function of release 1.0 by an ECO on its routed
@@ -358,7 +522,7 @@ when each bit rises and falls and when a read samples it. Release 1.0's
 sources, testbench and layout scripts are unchanged, and the change
 stands as patches in ``eco/`` that make applies to a copy of the tree.
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The release consists of the repository at the commit named in the README
@@ -378,7 +542,7 @@ Run records                     ``runs/r20_release_1_1.rst`` (the ECO),
                                 ``runs/r21_release_1_1_clean.rst`` (sign-off)
 =============================== ==================================================
 
-4.2 The ECO
+5.2 The ECO
 -----------
 
 The patch adds 82 cells and removes 18. No release 1.0 cell moved or
@@ -394,10 +558,10 @@ with 29 checks, release 1.1 with 30, their record checks comparing every
 recorded figure), with every own check passing on both layouts. The
 layouts, views and figures equal those of runs R19 and R20.
 
-4.3 Known limitations
+5.3 Known limitations
 ---------------------
 
-Limitations 1, 2 and 4 to 8 of release 1.0 (section 5.3) hold for release
+Limitations 1, 2 and 4 to 8 of release 1.0 (section 6.3) hold for release
 1.1 too. Limitation 3 is removed: the shift-mode SDC view holds the scan
 flops' SE pins at 1 in place of the scan_en port, so a fresh OpenSTA
 session times the host and media ports in shift mode, and the view check
@@ -418,7 +582,7 @@ fails on any port group with no timed path. The limitations below are new.
 3. Release 1.0's views, when ``make views-1.0`` writes them again from
    the current commits, carry the changed shift-mode SDC view; the views
    handed off with release 1.0 are those of run R19, whose shift view
-   leaves the host and media ports untimed (section 5.3, limitation 3).
+   leaves the host and media ports untimed (section 6.3, limitation 3).
 4. Closed in release 1.3. A tag entry holds no slice bits, so if
    CONTROL.slice_id is changed while pages are cached, a page of the old
    slice hits for the page with the same set and tag in the new one. Its
@@ -434,7 +598,7 @@ fails on any port group with no timed path. The limitations below are new.
    1.3's test=apb reads such an aliased page on release 1.1's and 1.2's
    RTL (run R29).
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 hands ``pcc_slice`` to chip integration. Its database is the
@@ -443,7 +607,7 @@ in run R19, with an empty build folder and 8 threads. The sign-off command
 ended SIGNOFF PASS on it, every own check passed, and the pending list is
 empty.
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The release consists of the repository at that commit and the views that
@@ -465,7 +629,7 @@ Integration notes               ``doc/integration.rst``
 Run records                     ``runs/``, R19 for this release
 =============================== ==================================================
 
-5.2 Main figures
+6.2 Main figures
 ----------------
 
 The main figures of run R19 are listed below. The README gives every
@@ -488,7 +652,7 @@ Static IR drop, worst rail      1.79%
 Power at TT, sustained workload 65.8 mW (estimate)
 =============================== ======================================
 
-5.3 Known limitations
+6.3 Known limitations
 ---------------------
 
 The limitations below are known at this release.

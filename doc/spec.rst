@@ -537,12 +537,14 @@ the write carries the corrected entry. Otherwise the corrected entry is
 written back at once. ECC_CORRECTED counts the entry in either case.
 
 Releases up to 1.5 skip the write-back when the same slot writes another
-way's tag (a write hit that sets a dirty bit, a fill's tag write or a
-drain clean), and for the second way when two ways of the set hold
-single-bit errors. The stored entry then keeps its error, and
-ECC_CORRECTED does not count it. The fix needs a second tag write register (about 35 flops and a check
-encoder), which is more than the spare cells hold, so it waits for the
-next base-layer revision.
+way's tag (a fill's tag write or a drain clean), and for the second way
+when two ways of the set hold single-bit errors. The stored entry then
+keeps its error, and ECC_CORRECTED does not count it. A write hit that
+sets a dirty bit does not show it, because the write's beat 1 slot looks
+the set up again and writes the corrected entry back. The fix needs a
+second tag write register (about 35 flops and a check encoder), which is
+more than the spare cells hold, so it waits for the next base-layer
+revision.
 
 An uncorrectable error makes the way poisoned for that lookup. Unless the
 way was already poisoned in the list that the lookup read in T1, or is
