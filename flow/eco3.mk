@@ -216,3 +216,31 @@ check-touched-paths:
 	  $(foreach corner,SS TT FF,--spef $(corner)=$(ECO3_FINAL)/$(DESIGN_NAME).spef \
 	  --base-spef $(corner)=$(SPARES_FINAL)/$(DESIGN_NAME).spef) \
 	  --base-def $(SPARES_DEF) --nets $(ECO3_TOUCHED)
+
+# ----------------------------------------------------------------------------
+# Mapping check
+# ----------------------------------------------------------------------------
+# The patch script compares a routed netlist with release 1.5's copy
+# synthesized for the proof, on random patterns and then by the solver:
+# no register input and no output may differ. On release 1.5's netlist it
+# passes; on release 1.4's (ECO3_MAPPING_OLD=$(SPARES_FINAL)/$(DESIGN_NAME).v)
+# it finds the register inputs and the output that the RTL changes, and
+# fails. The netlists are not rebuilt here: make eco3 and eco3-synth first.
+# make signoff does not run this target; the sign-off command's equivalence
+# check proves the routed netlist in every release run.
+ECO3_MAPPING_OLD    ?= $(ECO3_FINAL)/$(DESIGN_NAME).v
+ECO3_MAPPING_REPORT := $(ECO3_DIR)/checks/mapping_check.txt
+
+.PHONY: check-eco3-mapping
+
+check-eco3-mapping:
+	@test -f $(ECO3_MAPPING_OLD) || { echo "mapping check: no netlist $(ECO3_MAPPING_OLD)"; exit 1; }
+	@test -f $(ECO3_SYNTH_NETLIST) || { echo "mapping check: no netlist $(ECO3_SYNTH_NETLIST)"; exit 1; }
+	@mkdir -p $(dir $(ECO3_MAPPING_REPORT))
+	@rm -f $(ECO3_MAPPING_REPORT)
+	$(PYTHON) flow/eco_patch.py --old $(ECO3_MAPPING_OLD) --new $(ECO3_SYNTH_NETLIST) \
+	  --top $(DESIGN_NAME) --liberty $(ECO2_LIBERTY) --keep-ports '$(SCAN_OUT_PORT)*' --prefix eco3_ \
+	  --threads $(THREADS) --edits $(ECO3_DIR)/checks/mapping_edits.tcl --report $(ECO3_MAPPING_REPORT)
+	@grep -qx 'changed register inputs: 0' $(ECO3_MAPPING_REPORT) || { echo "mapping check: FAIL, register inputs differ"; exit 1; }
+	@grep -qx 'changed outputs: 0' $(ECO3_MAPPING_REPORT) || { echo "mapping check: FAIL, outputs differ"; exit 1; }
+	@echo "mapping check: PASS, $(ECO3_MAPPING_OLD) has no changed register input or output"
