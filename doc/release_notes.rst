@@ -155,11 +155,12 @@ spares by name. The limitations below are new.
 5. The touched paths' slack against release 1.4 (``make
    check-touched-paths``) is timed on the flow's extraction of both
    layouts, not on the sign-off command's.
-6. The mapping's pre-check, the patch script's comparison of release
-   1.4's netlist with the mapping applied against release 1.5's
-   synthesized netlist, was run by hand (run R38) and is not a make
-   target. The sign-off command's equivalence check proves the routed
-   netlist in every release run.
+6. The mapping check, the patch script's comparison of the routed
+   netlist with release 1.5's synthesized copy (``make
+   check-eco3-mapping``), was run by hand before the layout (run R38) and
+   as a make target beside the release run (run R39), but neither
+   ``make signoff`` nor CI runs it. The sign-off command's equivalence
+   check proves the routed netlist in every release run.
 7. The LEF abstract lists the supply pins first, because the final
    database is read from the spliced DEF, so it is not release 1.4's
    byte for byte, though its lines are the same.

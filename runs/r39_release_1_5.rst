@@ -197,6 +197,18 @@ Target                          Exit     Failing lines (first of each kind)
                                          cleared frame A, expected it free``
 =============================== ======== ==========================================================
 
+The mapping check (``make check-eco3-mapping``, added after this run's
+commit and run from the main clone on this run's build folder at 3
+threads) compared this run's routed netlists with release 1.5's
+synthesized copy. On release 1.5's it passed in 6 minutes (18,518
+register inputs compared, 0 differing in the patterns or by the solver,
+0 changed outputs). Given release 1.4's netlist it failed as it must: 35
+register inputs differ (1 in the patterns, 34 by the solver: the 32
+counter bits, ``read_word[1]``, ``read_word[2]`` and ``req_in_valid``)
+and the script stopped on ``output host_req_ready differs in the random
+patterns`` (exit 2). With the netlist missing it stops at once (``no
+netlist``).
+
 On release 1.4's RTL at the 850 MHz periods test=apb also failed on read
 data of one line from 36.7 us on and on a fence at 38.2 us: the line held
 media's data, not host write #640. The other tests of both runs passed
@@ -210,7 +222,5 @@ likely cause, not a shown one. It does not occur on release 1.5's RTL.
 
 The sign-off of releases 1.0 to 1.4 (``make signoff-releases``) was not
 run again; their layouts were compared with run R37's in the first
-attempt instead, as section 1 says. The mapping's pre-check with the
-patch script (run R38) was not repeated; the equivalence check of both
-configurations proves the routed netlist against release 1.5's
-synthesized copy.
+attempt instead, as section 1 says. Release 1.4's views were not
+built.
