@@ -120,7 +120,8 @@ and the touched paths). The worst setup slack through the touched nets at
 SS is +98.6 ps at both grades (the ready change, +262.5 ps in release
 1.4), and every touched path's hold grew (runs R38 and R39). The 1 GHz
 figures equal those of a first attempt on the same commit and those that
-run R38 measured.
+run R38 measured, and a second fresh clone rebuilt releases 1.0 to 1.4
+with release 1.4 equal to R39's.
 
 1.4 Known limitations
 ---------------------

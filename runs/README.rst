@@ -169,4 +169,6 @@ configurations; its row gives the figures at 1 GHz. A first attempt on
 the same commit, whose machine was replaced before its 850 MHz sign-off
 ended, had rebuilt release 1.4 equal to R37 and release 1.5 equal to
 R38, beside a clone of b8ddeb1 that rebuilt releases 1.0 to 1.4 equal to
-R37 (``make releases``); the run record gives what was compared in each.
+R37 (``make releases``); after R39 a second clone of 55a1bfd rebuilt
+releases 1.0 to 1.4, release 1.4 equal to R39's. The run record gives
+what was compared in each.

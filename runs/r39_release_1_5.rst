@@ -113,13 +113,27 @@ scaled to 600 pixels as the README's, differs from ``doc/layout_1_5.png``
 (run R38) in 0 pixels (ImageMagick ``compare -metric AE``), and release
 1.4's picture drawn from this run's rebuilt database with the same
 script and title differs from ``doc/layout_1_4.png`` (run R36) in 0
-pixels. The files' bytes differ only in their time and date chunks. The SHA-256 sums
-of this run's GDS files are kept here for later runs to compare:
+pixels. The files' bytes differ only in their time and date chunks.
+
+A second fresh clone of the same commit, with its own empty build folder,
+rebuilt the layouts of releases 1.0 to 1.4 (``make -k releases
+THREADS=8``, 01:59 to 02:52 UTC, exit 0, just after this run ended),
+while a CI dry run and the mapping check of section 5 shared the
+machine. Its
+release 1.4 DEF, routed netlist and SPEF equal this run's byte for byte,
+and its GDS is identical under KLayout's LayoutDiff; the GDS files
+differ in their time stamps only. As a control, LayoutDiff finds release
+1.0's GDS different from release 1.1's. The DEF files hold no date, so
+their SHA-256 sums are kept here for later runs to compare:
 
 ::
 
-    01b5f20114bac52e10ad9bfed5f0248deeb0bc48345cd3ce0c1c97ddb56ee23f  build/spares/flow/final/pcc_slice.gds (release 1.4)
-    ffa91d25ae9101f7fb88e9b41397d43766901232f0670650050e26b7f90934c9  build/eco3/final/pcc_slice.gds (release 1.5)
+    69cf7420dca67aa2397b4ea58051f5bdf6889790e714eb50b32d16a3e036bcc3  release 1.0  build/flow/final/pcc_slice.def
+    ae823f8229ea0490f4cbbca7267ec0b847aa6e70cb52368a2414f824db237d01  release 1.1  build/eco1/final/pcc_slice.def
+    e656587b91a62445eef300e551138d2a3ce86a002795cb9299600c7a1c7aa7ad  release 1.2  build/grade/flow/final/pcc_slice.def
+    f18f9713a285b928c393f2aa89f91a7e2d08e9ef810bc201192ca101653ac8c0  release 1.3  build/eco2/final/pcc_slice.def
+    6580dd607f5a155a151f989ec944055a4e36c335ab80431d7ee531b683dffe1d  release 1.4  build/spares/flow/final/pcc_slice.def
+    7bceb05f0ddfb26037446825d7ddd32b9795eecd5f79f3b688d1dfe4f7f17cc4  release 1.5  build/eco3/final/pcc_slice.def
 
 The views at both grades were written and read back by the views check
 (section 4). Their differences from release 1.4's views were measured in
