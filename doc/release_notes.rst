@@ -165,9 +165,18 @@ spares by name. The limitations below are new.
 7. The LEF abstract lists the supply pins first, because the final
    database is read from the spliced DEF, so it is not release 1.4's
    byte for byte, though its lines are the same.
-8. On release 1.4's RTL at the 850 MHz periods, test=apb of release
-   1.5's bench also failed on read data and a fence about 36 us into the
-   run, besides its expected failures. The cause was not traced.
+8. The testbench's scoreboard takes a write acknowledgement that the
+   host port gives in the few link cycles after rst_core_n falls as the
+   acknowledgement of a write that survives the reset, though the write
+   arrived before the reset, which loses its line (interface, section
+   7.6, case X6). Later reads and a fence then expect the lost data. On
+   release 1.4's RTL at the 850 MHz periods, test=apb of release 1.5's
+   bench failed so, besides its expected failures: write #640's
+   acknowledgement came 3 ns after the pin fell (run R39, section 5).
+   The rule fails a correct design in this case and would pass one that
+   kept the line across the reset. The scoreboard of every release's
+   bench has it. It is not changed in release 1.5, whose sign-off ran
+   with it.
 9. The reference model checks ECC_UNCORRECTED against an upper bound
    only.
 

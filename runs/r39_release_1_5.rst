@@ -227,9 +227,22 @@ On release 1.4's RTL at the 850 MHz periods test=apb also failed on read
 data of one line from 36.7 us on and on a fence at 38.2 us: the line held
 media's data, not host write #640. The other tests of both runs passed
 (directed, drain, fence, fill_evict, hazard, random with two seeds,
-workload). That failure was not traced; a write lost to a framing drop
-that release 1.4 makes where release 1.5's bench expects ready low is a
-likely cause, not a shown one. It does not occur on release 1.5's RTL.
+workload). A rerun of test=apb alone on a scratch copy whose transaction
+log was switched on from 29 to 39 us traced it to the testbench: write
+#640 (tag 78dc) arrived at 31.681 us, rst_core_n fell at 33.175 us for
+the core reset under traffic, and the host port gave the write's
+acknowledgement at 33.178 us, within the scoreboard's grace of six link
+cycles after the pin's fall. The scoreboard had dropped its
+acknowledged writes at the pin's fall and then took this acknowledgement
+as a write that survives the reset, so it expected write #640's data
+after the reset, though the core reset loses the line (interface, section
+7.6, case X6) and the RTL returned media's content. The rule fails a
+correct design in this case and would pass one that kept the line across
+the reset; it stands in every release's scoreboard, and it shows here
+because release 1.4's timing of the ready signal after drops moves the
+phase by a few cycles. It is listed in the release notes
+(section 1.4, limitation 8) and not changed, since release 1.5 was signed
+off with this bench. The scratch copy was deleted after the run.
 
 6. Unchecked
 ============
