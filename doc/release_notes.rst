@@ -68,8 +68,8 @@ Run records                     ``runs/r38_eco3.rst``,
   drop of the cycle before; the ID constant changes. 35 register inputs
   and the output host_req_ready change their function.
 - Layout: the changes are mapped by hand onto release 1.4's routed
-  netlist: ten spares in islands ``apb`` and ``g00_01`` (four NOR2, four
-  INV, an OAI22, an AOI22 and a NAND2, counted by role), 35 pin moves and
+  netlist: ten spares in islands ``apb`` and ``g00_01`` (three NOR2, four
+  INV, an OAI22, an AOI22 and a NAND2), 35 pin moves and
   10 new nets, 27 touched nets with the two islands' tie nets. The ECO
   stage moves the pins, routes only the touched nets in a routing session
   in which every other net is held as special wiring, and splices their
