@@ -67,8 +67,15 @@ foreach mode $::env(MODES) {
   # the gates' SE pins free. Every scan mux stays as in the mode, and the
   # only checks added besides the gated registers' own are the gates'
   # enable checks, so the view is no more optimistic than the mode.
+  #
+  # With VIEW_SHIFT_AS_READ set to 1 the shift constraints already leave
+  # the gates free, and the view is the mode as read and signed off. A gate
+  # held at 1 then stops the run, since the wrong shift file was read.
   set loads [scan_enable_loads $mode]
   if {1 in [dict values [dict get $loads gates]]} {
+    if {[info exists ::env(VIEW_SHIFT_AS_READ)] && $::env(VIEW_SHIFT_AS_READ) eq "1"} {
+      error "$path: mode $mode holds a clock gate's SE at 1, so the registers behind it have no clock"
+    }
     set held {}
     dict for {pin value} [dict get $loads others] {
       dict lappend held $value $pin
