@@ -80,6 +80,7 @@ export SCAN_CHAINS        = 8
 export SCAN_FLOP          = SDFHx1_ASAP7_75t_L
 export SCAN_LOCKUP        = DLLx1_ASAP7_75t_L
 export SCAN_ENABLE_PORT   = scan_en
+export SCAN_ENABLE_BUFFER ?=
 export SCAN_IN_PORT       = scan_in
 export SCAN_OUT_PORT      = scan_out
 # Clock domains in chain order. Every chain ends in the last one, clk_core,

@@ -51,6 +51,17 @@ global_placement -timing_driven -skip_initial_place \
 # known cell whatever the logic behind it. Ports under case analysis
 # (scan_en) are left to repair_design.
 buffer_ports
+
+# buffer_ports leaves scan_en out, since func holds it by case analysis.
+# With shift timing the gates' enables, the setup repair would otherwise
+# hang logic on the port net, so the port gets a buffer of its own and its
+# net is kept out of the repairs.
+if {$::env(SCAN_ENABLE_BUFFER) ne ""} {
+  set scan_enable_net [get_nets -of_objects [get_ports $::env(SCAN_ENABLE_PORT)]]
+  insert_buffer -net [get_full_name $scan_enable_net] -buffer_cell $::env(SCAN_ENABLE_BUFFER) \
+    -buffer_name scan_enable_port_buffer -net_name scan_enable_buffered
+  set_dont_touch [get_nets -of_objects [get_ports $::env(SCAN_ENABLE_PORT)]]
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
