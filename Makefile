@@ -10,7 +10,8 @@ CONFIG     := signoff/pcc_slice.toml
 PYTHON     ?= python3
 
 .PHONY: all ci deps bench model model-test flow-ci early floorplan-check signoff signoff-releases signoff-1.0 signoff-1.1 \
-        signoff-1.2 signoff-1.3 signoff-1.3-850 signoff-1.4 signoff-1.4-850 signoff-1.5 signoff-1.5-850 releases views \
+        signoff-1.2 signoff-1.3 signoff-1.3-850 signoff-1.4 signoff-1.4-850 signoff-1.5 signoff-1.5-850 signoff-1.6 \
+        signoff-1.6-850 releases views \
         views-1.0 clean
 
 all: flow-ci
@@ -29,6 +30,8 @@ include flow/eco2.mk
 include flow/spares.mk
 include flow/eco3.mk
 include tests/eco3_bench.mk
+include flow/repair.mk
+include flow/shift_gated.mk
 include tests/status_cycles.mk
 include tests/proofs.mk
 
@@ -54,15 +57,15 @@ model-test:
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
-ci: model-test eco3-model-test checks-test model-faults mutant-kills bench eco3-bench spares-flow-ci spares-equiv spares-early \
-    spares-floorplan-check floorplan-check-case
+ci: model-test repair-model-test checks-test model-faults mutant-kills bench repair-bench repair-flow-ci repair-equiv \
+    repair-early repair-floorplan-check floorplan-check-case
 
-# The sign-off of release 1.4, both modes at every corner: its one layout
+# The sign-off of release 1.6, both modes at every corner: its one layout
 # against the 1 GHz limits and against the 850 MHz limits. make rebuilds
-# what it stands on from the checkout: release 1.3's patched copy, its own
-# layout, and release 1.3's layout (the grade's and the ECO on it), whose
-# DEF the frozen check reads. The earlier releases' sign-off is
-# signoff-releases, and their layouts alone are releases. The project's own checks follow each sign-off, named
+# what it stands on from the checkout: release 1.6's patched copy, its own
+# layout, and release 1.4's layout, whose DEF the frozen check reads. The
+# earlier releases' sign-off is signoff-releases, and their layouts alone
+# are releases. The project's own checks follow each sign-off, named
 # in the *_CHECKS variables, and run even where the command fails. A run
 # needs about 36 GB, so they go one after the other and nothing else runs
 # beside.
@@ -92,14 +95,19 @@ ECO3_SIGNOFF_CHECKS       ?= own-checks-eco3
 ECO3_850_SIGNOFF_CHECKS   ?= own-checks-eco3-850
 ECO3_SIGNOFF_FLAGS        ?= $(SIGNOFF_FLAGS)
 ECO3_850_SIGNOFF_FLAGS    ?= $(ECO3_SIGNOFF_FLAGS)
+REPAIR_SIGNOFF_CHECKS     ?= own-checks-repair
+REPAIR_850_SIGNOFF_CHECKS ?= own-checks-repair-850
+REPAIR_SIGNOFF_FLAGS      ?= $(SIGNOFF_FLAGS)
+REPAIR_850_SIGNOFF_FLAGS  ?= $(REPAIR_SIGNOFF_FLAGS)
 
-signoff: signoff-1.5 signoff-1.5-850
+signoff: signoff-1.6 signoff-1.6-850
 
-signoff-releases: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3-850 signoff-1.4 signoff-1.4-850
+signoff-releases: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3-850 signoff-1.4 signoff-1.4-850 \
+                  signoff-1.5 signoff-1.5-850
 
-# The layouts of releases 1.0 to 1.4 without their sign-off, for the
+# The layouts of releases 1.0 to 1.5 without their sign-off, for the
 # release run's comparison with the last one that signed them off
-releases: $(FINAL_DEF) $(FINAL_GDS) $(ECO1_DEF) $(ECO1_GDS) grade $(ECO2_DEF) $(ECO2_GDS) spares
+releases: $(FINAL_DEF) $(FINAL_GDS) $(ECO1_DEF) $(ECO1_GDS) grade $(ECO2_DEF) $(ECO2_GDS) spares $(ECO3_DEF) $(ECO3_GDS)
 
 signoff-1.0: $(FINAL_GDS) $(FINAL_DEF) $(SIGNOFF_NETLIST) views-1.0 final-picture
 	status=0; \
@@ -160,6 +168,20 @@ signoff-1.5-850: signoff-1.5
 	status=0; \
 	signoff run $(ECO3_850_CONFIG) -j $(SIGNOFF_JOBS) $(ECO3_850_SIGNOFF_FLAGS) --out $(ECO3_850_SIGNOFF_DIR) || status=$$?; \
 	$(if $(strip $(ECO3_850_SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(ECO3_850_SIGNOFF_CHECKS) || status=1;) \
+	exit $$status
+
+# Release 1.6 is laid out anew; its frozen check reads release 1.4's DEF.
+# The 850 MHz sign-off reads the same layout after the 1 GHz one.
+signoff-1.6: repair-tree spares repair repair-views repair-islands-picture
+	status=0; \
+	signoff run $(REPAIR_CONFIG) -j $(SIGNOFF_JOBS) $(REPAIR_SIGNOFF_FLAGS) --out $(REPAIR_SIGNOFF_DIR) || status=$$?; \
+	$(if $(strip $(REPAIR_SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(REPAIR_SIGNOFF_CHECKS) || status=1;) \
+	exit $$status
+
+signoff-1.6-850: signoff-1.6
+	status=0; \
+	signoff run $(REPAIR_850_CONFIG) -j $(SIGNOFF_JOBS) $(REPAIR_850_SIGNOFF_FLAGS) --out $(REPAIR_850_SIGNOFF_DIR) || status=$$?; \
+	$(if $(strip $(REPAIR_850_SIGNOFF_CHECKS)),$(MAKE) --no-print-directory -k $(REPAIR_850_SIGNOFF_CHECKS) || status=1;) \
 	exit $$status
 
 # Hand-off views: release 1.1's from the ECO database, release 1.0's from
