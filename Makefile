@@ -32,6 +32,7 @@ include flow/eco3.mk
 include tests/eco3_bench.mk
 include flow/repair.mk
 include flow/shift_gated.mk
+include tests/evict_table.mk
 include tests/status_cycles.mk
 include tests/proofs.mk
 
