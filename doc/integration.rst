@@ -455,7 +455,9 @@ DRAM cache       Requests are executed in order, so a read after a write to
                  returns in request order. Beat 0 of a read is
                  transferred at most 61 core cycles after its request for
                  full hit rate, and at most 116 for a drain alone, with
-                 beat 1 in the next cycle.
+                 beat 1 in the next cycle. rst_core_n must also reset the
+                 DRAM-cache controller's side of the port, which drops
+                 reads outstanding at the reset without responses.
 Media            A write is stored once its second beat is accepted.
                  Responses to different requests may come in any order,
                  and the slice takes each one when it is presented. While
@@ -819,8 +821,9 @@ Three things change at the pins and in the registers.
 - ID reads 0x5043_0105, so that software can tell the new counting and
   backpressure from release 1.4's (0x5043_0103).
 
-A corrected single-bit tag entry is still not written back in the cases
-of the specification's section 4.5 note (release notes, section 1.4).
+A corrected single-bit tag entry is still not written back when the
+same slot writes another way of the set (release notes, section 2.4,
+limitation 1). Release 1.6 repairs it.
 
 13.2 Views
 ----------

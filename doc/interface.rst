@@ -70,6 +70,17 @@ Releases 1.0 to 1.2 allow slice_id to be changed whenever no request is
 outstanding, which leaves pages of the old slice number cached (release
 notes, limitation 4 of release 1.1).
 
+Without contention (a hit on an idle slice, with dram_req_ready at 1), a
+read's DRAM request is transferred at most one link cycle and nine core
+cycles after the read's transfer at the host port. A write's DRAM beat 0
+is transferred at most one link cycle and ten core cycles after the
+transfer of its host beat 1, and its DRAM beat 1 one core cycle later.
+At the 850 MHz periods these bounds are 11.6, 12.8 and 13.9 ns, and at
+1 GHz 10.0, 11.0 and 12.0 ns. Five of the core cycles, six for a write's
+DRAM beat 1, are the pipeline's from the request FIFO's output
+(Pumice-PCC slice specification, section 4.3), and the rest cross the
+request FIFO.
+
 A beat 1 that does not follow a beat 0 of a write, and a write whose beat 1
 never comes because another request follows beat 0, are dropped without a
 response and counted in FRAME_ERRORS.
@@ -102,7 +113,9 @@ edges to sample the count, the second synchronizer stage, the core's own
 count and the counter register. Drops at the pins are at least 2.0 ns
 apart, so at most four fit in that time at 850 MHz and three at 1 GHz.
 FRAME_ERRORS therefore trails the drops at the pins by at most four
-counts, and equals them once the link has made no drop for 7 ns.
+counts, and equals them once the link has made no drop for 7 ns. A drop
+caused by a transfer in the three link cycles before rst_link_n falls, or
+before the reset reaches the port, may be left out of FRAME_ERRORS.
 
 Releases up to 1.4 keep host_req_ready at 1 after a drop, so the link can
 drop one transfer every 1.0 ns. At the 850 MHz periods the count then
@@ -136,7 +149,9 @@ every later request, so a later read sees it. A fence is acknowledged when
 every write that arrived before it has been written to media and
 acknowledged there. A write that arrives after a fence belongs to a later
 epoch and is never written to media ahead of a write that arrived before
-the fence. Fence acknowledgements return in the order of the fences.
+the fence. Fence acknowledgements return in the order of the fences. A
+fence answered with DECODE_ERR is acknowledged at once and is not ordered
+with other fences.
 
 The statuses mean:
 
@@ -162,6 +177,8 @@ between them. The DRAM cache must execute requests in the order they are
 given, so a read after a write to the same address returns the written data,
 and read data returns in request order. The slice holds dram_rsp_ready at 1
 except while the core domain is in reset or its response path is full.
+rst_core_n must also reset the DRAM-cache controller's side of the port,
+which drops reads outstanding at the reset without responses.
 
 The slice reaches its rates only if the DRAM cache returns read data
 within the latencies below. The read latency is counted from the cycle in
@@ -200,7 +217,7 @@ outstanding requests carry the same tag, so at most 256 are outstanding.
 For a write the media returns one response transfer with media_rsp_ack at 1
 and the request's tag. For a read it returns two transfers with
 media_rsp_ack at 0 and the request's tag, beat 0 then beat 1, with no other
-response between them. Responses to different requests may come in any
+response between them. Idle cycles may fall between the two beats. Responses to different requests may come in any
 order. The slice holds media_rsp_ready at 1 whenever the media domain is out
 of reset, and every response is taken in the cycle that it is presented.
 
@@ -217,6 +234,7 @@ the core domain is in reset. An address outside the table completes with
 apb_pslverr at 1 and read data 0, and so does an address that is not a
 multiple of 4. A write to a read-only register is ignored and completes
 without apb_pslverr. Addresses are byte addresses of 32-bit registers.
+Bits not listed read 0, and writes to them are ignored.
 
 ======= ================ ====== ===================================================
 Offset  Name             Access Fields
@@ -256,8 +274,9 @@ reset values with rst_core_n, and none is changed by rst_apb_n.
 Counter         Counts
 =============== =============================================================
 ECC_CORRECTED   each corrected tag entry written back, by the slot's own
-                write of that way or by the write-back that follows the
-                lookup
+                write of that way, by the write-back that follows the
+                lookup or by a rescan of the set (Pumice-PCC slice
+                specification, section 4.5)
 ECC_UNCORRECTED each detection of an uncorrectable tag entry whose set and
                 way no valid POISON0 to POISON3 holds, by the compare that
                 keeps a repeat out of POISONn
@@ -280,9 +299,9 @@ last uncorrectable entry detected before it was the same frame. Releases
 up to 1.4 count every detection that the tag pipeline reports, and the
 pipeline holds back only a repeat of the last frame that it reported, so
 lookups A, B, A of two uncorrectable frames in consecutive slots count A
-twice. Releases up to 1.5 do not write a corrected entry back in the
-cases given in the Pumice-PCC slice specification, section 4.5, and do
-not count it in ECC_CORRECTED.
+twice. Releases up to 1.5 do not write a corrected entry back when the
+same slot writes another way of the set, or when it is the second of two
+corrected ways, and do not count it in ECC_CORRECTED.
 
 A request that waits and replays is counted by the lookup that completes
 it. A read answered from the writeback buffer for an evicting page, and a
@@ -365,10 +384,17 @@ ECC_INJECT flips bit A (and bit B when double is 1) of
 the 39-bit code word of the next tag entry that a host write or a fill
 writes. Bit numbers 0 to 31 are data bits and 32 to 38 check bits, and
 numbers 39 to 63 flip nothing, so a double injection with one such number
-acts as a single-bit error. Writing POISONn with valid 1 poisons that
-frame exactly as a detected uncorrectable error does. Writing valid 0
-rewrites the frame as invalid if its entry is still uncorrectable, and
-leaves a good entry as it is. Counter events reach the registers one core
+acts as a single-bit error. With A equal to B, one bit is flipped.
+Writing POISONn with valid 1 poisons that frame exactly as a detected
+uncorrectable error does. Writing valid 0 rewrites the frame as invalid
+if its entry is still uncorrectable, without logging or counting it
+again, and leaves a good entry as it is. While a frame with a good entry
+is poisoned, the drain that reaches its dirty page moves the page into
+the current epoch instead of writing it, and only the first of those
+fences completes with MEDIA_ERR, so after the clear the page is written
+to media by the drain of the epoch that then holds it. A page whose drain
+lookup came before the poison is written and cleaned as usual, and its
+fence completes with OK. Counter events reach the registers one core
 cycle after the decision that causes them.
 
 6. Resets
@@ -378,7 +404,9 @@ Each reset pin is asserted low, asynchronously to every clock, and must stay
 low for at least 100 ns. The slice samples each pin in every domain that
 shares a FIFO, a port or a handshake with it, and a reset takes effect in
 each of those domains three of its clock edges after the pin changes. No
-port accepts a transfer while the logic behind it is in reset. A transfer
+port accepts a transfer while the logic behind it is in reset. A port can
+take a transfer up to the fourth edge of its clock after the pin falls. A
+transfer
 accepted in the few cycles between the pin falling and the reset reaching
 that port is treated like any other request in flight at the reset.
 
@@ -425,9 +453,10 @@ rst_link_n  The core sides of both host FIFOs are held in reset. Requests
 rst_core_n  Both sides of both host FIFOs and the core side of the media
             port are held in reset. Host
             framing is kept in the link domain: a write cut by the reset is
-            dropped whole. A read response starts on the host port only
-            once both beats are held in the link domain, so a response
-            whose beat 0 has been sent is completed with its data. Media
+            dropped whole. A response already presented on the host port
+            stays presented until it is taken. A read is presented only
+            once both its beats are held in the link domain, so its beat 1
+            then follows. Responses not yet presented are lost. Media
             line framing is kept in the media domain, so a media write is
             presented whole or not at all, and a media write presented
             before the reset still completes on media. After release, new

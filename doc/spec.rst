@@ -368,7 +368,7 @@ wait queue     ``req_ingress`` 4     new requests that wait (a replay keeps its
 ============== =============== ===== ==============================================
 
 The tag SRAMs have one port, used by one slot per cycle in the order of
-priority below. Slots 4 to 7 belong to the engines and never wait behind
+priority below. Slots 4 to 8 belong to the engines and never wait behind
 a host request.
 
 1. the tag write register (W), written in the cycle after T3 loads it,
@@ -378,7 +378,8 @@ a host request.
 5. the drain's compare-and-write that cleans a page,
 6. the drain's lookup of a log entry,
 7. the rewrite of a poisoned frame that software has cleared,
-8. a replay from the wait queue, else a new request from I1.
+8. the rescan of a set left with a corrected entry (section 4.5),
+9. a replay from the wait queue, else a new request from I1.
 
 A lookup that read its set before a tag write landed sees the write
 through W (the write in progress) or the register of the write just done.
@@ -490,7 +491,7 @@ clean that follows its last media acknowledgement.
     victim choice until software clears it. A miss in that set completes
     with status DATA_ERR, because the poisoned way could hold the page.
     The drain skips the frame, and the fence of its epoch completes with
-    status MEDIA_ERR.
+    status MEDIA_ERR (section 4.9).
 
 Rules 2, 6 and 11 carry the fixes of the Pumice-PCC slice design review,
 findings DR-14 to DR-16, the reset rules of section 2.3 those of DR-17
@@ -533,23 +534,25 @@ reserved op  one write acknowledgement with DECODE_ERR
 ============ ========================================================================
 
 A single-bit error is corrected in T2. If the slot writes that way anyway,
-the write carries the corrected entry. Otherwise the corrected entry is
-written back at once. ECC_CORRECTED counts the entry in either case.
+the write carries the corrected entry. If the slot writes no tag, the
+corrected entry is written back at once. ECC_CORRECTED counts each entry
+when its corrected value is written.
 
-Releases up to 1.5 skip the write-back when the same slot writes another
-way's tag (a fill's tag write or a drain clean), and for the second way
-when two ways of the set hold single-bit errors. The stored entry then
-keeps its error, and ECC_CORRECTED does not count it. A write hit that
-sets a dirty bit does not show it, because the write's beat 1 slot looks
-the set up again and writes the corrected entry back. The fix needs a
-second tag write register (about 35 flops and a check encoder), which is
-more than the spare cells hold, so it waits for the next base-layer
-revision.
+A slot writes one way only. An engine slot that finds a corrected entry,
+and any slot that finds two, therefore leave the set in a rescan
+register. The rescan slot (section 4.3) then looks the set up again and
+writes back one corrected entry, and a set that still holds another is
+left in the register again. A host write hit that writes another way
+needs no rescan, because its beat 1 slot looks the set up again. The
+register holds one set, and a corrected entry of another set found while
+it is held is written back and counted by the next lookup of that set.
 
 An uncorrectable error makes the way poisoned for that lookup. Unless the
 way was already poisoned in the list that the lookup read in T1, or is
-the frame that the pipeline sent last, the tag pipeline sends its set and
-way to the APB registers as an event. The event is logged in the
+the frame that the pipeline sent last, or is a frame that software has
+cleared and whose rewrite as invalid has not yet been made (the clear
+slot's own lookup included), the tag pipeline sends its set and way to
+the APB registers as an event. The event is logged in the
 lowest-numbered free POISONn unless a valid poison register already holds
 the same set and way. ECC_UNCORRECTED uses the same compare and counts
 each event whose set and way are not in POISON0 to POISON3, so a frame is
@@ -676,8 +679,9 @@ and takes the SRAM for that cycle, so the two reads that move a line to
 the out register fall in the cycles between, and a line leaves for DRAM
 every 6 core cycles. The media response channel delivers a line every 4.
 A clean fill with no other DRAM traffic and an idle host response path
-therefore keeps the two bounds below, where t_r is the media read latency
-in core cycles. Both need t_r + 11 <= 192 (read latencies up to 212 ns),
+therefore keeps the two bounds below when the media answers the fill's
+reads in the order sent, where t_r is the media read latency in core
+cycles. Both need t_r + 11 <= 192 (read latencies up to 212 ns),
 so that the 32 slots cover a read's round trip.
 
 1. A line's DRAM beat 0 is transferred at most max(73, 183 - t_r) core
@@ -716,17 +720,32 @@ frame is skipped and marks the epoch's fence MEDIA_ERR. The lookup of a
 frame whose page is being evicted finds no match, so its log entry is
 skipped, and the page's dirty lines go to media as eviction lines of the
 same epoch instead. The page is therefore never written to media by both
-the drain and the eviction. The oldest epoch
-completes when its entries are walked, the table is empty, no eviction
-line is held or left to read, and no eviction started in the cycle
-before. Its fence is then acknowledged, in epoch order.
+the drain and the eviction. The oldest epoch completes when its entries
+are walked, the table is empty, no eviction line is held or left to
+read, and no eviction started in the cycle before. Its fence is then
+acknowledged, in epoch order.
+
+A poisoned frame whose entry is good keeps its dirty page. When the
+lookup finds that page dirty in the drained epoch, it moves the page into
+the current epoch: the entry takes the current epoch, and a log entry is
+written for it in the cycle in which the walked entry is freed, so the
+move needs no room in the log. Each poison register has a moved flag,
+which the first move of its frame sets and any write that changes the
+register clears, and the lookup of a frame whose flag is set does not
+mark the fence. The page is therefore dirty only in the current epoch or
+in a closed epoch whose drain has not yet reached it. Once the frame is
+cleared, the page is drained like any other dirty page, so a write to it
+waits at most for that drain (rule 8). The clean skips only an
+uncorrectable entry, so a page poisoned after its lookup is cleaned once
+its lines are acknowledged, and its fence completes with OK.
 
 4.10 DRAM port
 --------------
 
-Hits go first. Pending drain, eviction and fill traffic gets the request
-register after three hit requests in a row. The two beats of a write are
-never split by another request. DRAM reads are tracked in a FIFO of 32
+Hits go first, but pending drain, eviction and fill traffic gets the
+request register after each hit request, so that traffic and hits take
+turns while both wait. The two beats of a write are never split by
+another request. DRAM reads are tracked in a FIFO of 32
 (DRAM_TRACK), which bounds the DRAM read latency at which full rate holds
 (section 8.4). ``dram_rsp_ready`` comes from a register, and is 1 only if
 the DRAM beat queue of ``rsp_merge`` (4 beats) has room for every beat
@@ -741,8 +760,9 @@ decided earlier stay ahead of it in DRAM.
 The sources are DRAM read data, the response queue, forwarded lines, the
 critical line and fence acknowledgements. DRAM data and the other sources
 alternate at response boundaries, and the two beats of a read are pushed
-with no other response between them. Requests that enter the pipeline are
-counted, and each completed response is subtracted. While the link domain
+with no other response between them. Requests are counted as they leave
+the request FIFO, a write with its beat 1, so a request waiting in I1 is
+counted too. Each completed response is subtracted. While the link domain
 is in reset, and afterwards until the count reaches zero, responses are
 dropped before the FIFO and the core does not accept new requests.
 
@@ -861,11 +881,9 @@ Check bit Data bit mask
 The all-zero word is a code word, and the invalidation walk writes it. A
 syndrome equal to the column of a data bit or of a single check bit is
 corrected, and any other non-zero syndrome is uncorrectable. A corrected
-entry is written back at once by the lookup that found the error
-(section 4.5), and an uncorrectable one poisons its frame (rule 13).
-Releases up to 1.5 do not write a corrected entry back when the same slot
-writes another way of the set, or when it is the second of two corrected
-ways (section 4.5).
+entry is written back by the lookup that found the error or by a rescan
+of its set (section 4.5), and an uncorrectable one poisons its frame
+(rule 13).
 
 The simulation models of the three macros are the project's own,
 because the kit's 64x256 view is an empty stub and its 2048x39 model ORs
@@ -1447,7 +1465,10 @@ at least
    (384 + media read latency / 1.176 ns + 45) / 64
 
 core cycles per evicted line, which is 8.0 at 100 ns, however many
-writeback entries there are.
+writeback entries there are. The bound holds for a long run of misses. A
+span counted from the first to the last eviction write, as in the table
+below, leaves out the reads of the last fill that follow it, so a few
+victims can come out below it.
 
 An eviction line holds its writeback entry from its DRAM read request
 until its acknowledgement reaches the core. When the line does not wait
@@ -1458,27 +1479,46 @@ of 17). The entries therefore keep the port's rate while
    WB_ENTRIES x 6 cycles >= media write latency / 1.176 ns + DRAM read latency + 40 cycles,
 
 which allows media write latencies up to about 160 ns at 32 entries and
-about 385 ns at 64, with a DRAM read latency of 17 cycles. Beyond that the
-entries set the rate, about 9.6 core cycles per line at 296 ns with 32
+about 385 ns at 64 at the 850 MHz periods, with a DRAM read latency of
+17 cycles. Beyond that the
+entries set the rate, about 9.2 core cycles per line at 296 ns with 32
 entries, and the lines of one victim that still wait for their
-acknowledgements also hold back the evictions of the next fill.
+acknowledgements also hold back the evictions of the next fill. Below
+those latencies the fills set the rate, and 64 entries are no faster
+than 32.
 
-The rates measured in run R8 for misses that each evict a fully dirty
-page are given below, counted from the first to the last eviction write.
-Two victims include one boundary between fills, and four include three.
-The figure ``evict_cycles_per_line`` of test=fill_evict is the entry at
-296 ns with 32 entries and two victims.
+The rates below were measured in run R40 (``make evict-table``) with the
+following traffic. Each victim's
+set first holds four pages whose four chunks are all dirty, so the victim
+is a fully dirty page of 64 lines. Read misses to pages of different
+sets, one miss a set, are then issued back to back at the host port, as
+fast as host_req_ready allows. The media answers every read after
+100 ns and in the order sent, and acknowledges every write after the
+latency given, and the DRAM cache transfers beat 0 of a read 17 core
+cycles after its request, with dram_req_ready at 1. The rate is the time
+from the first to the last eviction write transferred at the media port,
+divided by the number of eviction lines less one, in core cycles of the
+grade. Two victims include one boundary between fills, and four include
+three. The figure ``evict_cycles_per_line`` of test=fill_evict is the
+entry at 296 ns with 32 entries and two victims at the grade's periods.
 
-============= ========== ===================== =====================
-Media write   WB_ENTRIES Two victims, cycles   Four victims, cycles
-latency                  per line              per line
-============= ========== ===================== =====================
-100 ns        32         6.535                 7.318
-146 ns        32         6.598                 7.145
-200 ns        32         7.244                 7.545
-296 ns        32         9.228                 9.953
-296 ns        64         6.598                 7.882
-============= ========== ===================== =====================
+============= ========== ============ ============ ============ ============
+Media write   WB_ENTRIES 850 MHz, two 850 MHz,     1 GHz, two   1 GHz, four
+latency                  victims      four victims victims      victims
+============= ========== ============ ============ ============ ============
+100 ns        32         6.535        7.318        6.866        7.702
+146 ns        32         6.598        7.145        6.913        7.443
+200 ns        32         7.244        7.545        7.969        8.337
+296 ns        32         9.228        9.953        10.000       11.020
+385 ns        32         9.874        10.800       11.465       12.784
+450 ns        32         11.417       12.416       12.976       14.580
+100 ns        64         6.677        8.000        6.787        8.165
+146 ns        64         6.630        7.929        6.740        8.094
+200 ns        64         6.614        7.906        6.709        8.047
+296 ns        64         6.598        7.882        6.709        8.047
+385 ns        64         6.598        7.882        6.740        8.094
+450 ns        64         6.646        7.953        6.787        8.165
+============= ========== ============ ============ ============ ============
 
 Rule 10 issues the writes of an epoch only after every write of older
 epochs is acknowledged, so the media port idles at each epoch boundary
@@ -1503,9 +1543,10 @@ to 32, the nearest. The writeback buffer selects entries with an index
 of log2(WB_ENTRIES) bits, so the value must be a power of two (32 or 64).
 The drain rate depends on it only through the DRAM read latency that the
 drain tolerates, 116 core cycles at 32 entries (section 8.5). Evictions
-that follow misses keep the media port's rate of one line every 6 core
-cycles for media write latencies up to about 160 ns at 32 entries,
-against about 385 ns at 64 (run R8).
+that follow misses run at the rate that the fills allow for media write
+latencies up to about 146 ns at 32 entries and beyond 385 ns at 64, at
+the 850 MHz periods. At shorter latencies 64 entries give no higher rate
+than 32, and at 100 ns a lower one (section 8.5).
 
 8.7 RTL freeze
 --------------
