@@ -103,12 +103,13 @@ REPAIR_850_SIGNOFF_FLAGS  ?= $(REPAIR_SIGNOFF_FLAGS)
 
 signoff: signoff-1.6 signoff-1.6-850
 
-signoff-releases: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3-850 signoff-1.4 signoff-1.4-850 \
-                  signoff-1.5 signoff-1.5-850
+signoff-releases: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3-850 signoff-1.4 signoff-1.4-850
 
-# The layouts of releases 1.0 to 1.5 without their sign-off, for the
-# release run's comparison with the last one that signed them off
-releases: $(FINAL_DEF) $(FINAL_GDS) $(ECO1_DEF) $(ECO1_GDS) grade $(ECO2_DEF) $(ECO2_GDS) spares $(ECO3_DEF) $(ECO3_GDS)
+# The layouts of releases 1.0 to 1.4 without their sign-off, for the
+# release run's comparison with the last one that signed them off.
+# Release 1.5's metal-only ECO, which release 1.6 does not build on, runs
+# at its release commit (README, section 3).
+releases: $(FINAL_DEF) $(FINAL_GDS) $(ECO1_DEF) $(ECO1_GDS) grade $(ECO2_DEF) $(ECO2_GDS) spares
 
 signoff-1.0: $(FINAL_GDS) $(FINAL_DEF) $(SIGNOFF_NETLIST) views-1.0 final-picture
 	status=0; \
