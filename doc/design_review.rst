@@ -315,10 +315,10 @@ DR-33 At 850 MHz the link drops a transfer       minor    host_req_ready is 0 in
       a core cycle from a 6-bit Gray count;               drop (interface 2.1). Mapped onto        fails on release 1.4's RTL there
       after about 400 drops the count is 64               spares in island ``g00_01``.             (``make eco3-bench-on-1.4-850``)
       ahead and 64 counts are lost.
-DR-34 A corrected single-bit entry is not        minor    None in metal: a second tag write        ``make eco3-r27``, the directed run
-      written back when the same slot writes              register and check encoder exceed the    r27_writeback outside the sign-off,
-      another way of the set, and                         spares; listed for the next base-layer   which fails on release 1.5 as listed
-      ECC_CORRECTED misses it.                            revision (release notes, section 1.4).
+DR-34 A corrected single-bit entry is not        minor    None in metal: a second tag write        test=r27_writeback, in the repair_tag
+      written back when the same slot writes              register and check encoder exceed the    group of test=directed since release
+      another way of the set, and                         spares. Release 1.6 adds a rescan slot   1.6; it fails on release 1.5
+      ECC_CORRECTED misses it.                            (specification 4.5).                     (``make repair-cases-on-1.5``, R40)
 DR-35 The router's incremental mode moves        serious  Every untouched net is held as special   the frozen check's layers M1 to M9 and
       neighbouring nets and clock trunks, so              wiring in a routing session of its own   V1 to V8 with the 27 touched nets as
       nothing held the untouched wires and the            from the edited DEF, and the touched     exceptions, and the goal of at most 27
@@ -338,10 +338,69 @@ DR-38 With the four poison registers taken by    minor    The specification and 
       other frames, A, B, A counts A twice                state the rule as built: each detection  (count 3, registers unchanged)
       against "logged once".                              whose set and way no register holds is
                                                           counted.
-DR-39 Software clears the poison register of     minor    None in release 1.5, which was closed    ``make eco3-clear-relog``, the directed
-      a frame whose tag entry is still                    before the case was found: the clearing  run clear_relog outside the sign-off,
-      uncorrectable: the slot that rewrites the           slot's detection should be masked. It    which fails on release 1.5 as listed
-      entry detects it, logs it again into a              is listed in release notes section 1.4.
+DR-39 Software clears the poison register of     minor    None in release 1.5, which was closed    test=clear_relog, in the repair_tag
+      a frame whose tag entry is still                    before the case was found. Release 1.6   group of test=directed since release
+      uncorrectable: the slot that rewrites the           masks the detection of a cleared frame   1.6; it fails on release 1.5
+      entry detects it, logs it again into a              until its rewrite (specification 4.5).   (``make repair-cases-on-1.5``, R40)
       free register and counts it, unless the
       tag pipeline's filter holds the frame.
+===== ========================================== ======== ======================================== ========================================
+
+7. Review of release 1.5's function and of release 1.6
+======================================================
+
+Release 1.5's RTL was run at the slice's ports against the interface's
+reset, valid/ready and poison rules and the specification's rates, at
+WB_ENTRIES 32 and 64 and at both grades, and its shift-mode constraints
+were read against the requirement of setup and hold in both modes. The
+findings are listed below with the test or run that covers each. The
+cases of DR-40 to DR-45 passed in run R40 and fail on release 1.5's RTL
+(``make repair-cases-on-1.5``), and the checks of DR-46 and DR-47 passed
+in R40.
+
+===== ========================================== ======== ======================================== ========================================
+Id    Failing case                               Sev.     Fix                                      Covered by, and last passed
+===== ========================================== ======== ======================================== ========================================
+DR-40 A fill is cut by rst_media_n while DRAM    serious  The read position takes the registered   test=directed, repair_media group: a
+      takes its lines one cycle in five; a take           step of a take in the last down cycle    DRAM take placed at each of ten core
+      in the last core cycle before the media             (``fill_engine``).                       cycles after the release; the read
+      comes up leaves the read position one                                                        answered, the fill and the fence done
+      below the write position, and the fill
+      hangs with every later miss behind it.
+DR-41 A read of an eviction line held during     serious  A forward launched while the media is    repair_media group: the read 300 ns
+      rst_media_n launches a forward in the               down keeps its reads (``wb_buffer``).    into a 1 us reset and 2 and 6 ns before
+      cycle in which the down branch clears                                                        it; answered from the buffer, the 16
+      the SRAM reads; the read is never                                                            lines sent again, the epoch complete
+      answered and no held line is sent again.
+DR-42 A read held in I1 behind a full wait or    serious  Requests are counted as they leave the   repair_host group: a read in I1 behind a
+      hit queue across rst_link_n is counted              request FIFO (``req_ingress``,           full wait queue and behind a full hit
+      only when granted, so the drop ends early           ``rsp_merge``).                          queue; ready held and no stale tag
+      and its response reaches the host with
+      its old tag.
+DR-43 A response presented while host_rsp_ready  serious  Both beats of a read are held in the      repair_host group: a write
+      is 0 is withdrawn three link cycles after           link domain before beat 0 is presented,  acknowledgement, a fence
+      rst_core_n falls.                                   and nothing presented is withdrawn       acknowledgement and a read held across
+                                                          (``host_link_if``).                      a core reset; the scoreboard's rule in
+                                                                                                   every run
+DR-44 A good dirty page poisoned by software is  serious  The drain moves such a page into the     repair_tag group: poison, two fences
+      skipped by the drain and left dirty in a            current epoch, and the clean skips only  (MEDIA_ERR, OK), clear, write, fence;
+      completed epoch; a later write to it                an uncorrectable entry (``tag_pipe``;    and poison during the drain, clear,
+      waits for a drain that never comes.                 interface 5.2).                          write, fence; media holds the data
+DR-45 Under read hits the drain gets one DRAM    serious  The waiting traffic takes the request    repair_media group: figures
+      request in eight cycles, against the                after each hit (``dram_port``).          drain_cycles_per_line_under_hits and
+      specification's four.                                                                        hit_cycles_per_line_under_drain, 4.000
+                                                                                                   and 4.000 at both grades
+DR-46 With scan_en held at its port in shift,    serious  The shift mode holds scan_en at the      the sign-off's shift scenes with
+      the clock gates pass no rising edge in the          scan flops and leaves the gates free     ``constraints/shift_gated.sdc``, and
+      timer, and links into and out of the                (``constraints/shift_gated.sdc``); the   ``make check-shift-gated``, which fails
+      registers behind them have no hold check            views are written from it.               a link without a hold check (its unit
+      in an open timer.                                                                            case on the old shift file)
+DR-47 With the gates free in shift, the setup    minor    The placement puts a buffer of its own   the sign-off's port_buffers item (R40)
+      repair rebuffers the scan_en port net and           at the port and keeps the port net out
+      leaves a flop on it, which the port                 of the repairs (``flow/place.tcl``).
+      buffer rule fails.
+DR-48 The scoreboard took a write acknowledged   minor    A request lost at a core reset keeps no  test=apb on release 1.6, which failed
+      in the link cycles after rst_core_n fell            claim on media or later fences, and a    with the old rule once responses were
+      as surviving the reset, which loses it.             presented response may be taken during   held
+                                                          the reset.
 ===== ========================================== ======== ======================================== ========================================

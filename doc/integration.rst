@@ -866,3 +866,101 @@ No change touches a clock net, a clock buffer or a scan connection, so
 the insertion delays, skews, the clk_core to clk_media difference and
 the scan chains are release 1.4's (section 12.2), which the own checks
 measured again on the release 1.5 layout.
+
+14. Release 1.6
+===============
+
+Release 1.6 replaces release 1.5 for a new integration, at either grade.
+Its layout is new, built from synthesis with release 1.4's flow, settings
+and spare islands in release 1.1's frame, and its ports, pin shapes and
+places, pin order and outline are release 1.4's, which the sign-off
+command's frozen check confirms against release 1.4's DEF. Figures in
+this section come from run R40.
+
+14.1 What the top level and software see
+----------------------------------------
+
+The changes at the pins and in the registers are listed below.
+
+- A response presented on the host port stays presented through
+  rst_core_n until the link layer takes it, and a read's beat 1 follows
+  its beat 0 (interface, section 6). Responses not yet presented are
+  lost. A read that follows an acknowledgement, or arrives with the
+  response port idle, reaches the pins one link cycle later than in
+  release 1.5.
+- After rst_link_n, host_req_ready stays 0 until every request that had
+  left the request FIFO has finished, including one held at the ingress,
+  and no response with a tag sent before the reset reaches the host.
+- Under read hits the drain, eviction and fill traffic take the DRAM
+  request after each hit, so hits during a drain run at one line every 4
+  core cycles (specification, section 8.4).
+- While software holds a good frame in POISONn, the drain moves its
+  dirty page into the current epoch, only the first fence that meets it
+  completes with MEDIA_ERR, and the page is written to media by a later
+  fence after the clear (interface, section 5.2).
+- ECC_CORRECTED also counts the write-back of a rescan, and clearing
+  POISONn of an uncorrectable frame no longer logs or counts it again.
+- ID reads 0x5043_0106.
+
+The DRAM-cache controller's side of the port must be reset with
+rst_core_n, as section 9 states.
+
+14.2 Views
+----------
+
+One GDS, netlist, SPEF and LEF serve both grades, and Liberty and SDC are
+written for each grade from its own constraints, in one session a
+corner.
+
+=============== ================================== ========================================
+Grade           Liberty (SS, TT, FF) and SDC       Also there
+=============== ================================== ========================================
+1 GHz           ``build/repair/flow/views``        GDS, netlist, SPEF, LEF, spare map
+                                                   (``pcc_slice_spares.csv``)
+850 MHz         ``build/repair/flow/views_850``    the same files, copied
+=============== ================================== ========================================
+
+The shift SDC is the mode as signed off: scan_en is held at 1 on the scan
+flops' and other loads' pins of its tree, and the 19 clock gates' SE pins
+are left free, so that the registers behind them are clocked in shift. A
+top level that reads it times those registers' chain links and the gates'
+enable checks against the scan_en budget. The LEF abstract is byte for
+byte release 1.4's (release 1.5's has the same lines with the supply pins
+first), so the top level's floorplan and routing take release 1.6
+unchanged. The Liberty models have the same pins and timing arcs as
+release 1.4's and 1.5's, with the new layout's figures. The clock pins are listed below at
+SS with the 1 GHz constraints (``scripts/lib_ports.py``).
+
+========= ============== ============== ==================== ====================
+Clock pin Capacitance fF Capacitance fF Clock tree path ps   Clock tree path ps
+          1.5            1.6            1.5                  1.6
+========= ============== ============== ==================== ====================
+clk_core  2.4625         0.6610         238.2 to 355.6       255.1 to 388.1
+clk_link  0.7326         0.7184         263.0 to 382.7       254.2 to 367.2
+clk_media 0.6815         0.6815         268.1 to 380.4       244.8 to 367.8
+pclk      0.8207         0.7740         274.6 to 388.3       279.3 to 394.1
+========= ============== ============== ==================== ====================
+
+The port groups' setup, hold and output delays keep to the port budgets
+of section 10.2, which the sign-off command checks.
+
+14.3 Clock trees and scan
+-------------------------
+
+The own clock-tree check gives, at SS with the 1 GHz constraints (in
+ps):
+
+========== ======= ========== ========= ======
+Clock      Sinks   Insertion  Skew      Min
+========== ======= ========== ========= ======
+clk_core   13,696  329.1      42.4      286.7
+clk_link   3,516   310.5      19.5      291.0
+clk_media  1,528   309.8      32.2      277.7
+pclk       75      306.4      1.5       304.8
+========== ======= ========== ========= ======
+
+The clk_core to clk_media arrival difference at crossing flops is
+30.4 ps at SS and 25.2 ps at FF. The scan chains hold the design's
+18,797 flops in 8 chains of 2,350 and 2,349, restitched by location for
+the new placement. No spare flop is in a chain. The scan_en port drives
+one buffer, which drives the enable's tree.
