@@ -6,7 +6,165 @@
 Pumice-PCC slice release notes
 ==============================
 
-1. Release 1.5, a metal-only functional ECO
+1. Release 1.6, function repairs laid out anew
+==============================================
+
+Release 1.6 repairs seven faults of release 1.5's function that runs at
+the slice's ports found (design review, section 7), and signs off the
+shift mode with the clock gates passing the clock:
+
+- A fill that rst_media_n cut while DRAM took its lines slowly could hang
+  with every later miss behind it (DR-40). The fill's read position now
+  takes the step of a DRAM take in the last core cycle before the media
+  comes up.
+- A read of an eviction line held during rst_media_n was never answered,
+  and the held lines were never sent again (DR-41). A forward launched
+  while the media is down now keeps its SRAM reads.
+- A request held at the ingress across rst_link_n was answered to the
+  host with its old tag (DR-42). Requests are now counted for the link
+  reset as they leave the request FIFO (specification, section 4.11).
+- host_rsp_valid fell without a transfer three link cycles after
+  rst_core_n fell (DR-43). Both beats of a read are now held in the link
+  domain before beat 0 is presented, and a presented response stays until
+  it is taken (interface, section 6).
+- A write to a good dirty page poisoned by software, after the fence of
+  its epoch, was never answered (DR-44). The drain now moves such a page
+  into the current epoch (interface, section 5.2; specification, section
+  4.9).
+- Under read hits the drain got one DRAM request in eight cycles (DR-45).
+  Waiting drain, eviction and fill traffic now takes the request after
+  each hit (specification, section 4.10), and the drain and the hits each
+  run at 4 core cycles per line.
+- DR-34 and DR-39, limitations 1 and 2 of release 1.5: a rescan slot now
+  writes back a corrected entry that a slot left in another way, and a
+  cleared frame is not logged or counted again (specification, section
+  4.5).
+
+The shift mode's constraints now hold scan_en at the scan flops and leave
+the 19 clock gates' enables free, so the registers behind the gates are
+clocked in shift for every timer (DR-46), and the hand-off shift SDC is
+the one signed off. ID reads 0x5043_0106. The layout is new, built from
+synthesis with release 1.4's flow, settings and spare islands in release
+1.1's frame, and one layout is signed off at both grades, so release 1.6
+replaces release 1.5 for a new integration. Its sources are release
+1.5's patched copy with the patches in ``repair/`` applied after those of
+``eco/``, ``grade/``, ``eco2/`` and ``eco3/``.
+
+1.1 Contents
+------------
+
+The release consists of the repository at the commit named in the README
+and the views that ``make repair-views repair-map`` builds.
+
+=============================== ==================================================
+Item                            Where
+=============================== ==================================================
+RTL, testbench and model        ``repair/*.patch``, applied by ``make repair-tree``
+patches                         to ``build/repair/tree`` (1 GHz) and
+                                ``build/repair/tree_850`` (850 MHz)
+Shift-mode constraints          ``constraints/shift_gated.sdc``
+Layout                          ``flow/repair.mk``, ``make repair`` into
+                                ``build/repair/flow``
+Sign-off configurations         ``signoff/pcc_slice_repair.toml`` (1 GHz limits),
+                                ``signoff/pcc_slice_repair_850.toml`` (850 MHz)
+GDS, routed netlist, SPEF, LEF, ``build/repair/flow/views``
+spare map
+Liberty and SDC, 1 GHz          ``build/repair/flow/views``
+Liberty and SDC, 850 MHz        ``build/repair/flow/views_850``
+Shift link check                ``scripts/shift_gated.py``
+                                (``make check-shift-gated``)
+Run record                      ``runs/r40_release_1_6.rst``
+=============================== ==================================================
+
+1.2 What changed
+----------------
+
+- RTL (``repair/rtl.patch``): ``fill_engine``, ``wb_buffer``,
+  ``req_ingress``, ``rsp_merge``, ``host_link_if``, ``dram_port`` and
+  ``tag_pipe`` as listed above, and the ID in ``apb_regs``. The host
+  response path gains a second link-domain register of 288 flops, and a
+  read that follows an acknowledgement, or arrives with the port idle,
+  reaches the pins one link cycle later; back-to-back reads still leave
+  one beat a link cycle.
+- Layout: from synthesis, with release 1.4's settings and islands, the
+  shift mode of ``constraints/shift_gated.sdc``, and a buffer of its own
+  at the scan_en port, which keeps the setup repair off the port net now
+  that the gates' enables are timed in shift (DR-47). 73,966 cells are
+  placed, 1,098 of them spare and tie cells, none used.
+- Testbench (``repair/tb.patch``): three groups of cases join
+  test=directed (testbench README, section 4.3), each of which fails on
+  release 1.5's RTL (``make repair-cases-on-1.5``), and test=r27_writeback
+  and test=clear_relog move into the third. The scoreboard keeps the
+  valid/ready rule through rst_core_n, accepts a response presented
+  before a core reset, and no longer takes a write acknowledged after
+  rst_core_n fell as surviving the reset (DR-48, release 1.5's
+  limitation 8). test=evict_rate measures the eviction table of the
+  specification's section 8.5 (``make evict-table``).
+- Reference model (``repair/model.patch``): responses across core and
+  link resets, the poisoned good page, and the ID.
+- Views: the shift SDC is the mode as signed off, with scan_en held at
+  the scan flops' and lockup paths' pins, and the Liberty models carry
+  the new layout's figures (integration notes, section 14).
+- Release 1.5's metal-only ECO stage is no longer built by ``make
+  signoff``, ``make releases`` or CI (README, section 3).
+
+1.3 Sign-off
+------------
+
+Release 1.6 is signed off by run R40: ``make signoff`` in the working
+build on the files of commit ea365a3 (the reference model's patch
+followed as 02980a3) ended SIGNOFF PASS for ``pcc_slice_repair``
+(1 GHz limits) and ``pcc_slice_repair_850`` (850 MHz limits), 29 checks
+each. Among them are the frozen check against release 1.4's DEF (ports,
+pins, pin order and outline), the equivalence of the routed netlist to
+release 1.6's RTL and release 1.6's bench, 18 of 18 at each grade.
+Setup slack at SS is +100.5 ps at 1 GHz (``dram_rsp_valid`` into the
+DRAM response register) and +108.0 ps at 850 MHz (``host_rsp_ready``
+into the host response's second register), hold +6.8 ps at FF in both
+modes, TT +223.5 / +16.3 ps, the IR drop 2.08% at 1 GHz and 1.97% at
+850 MHz, and mutants 28 of 30 and 18 of 20 (survivors 13, 14, 102 and
+103, in ``tag_sram``, ``log_sram``, ``media_port`` and ``wb_buffer``, the
+four changes of run R27's survivors). Every own check passes at both grades
+(insertion 329.1 ps, skew 42.4 ps, core-media difference 30.4 / 25.2 ps,
+hold cells 2.77%, SLVT 2.60%, FIFO to DRAM request 5 / 6 cycles, every
+chain shifts, no control output unknown after reset, views within 10 ps
+of flat timing, the spare check with a reach of 28.30 um, and the shift
+link check: 5,934 links into or out of the 5,777 registers behind the
+gates, every one timed, worst hold +8.4 ps at FF).
+
+1.4 Known limitations
+---------------------
+
+The limitations of release 1.5 (section 2.4) hold for release 1.6, apart
+from limitations 1, 2 and 8, which release 1.6 closes, and limitations 3
+to 7, which concerned the metal-only ECO. The limitations below are new.
+
+1. Run R40 is ``make signoff`` in the working build, not on a fresh
+   clone with an empty build folder. Its layout stages were built from
+   the committed flow in that build, and synthesis ran again in R40 with
+   an unchanged netlist. A CI dry run on a fresh clone passed.
+2. The item of the link-reset fault in which a full response queue holds
+   the request in I1 has no case, since the ports give no reliable way
+   to leave a read there behind a full response queue. The wait-queue and
+   hit-queue forms have cases.
+3. The case of the fill cut by rst_media_n hits its one-cycle window by
+   opening the DRAM port for one core cycle at ten offsets after the
+   release. A change of the media reset synchronizers by more than about
+   two core cycles would move the window out of the sweep, and the case
+   would then pass without reaching it.
+4. The reference model's log check is run on the bench's transaction
+   logs by hand only. On the logs of test=reset_alone and test=reset_min
+   it reports errors (an epoch-order error on media writes, and HITS and
+   ECC_INJECT values) that the model of release 1.5 reports alike; their
+   cause, in the model or the RTL, is not known. The poison checks of the
+   model switch off after a double-bit injection.
+5. While a good frame is poisoned, its dirty page takes one log entry in
+   every epoch, and rewriting the poison register to another frame and
+   back makes the next drain of the page fail its fence again.
+6. A corrected entry of a second set found while the rescan register
+   holds one set is written back only at that set's next lookup.
+
+2. Release 1.5, a metal-only functional ECO
 ===========================================
 
 Release 1.5 is release 1.4 changed in metal and vias only. It fixes two
@@ -29,7 +187,7 @@ so release 1.5 replaces release 1.4 for a new integration at either
 grade. Its sources are release 1.3's patched copy with the patches in
 ``eco3/`` applied after those of ``eco/``, ``grade/`` and ``eco2/``.
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release consists of the repository at the commit named in the README
@@ -59,7 +217,7 @@ Run records                     ``runs/r38_eco3.rst``,
                                 ``runs/r39_release_1_5.rst`` (release run)
 =============================== ==================================================
 
-1.2 What changed
+2.2 What changed
 ----------------
 
 - RTL (``eco3/rtl.patch``): in ``apb_regs`` the ECC_UNCORRECTED counter
@@ -92,7 +250,7 @@ Run records                     ``runs/r38_eco3.rst``,
   Liberty models differ in host_req_ready's arc, and the SDC is release
   1.4's (integration notes, section 13).
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 Release 1.5 is signed off by run R39: ``make signoff`` on a fresh clone
@@ -123,29 +281,29 @@ figures equal those of a first attempt on the same commit and those that
 run R38 measured, and a second fresh clone rebuilt releases 1.0 to 1.4
 with release 1.4 equal to R39's.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
-The limitations of release 1.4 (section 2.4) hold for release 1.5, apart
+The limitations of release 1.4 (section 3.4) hold for release 1.5, apart
 from limitations 2 and 3, which release 1.5 closes: a metal-only change
 has now been made with the spares, and the spare check allows used
 spares by name. The limitations below are new.
 
-1. A corrected single-bit tag entry is not written back when the same
-   slot writes another way of the set with a fill's tag write or a drain
-   clean, and ECC_CORRECTED misses it (DR-34; specification, section
-   4.5). The fix needs a second tag write register, more than the spares
-   hold, and waits for the next base-layer revision. ``make eco3-r27``
-   shows it with a fill's tag write and fails. A write hit that sets a
-   dirty bit, the case first traced, does not show the fault, because the
-   write's second slot looks the set up again and writes the corrected
-   entry back.
-2. Software that clears the POISONn register of a frame whose tag entry
-   is still uncorrectable sees the frame logged again into a free
-   register and counted again, unless the tag pipeline's filter holds the
-   frame (DR-39). The case was found after the mapping was closed. ``make
-   eco3-clear-relog`` shows it and fails. A mask of the clearing slot's
-   detection may fit in a spare gate; it was not tried.
+1. Closed in release 1.6. A corrected single-bit tag entry is not written
+   back when the same slot writes another way of the set with a fill's tag
+   write or a drain clean, and ECC_CORRECTED misses it (DR-34;
+   specification, section 4.5). The fix needs a second tag write register,
+   more than the spares hold, and waits for the next base-layer revision.
+   ``make eco3-r27`` shows it with a fill's tag write and fails. A write
+   hit that sets a dirty bit, the case first traced, does not show the
+   fault, because the write's second slot looks the set up again and
+   writes the corrected entry back.
+2. Closed in release 1.6. Software that clears the POISONn register of a
+   frame whose tag entry is still uncorrectable sees the frame logged
+   again into a free register and counted again, unless the tag pipeline's
+   filter holds the frame (DR-39). The case was found after the mapping
+   was closed. ``make eco3-clear-relog`` shows it and fails. A mask of the
+   clearing slot's detection may fit in a spare gate; it was not tried.
 3. The goals of no added, removed, moved or resized cell and of at most
    27 rerouted nets were written from the mapping's count after the
    stage's first run in a scratch folder, and before any sign-off run
@@ -165,22 +323,22 @@ spares by name. The limitations below are new.
 7. The LEF abstract lists the supply pins first, because the final
    database is read from the spliced DEF, so it is not release 1.4's
    byte for byte, though its lines are the same.
-8. The testbench's scoreboard takes a write acknowledgement that the
-   host port gives in the few link cycles after rst_core_n falls as the
-   acknowledgement of a write that survives the reset, though the write
-   arrived before the reset, which loses its line (interface, section
-   7.6, case X6). Later reads and a fence then expect the lost data. On
-   release 1.4's RTL at the 850 MHz periods, test=apb of release 1.5's
-   bench failed so, besides its expected failures: write #640's
-   acknowledgement came 3 ns after the pin fell (run R39, section 5).
-   The rule fails a correct design in this case and would pass one that
-   kept the line across the reset. The scoreboard of every release's
-   bench has it. It is not changed in release 1.5, whose sign-off ran
-   with it.
+8. Closed in release 1.6. The testbench's scoreboard takes a write
+   acknowledgement that the host port gives in the few link cycles after
+   rst_core_n falls as the acknowledgement of a write that survives the
+   reset, though the write arrived before the reset, which loses its line
+   (interface, section 7.6, case X6). Later reads and a fence then expect
+   the lost data. On release 1.4's RTL at the 850 MHz periods, test=apb of
+   release 1.5's bench failed so, besides its expected failures: write
+   #640's acknowledgement came 3 ns after the pin fell (run R39, section
+   5). The rule fails a correct design in this case and would pass one
+   that kept the line across the reset. The scoreboard of every release's
+   bench has it. It is not changed in release 1.5, whose sign-off ran with
+   it.
 9. The reference model checks ECC_UNCORRECTED against an upper bound
    only.
 
-2. Release 1.4, spare cells in the base layers
+3. Release 1.4, spare cells in the base layers
 ==============================================
 
 Release 1.4 is a base-layer revision of release 1.3. Its RTL is release
@@ -191,7 +349,7 @@ one layout is signed off against the 1 GHz and the 850 MHz limits, so
 release 1.4 replaces release 1.3 for a new integration. Function, ports,
 pins, pin order and outline are release 1.3's.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release consists of the repository at the commit named in the README
@@ -219,7 +377,7 @@ Run records                     ``runs/r35_spares_layout.rst``,
                                 ``runs/r37_release_1_4.rst`` (release run)
 =============================== ==================================================
 
-2.2 What changed
+3.2 What changed
 ----------------
 
 - Layout: built anew from synthesis at 1 GHz with the grade's settings
@@ -243,7 +401,7 @@ Run records                     ``runs/r35_spares_layout.rst``,
   pin loads the top's clock net with 2.46 fF instead of 0.63 fF
   (integration notes, section 12). The spare map is a new view.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 Release 1.4 is signed off by run R37: ``make signoff`` on a fresh clone
@@ -257,16 +415,16 @@ check against run R36's figures. Setup slack is +89.9 ps at SS
 (clk_link's host response path, at both grades), hold +7.2 ps at FF, the
 IR drop 2.09% at 1 GHz and 1.82% at 850 MHz, and every own check passes
 at both grades (insertion 330.5 ps, skew 38.6 ps, core-media difference
-34.2 / 22.3 ps, hold cells 2.84%, SLVT 4.05%, FIFO to DRAM request 5 / 6
+35.2 / 22.3 ps, hold cells 2.84%, SLVT 4.05%, FIFO to DRAM request 5 / 6
 cycles, every chain shifts, no control output unknown after reset, views
 within 10 ps of flat timing, and the spare check with a reach of
-28.35 um). The layout and views equal run R36's, and releases 1.0 to 1.3
+29.35 um). The layout and views equal run R36's, and releases 1.0 to 1.3
 were rebuilt equal to run R33's in a second fresh clone.
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
-The limitations of release 1.3 (section 3.4) hold for release 1.4, apart
+The limitations of release 1.3 (section 4.4) hold for release 1.4, apart
 from limitation 4, which concerned the ECO's goals. The limitations below
 are new.
 
@@ -289,7 +447,7 @@ are new.
    fail only as a broken chain (a spare flop's SI added to a chain net),
    not by its own message.
 
-3. Release 1.3, a fixed slice number
+4. Release 1.3, a fixed slice number
 ====================================
 
 Release 1.3 closes release 1.1's limitation 4. CONTROL.slice_id is fixed
@@ -304,7 +462,7 @@ the 850 MHz limits, so release 1.3 replaces releases 1.1 and 1.2 for a
 new integration. Its sources are release 1.2's patched copy with the
 patches in ``eco2/`` applied after those of ``eco/`` and ``grade/``.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release consists of the repository at the commit named in the README
@@ -333,7 +491,7 @@ Run records                     ``runs/r27_survivor_proofs.rst``,
                                 in the Pumice-PCC slice model check, section 4
 =============================== ==================================================
 
-3.2 What changed
+4.2 What changed
 ----------------
 
 - RTL: ``req_ingress`` raises ``slice_check_pass`` when it takes a request
@@ -349,7 +507,7 @@ Run records                     ``runs/r27_survivor_proofs.rst``,
   (run R30). Ports, pins, pin order and outline are release 1.1's.
 - Testbench: test=apb is rewritten to the rule, with the cases of
   design review findings DR-26 and DR-28, and STATUS bits 14 and 15 are
-  checked at their sample cycles where a port places them (section 5.3,
+  checked at their sample cycles where a port places them (section 6.3,
   limitation 2). On release 1.2's and 1.1's RTL the new checks fail
   (runs R29 and R34). A monitor bound to the RTL checks both STATUS bits
   in the cycles that the interface gives (``tests/status_cycles``, run
@@ -362,12 +520,12 @@ Run records                     ``runs/r27_survivor_proofs.rst``,
   an open model checker, 14 and 100 keep their reading arguments
   (run R27).
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 Release 1.3 is signed off by run R33: ``make signoff`` on a fresh clone
 of commit 4267dfd, with an empty build folder, rebuilt releases 1.0 to
-1.2 and the ECO and ended SIGNOFF PASS for ``pcc_slice_eco2`` (1 GHz
+2.2 and the ECO and ended SIGNOFF PASS for ``pcc_slice_eco2`` (1 GHz
 limits) and ``pcc_slice_eco2_850`` (850 MHz limits), 30 checks each.
 Among them are the record check against run R31's figures, the frozen
 check against release 1.2's DEF (ports, pins, pin order, outline, clock
@@ -385,11 +543,11 @@ were rebuilt equal to run R26's. The first release run (R32, commit
 d3fb079) failed five checks on a missing synthesis netlist, which commit
 4267dfd builds.
 
-3.4 Known limitations
+4.4 Known limitations
 ---------------------
 
-Limitations 1 and 3 of release 1.1 (section 5.3), 1 to 3 of release 1.2
-(section 4.4) and 1, 2 and 4 to 7 of release 1.0 (section 6.3) hold for
+Limitations 1 and 3 of release 1.1 (section 6.3), 1 to 3 of release 1.2
+(section 5.4) and 1, 2 and 4 to 7 of release 1.0 (section 7.3) hold for
 release 1.3 too. Release 1.1's limitations 2 and 4 are closed in release
 1.3, and so is release 1.0's limitation 8 (run R28). Release 1.0's
 limitation 7 is closed in part (run R27). The limitations below are new.
@@ -427,7 +585,7 @@ limitation 7 is closed in part (run R27). The limitations below are new.
    sweeps fail on both releases as the rule requires, and the bit 15
    cases pass.
 
-4. Release 1.2, the 1 GHz grade
+5. Release 1.2, the 1 GHz grade
 ===============================
 
 Release 1.2 is a faster speed grade of release 1.1: the same function at
@@ -440,7 +598,7 @@ bench that release 1.1 passed. Its sources are release 1.1's patched copy
 with one RTL patch of its own, and its layout is built anew by release
 1.0's flow stages in release 1.1's frame (``grade/README.rst``).
 
-4.1 Contents
+5.1 Contents
 ------------
 
 =============================== ==================================================
@@ -464,7 +622,7 @@ Run records                     ``runs/r22_grade_baseline.rst`` (baseline),
                                 (release run)
 =============================== ==================================================
 
-4.2 What changed
+5.2 What changed
 ----------------
 
 - Clocks: clk_core 1.000 ns and clk_media 2.000 ns, with 30.0 and 60.0 ps
@@ -482,7 +640,7 @@ Run records                     ``runs/r22_grade_baseline.rst`` (baseline),
 - Views: the ports' Liberty timing changes (integration notes, section
   10), and the clk_core and clk_media pins each drive an input buffer.
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 Release 1.2 is signed off by run R26: ``make signoff`` on a fresh clone
@@ -495,26 +653,26 @@ die 54,516 um2) and the record check against run R24's figures. Setup
 slack is +34.4 ps at SS, hold +6.0 ps at FF, the IR drop 2.29% with the
 SRAM powers scaled by 1000/850, and every own check passes on its
 layout: insertion 333.1 ps, skew 44.0 ps, core-media difference 32.9 /
-20.4 ps, hold cells 2.68% of cell area, SLVT 1.49% of cells, FIFO to
+21.4 ps, hold cells 2.68% of cell area, SLVT 1.49% of cells, FIFO to
 DRAM request 5 / 6 cycles, every chain shifts, no control output unknown
 after reset, and its views load with the model within 10 ps of flat
 timing.
 
-4.4 Known limitations
+5.4 Known limitations
 ---------------------
 
-Limitations 1 to 4 of release 1.1 (section 5.3) and 1, 2 and 4 to 8 of
-release 1.0 (section 6.3) hold for release 1.2 too. The limitations below
+Limitations 1 to 4 of release 1.1 (section 6.3) and 1, 2 and 4 to 8 of
+release 1.0 (section 7.3) hold for release 1.2 too. The limitations below
 are new.
 
-1. Release 1.1's run of the baseline found no failing path at 1 GHz
+2. Release 1.1's run of the baseline found no failing path at 1 GHz
    (run R22): the plan's expected miss of about 150 ps on the drain tag
    search was not seen. The grade's one RTL patch is therefore a pure
    restructure for depth, not for a failing path, and its effect on the
    worst slack of the slice is within the spread of placement (run R23).
 2. The mutants of the sign-off command are drawn from the grade's RTL.
    Survivors 13, 14, 100 and 101 are release 1.1's, none in the grade's
-   changed logic, and their arguments are release 1.0's (section 6.3,
+   changed logic, and their arguments are release 1.0's (section 7.3,
    limitation 7). A survivor in changed logic would wait for a test until
    the bench lock lifts.
 3. The grade's design description keeps release 1.1's flow SDC entry
@@ -522,7 +680,7 @@ are new.
    in clock periods and RTL files; the sign-off command notes this, and
    the configuration's func mode reads ``constraints/func_1ghz.sdc``.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 changes the function of release 1.0 by an ECO on its routed
@@ -533,7 +691,7 @@ when each bit rises and falls and when a read samples it. Release 1.0's
 sources, testbench and layout scripts are unchanged, and the change
 stands as patches in ``eco/`` that make applies to a copy of the tree.
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The release consists of the repository at the commit named in the README
@@ -553,7 +711,7 @@ Run records                     ``runs/r20_release_1_1.rst`` (the ECO),
                                 ``runs/r21_release_1_1_clean.rst`` (sign-off)
 =============================== ==================================================
 
-5.2 The ECO
+6.2 The ECO
 -----------
 
 The patch adds 82 cells and removes 18. No release 1.0 cell moved or
@@ -569,11 +727,11 @@ with 29 checks, release 1.1 with 30, their record checks comparing every
 recorded figure), with every own check passing on both layouts. The
 layouts, views and figures equal those of runs R19 and R20.
 
-5.3 Known limitations
+6.3 Known limitations
 ---------------------
 
-Limitations 1, 2 and 4 to 8 of release 1.0 (section 6.3) hold for release
-1.1 too. Limitation 3 is removed: the shift-mode SDC view holds the scan
+Limitations 1, 2 and 4 to 8 of release 1.0 (section 7.3) hold for release
+2.1 too. Limitation 3 is removed: the shift-mode SDC view holds the scan
 flops' SE pins at 1 in place of the scan_en port, so a fresh OpenSTA
 session times the host and media ports in shift mode, and the view check
 fails on any port group with no timed path. The limitations below are new.
@@ -590,10 +748,10 @@ fails on any port group with no timed path. The limitations below are new.
    above and does not model bit 15. Release 1.3's checks of both bits
    in test=fence and test=drain pass on release 1.1's and 1.2's RTL
    (run R29), so they found no fault of those releases.
-3. Release 1.0's views, when ``make views-1.0`` writes them again from
+4. Release 1.0's views, when ``make views-1.0`` writes them again from
    the current commits, carry the changed shift-mode SDC view; the views
    handed off with release 1.0 are those of run R19, whose shift view
-   leaves the host and media ports untimed (section 6.3, limitation 3).
+   leaves the host and media ports untimed (section 7.3, limitation 3).
 4. Closed in release 1.3. A tag entry holds no slice bits, so if
    CONTROL.slice_id is changed while pages are cached, a page of the old
    slice hits for the page with the same set and tag in the new one. Its
@@ -609,7 +767,7 @@ fails on any port group with no timed path. The limitations below are new.
    1.3's test=apb reads such an aliased page on release 1.1's and 1.2's
    RTL (run R29).
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 hands ``pcc_slice`` to chip integration. Its database is the
@@ -618,7 +776,7 @@ in run R19, with an empty build folder and 8 threads. The sign-off command
 ended SIGNOFF PASS on it, every own check passed, and the pending list is
 empty.
 
-6.1 Contents
+7.1 Contents
 ------------
 
 The release consists of the repository at that commit and the views that
@@ -640,7 +798,7 @@ Integration notes               ``doc/integration.rst``
 Run records                     ``runs/``, R19 for this release
 =============================== ==================================================
 
-6.2 Main figures
+7.2 Main figures
 ----------------
 
 The main figures of run R19 are listed below. The README gives every
@@ -663,7 +821,7 @@ Static IR drop, worst rail      1.79%
 Power at TT, sustained workload 65.8 mW (estimate)
 =============================== ======================================
 
-6.3 Known limitations
+7.3 Known limitations
 ---------------------
 
 The limitations below are known at this release.

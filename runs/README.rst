@@ -68,6 +68,8 @@ R38   7b270c6           metal-only    +87.6     0        +7.2      0          0 
 R39   55a1bfd           two           +87.6     0        +7.2      0          0       12,058        r39_release_1_5.rst
                         layouts, ECO,
                         two sign-offs
+R40   ea365a3           layout, two   +100.5    0        +6.8      0          0       12,295        r40_release_1_6.rst
+                        sign-offs
 ===== ================= ============= ========= ======== ========= ========== ======= ============= ===============
 
 "before ec0fe80" marks runs on the working tree while the core units were
@@ -172,3 +174,10 @@ R38, beside a clone of b8ddeb1 that rebuilt releases 1.0 to 1.4 equal to
 R37 (``make releases``); after R39 a second clone of 55a1bfd rebuilt
 releases 1.0 to 1.4, release 1.4 equal to R39's. The run record gives
 what was compared in each.
+
+R40 is release 1.6: its layout from synthesis in the working build, from
+the flow files committed as 76281cd and 7c7d114, and ``make signoff`` with
+``--record`` in the same build on the state committed as ea365a3, which
+found the layout up to date and signed off both configurations. Its row
+gives the sign-off command's figures at 1 GHz. It is not a release run
+on a fresh clone.

@@ -176,6 +176,60 @@ pcc_slice_eco3_850,setup_slack_ns,0.089766
 pcc_slice_eco3_850,synth_cells,55720
 pcc_slice_eco3_850,timed_endpoints,77732
 pcc_slice_eco3_850,wire_length_um,827340
+pcc_slice_repair,bench_drain_cycles_per_line,4
+pcc_slice_repair,bench_drain_cycles_per_line_600ns,4.725
+pcc_slice_repair,bench_drain_cycles_per_line_under_hits,4
+pcc_slice_repair,bench_epoch_gap_cycles,354
+pcc_slice_repair,bench_evict_cycles_per_line,10
+pcc_slice_repair,bench_fence_latency_under_hits_ns,1480
+pcc_slice_repair,bench_hit_cycles_per_line,2
+pcc_slice_repair,bench_hit_cycles_per_line_during_drain,3.052
+pcc_slice_repair,bench_hit_cycles_per_line_under_drain,4
+pcc_slice_repair,bench_host_hit_cycles_per_line,2
+pcc_slice_repair,bench_host_to_dram_read_cycles,9.71
+pcc_slice_repair,bench_host_to_dram_write_cycles,10.71
+pcc_slice_repair,bench_miss_mix_cycles_per_line,4.008
+pcc_slice_repair,bench_mixed_cycles_per_line,1.78
+pcc_slice_repair,cell_area_um2,12294.9
+pcc_slice_repair,core_area_um2,53497.3
+pcc_slice_repair,die_area_um2,54515.6
+pcc_slice_repair,excepted_endpoints,2338
+pcc_slice_repair,exceptions,26
+pcc_slice_repair,hold_slack_ns,0.006825
+pcc_slice_repair,max_delays_ns,5
+pcc_slice_repair,period_ns,1
+pcc_slice_repair,power_mw,77.5719
+pcc_slice_repair,setup_slack_ns,0.100519
+pcc_slice_repair,synth_cells,57332
+pcc_slice_repair,timed_endpoints,79007
+pcc_slice_repair,wire_length_um,828874
+pcc_slice_repair_850,bench_drain_cycles_per_line,4
+pcc_slice_repair_850,bench_drain_cycles_per_line_600ns,4.123
+pcc_slice_repair_850,bench_drain_cycles_per_line_under_hits,4
+pcc_slice_repair_850,bench_epoch_gap_cycles,310
+pcc_slice_repair_850,bench_evict_cycles_per_line,9.228
+pcc_slice_repair_850,bench_fence_latency_under_hits_ns,1689
+pcc_slice_repair_850,bench_hit_cycles_per_line,2
+pcc_slice_repair_850,bench_hit_cycles_per_line_during_drain,3.102
+pcc_slice_repair_850,bench_hit_cycles_per_line_under_drain,4
+pcc_slice_repair_850,bench_host_hit_cycles_per_line,2
+pcc_slice_repair_850,bench_host_to_dram_read_cycles,8.95
+pcc_slice_repair_850,bench_host_to_dram_write_cycles,10.22
+pcc_slice_repair_850,bench_miss_mix_cycles_per_line,3.875
+pcc_slice_repair_850,bench_mixed_cycles_per_line,1.704
+pcc_slice_repair_850,cell_area_um2,12294.9
+pcc_slice_repair_850,core_area_um2,53497.3
+pcc_slice_repair_850,die_area_um2,54515.6
+pcc_slice_repair_850,excepted_endpoints,2338
+pcc_slice_repair_850,exceptions,26
+pcc_slice_repair_850,hold_slack_ns,0.006825
+pcc_slice_repair_850,max_delays_ns,6.176
+pcc_slice_repair_850,period_ns,1.176
+pcc_slice_repair_850,power_mw,66.5164
+pcc_slice_repair_850,setup_slack_ns,0.10802
+pcc_slice_repair_850,synth_cells,57332
+pcc_slice_repair_850,timed_endpoints,79007
+pcc_slice_repair_850,wire_length_um,828874
 pcc_slice_spares,bench_drain_cycles_per_line,4
 pcc_slice_spares,bench_drain_cycles_per_line_600ns,4.725
 pcc_slice_spares,bench_epoch_gap_cycles,354
