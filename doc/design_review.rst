@@ -377,7 +377,7 @@ DR-42 A read held in I1 behind a full wait or    serious  Requests are counted a
       only when granted, so the drop ends early           ``rsp_merge``).                          queue; ready held and no stale tag
       and its response reaches the host with
       its old tag.
-DR-43 A response presented while host_rsp_ready  serious  Both beats of a read are held in the      repair_host group: a write
+DR-43 A response presented while host_rsp_ready  serious  Both beats of a read are held in the     repair_host group: a write
       is 0 is withdrawn three link cycles after           link domain before beat 0 is presented,  acknowledgement, a fence
       rst_core_n falls.                                   and nothing presented is withdrawn       acknowledgement and a read held across
                                                           (``host_link_if``).                      a core reset; the scoreboard's rule in

@@ -415,10 +415,10 @@ check against run R36's figures. Setup slack is +89.9 ps at SS
 (clk_link's host response path, at both grades), hold +7.2 ps at FF, the
 IR drop 2.09% at 1 GHz and 1.82% at 850 MHz, and every own check passes
 at both grades (insertion 330.5 ps, skew 38.6 ps, core-media difference
-35.2 / 22.3 ps, hold cells 2.84%, SLVT 4.05%, FIFO to DRAM request 5 / 6
+34.2 / 22.3 ps, hold cells 2.84%, SLVT 4.05%, FIFO to DRAM request 5 / 6
 cycles, every chain shifts, no control output unknown after reset, views
 within 10 ps of flat timing, and the spare check with a reach of
-29.35 um). The layout and views equal run R36's, and releases 1.0 to 1.3
+28.35 um). The layout and views equal run R36's, and releases 1.0 to 1.3
 were rebuilt equal to run R33's in a second fresh clone.
 
 3.4 Known limitations
@@ -525,7 +525,7 @@ Run records                     ``runs/r27_survivor_proofs.rst``,
 
 Release 1.3 is signed off by run R33: ``make signoff`` on a fresh clone
 of commit 4267dfd, with an empty build folder, rebuilt releases 1.0 to
-2.2 and the ECO and ended SIGNOFF PASS for ``pcc_slice_eco2`` (1 GHz
+1.2 and the ECO and ended SIGNOFF PASS for ``pcc_slice_eco2`` (1 GHz
 limits) and ``pcc_slice_eco2_850`` (850 MHz limits), 30 checks each.
 Among them are the record check against run R31's figures, the frozen
 check against release 1.2's DEF (ports, pins, pin order, outline, clock
@@ -653,7 +653,7 @@ die 54,516 um2) and the record check against run R24's figures. Setup
 slack is +34.4 ps at SS, hold +6.0 ps at FF, the IR drop 2.29% with the
 SRAM powers scaled by 1000/850, and every own check passes on its
 layout: insertion 333.1 ps, skew 44.0 ps, core-media difference 32.9 /
-21.4 ps, hold cells 2.68% of cell area, SLVT 1.49% of cells, FIFO to
+20.4 ps, hold cells 2.68% of cell area, SLVT 1.49% of cells, FIFO to
 DRAM request 5 / 6 cycles, every chain shifts, no control output unknown
 after reset, and its views load with the model within 10 ps of flat
 timing.
@@ -665,7 +665,7 @@ Limitations 1 to 4 of release 1.1 (section 6.3) and 1, 2 and 4 to 8 of
 release 1.0 (section 7.3) hold for release 1.2 too. The limitations below
 are new.
 
-2. Release 1.1's run of the baseline found no failing path at 1 GHz
+1. Release 1.1's run of the baseline found no failing path at 1 GHz
    (run R22): the plan's expected miss of about 150 ps on the drain tag
    search was not seen. The grade's one RTL patch is therefore a pure
    restructure for depth, not for a failing path, and its effect on the
@@ -731,7 +731,7 @@ layouts, views and figures equal those of runs R19 and R20.
 ---------------------
 
 Limitations 1, 2 and 4 to 8 of release 1.0 (section 7.3) hold for release
-2.1 too. Limitation 3 is removed: the shift-mode SDC view holds the scan
+1.1 too. Limitation 3 is removed: the shift-mode SDC view holds the scan
 flops' SE pins at 1 in place of the scan_en port, so a fresh OpenSTA
 session times the host and media ports in shift mode, and the view check
 fails on any port group with no timed path. The limitations below are new.
@@ -748,7 +748,7 @@ fails on any port group with no timed path. The limitations below are new.
    above and does not model bit 15. Release 1.3's checks of both bits
    in test=fence and test=drain pass on release 1.1's and 1.2's RTL
    (run R29), so they found no fault of those releases.
-4. Release 1.0's views, when ``make views-1.0`` writes them again from
+3. Release 1.0's views, when ``make views-1.0`` writes them again from
    the current commits, carry the changed shift-mode SDC view; the views
    handed off with release 1.0 are those of run R19, whose shift view
    leaves the host and media ports untimed (section 7.3, limitation 3).
