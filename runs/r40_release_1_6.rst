@@ -176,6 +176,12 @@ specification's section 8.5 as printed by ``scripts/evict_table.py``.
 ==========
 
 The release run from a fresh clone, and ``make releases`` for releases
-1.0 to 1.4 after it, were not made for this release. The benches of the
+1.0 to 1.4 after it, were not made for this release. ``make
+repair-bench-on-1.5`` and ``-850``, release 1.6's whole bench on release
+1.5's RTL, were not run at this commit; before the last change of the
+held-line case (ea365a3) the same bench failed on release 1.5's RTL at
+1 GHz in test=apb, test=reset_alone and test=reset_min (the ID) and in
+test=directed (``fill across a media reset ... has no response``, and
+stopped at 20 errors), in a scratch run. The benches of the
 1.6 cases were run at the design's WB_ENTRIES only, since the bench may
 not override parameters.
