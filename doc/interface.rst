@@ -161,7 +161,9 @@ Status      Cause
 OK          normal completion
 DATA_ERR    the set holds a poisoned way (uncorrectable tag), so the line cannot
             be served or placed
-MEDIA_ERR   a fence whose epoch holds a poisoned frame
+MEDIA_ERR   a fence whose epoch holds a poisoned frame; for the page of a good
+            frame moved into later epochs, only the first such fence
+            (section 5.2)
 DECODE_ERR  reserved op, or an address of another slice
 =========== ====================================================================
 

@@ -1494,7 +1494,8 @@ is a fully dirty page of 64 lines. Read misses to pages of different
 sets, one miss a set, are then issued back to back at the host port, as
 fast as host_req_ready allows. The media answers every read after
 100 ns and in the order sent, and acknowledges every write after the
-latency given, and the DRAM cache transfers beat 0 of a read 17 core
+latency given. When several responses are due, the media gives the one
+that fell due first. The DRAM cache transfers beat 0 of a read 17 core
 cycles after its request, with dram_req_ready at 1. The rate is the time
 from the first to the last eviction write transferred at the media port,
 divided by the number of eviction lines less one, in core cycles of the
