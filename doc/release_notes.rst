@@ -111,17 +111,19 @@ Run record                      ``runs/r40_release_1_6.rst``
 1.3 Sign-off
 ------------
 
-Release 1.6 is signed off by run R40: ``make signoff`` in the working
-build on the files of commit ea365a3 (the reference model's patch
-followed as 02980a3) ended SIGNOFF PASS for ``pcc_slice_repair``
-(1 GHz limits) and ``pcc_slice_repair_850`` (850 MHz limits), 29 checks
-each. Among them are the frozen check against release 1.4's DEF (ports,
-pins, pin order and outline), the equivalence of the routed netlist to
-release 1.6's RTL and release 1.6's bench, 18 of 18 at each grade.
-Setup slack at SS is +100.5 ps at 1 GHz (``dram_rsp_valid`` into the
-DRAM response register) and +108.0 ps at 850 MHz (``host_rsp_ready``
-into the host response's second register), hold +6.8 ps at FF in both
-modes, TT +223.5 / +16.3 ps, the IR drop 2.08% at 1 GHz and 1.97% at
+Release 1.6 is signed off by run R41: ``make signoff`` on a fresh clone
+of commit edabed2 with an empty build folder rebuilt release 1.4's
+layout and release 1.6's from synthesis to GDS, and ended SIGNOFF PASS
+for ``pcc_slice_repair`` (1 GHz limits) and ``pcc_slice_repair_850``
+(850 MHz limits), 29 checks each. Among them are the frozen check
+against release 1.4's DEF (ports, pins, pin order and outline), the
+equivalence of the routed netlist to release 1.6's RTL and release
+1.6's bench, 18 of 18 at each grade. Every figure that the sign-off
+command records equals that of run R40, an earlier sign-off in the
+working build. Setup slack at SS is +100.5 ps at 1 GHz
+(``dram_rsp_valid`` into the DRAM response register) and +108.0 ps at
+850 MHz (``host_rsp_ready`` into the host response's second
+register), hold +6.8 ps at FF in both modes, TT +223.5 / +16.3 ps, the IR drop 2.08% at 1 GHz and 1.97% at
 850 MHz, and mutants 28 of 30 and 18 of 20 (survivors 13, 14, 102 and
 103, in ``tag_sram``, ``log_sram``, ``media_port`` and ``wb_buffer``, the
 four changes of run R27's survivors). Every own check passes at both grades
@@ -139,29 +141,25 @@ The limitations of release 1.5 (section 2.4) hold for release 1.6, apart
 from limitations 1, 2 and 8, which release 1.6 closes, and limitations 3
 to 7, which concerned the metal-only ECO. The limitations below are new.
 
-1. Run R40 is ``make signoff`` in the working build, not on a fresh
-   clone with an empty build folder. Its layout stages were built from
-   the committed flow in that build, and synthesis ran again in R40 with
-   an unchanged netlist. A CI dry run on a fresh clone passed.
-2. The item of the link-reset fault in which a full response queue holds
+1. The item of the link-reset fault in which a full response queue holds
    the request in I1 has no case, since the ports give no reliable way
    to leave a read there behind a full response queue. The wait-queue and
    hit-queue forms have cases.
-3. The case of the fill cut by rst_media_n hits its one-cycle window by
+2. The case of the fill cut by rst_media_n hits its one-cycle window by
    opening the DRAM port for one core cycle at ten offsets after the
    release. A change of the media reset synchronizers by more than about
    two core cycles would move the window out of the sweep, and the case
    would then pass without reaching it.
-4. The reference model's log check is run on the bench's transaction
+3. The reference model's log check is run on the bench's transaction
    logs by hand only. On the logs of test=reset_alone and test=reset_min
    it reports errors (an epoch-order error on media writes, and HITS and
    ECC_INJECT values) that the model of release 1.5 reports alike; their
    cause, in the model or the RTL, is not known. The poison checks of the
    model switch off after a double-bit injection.
-5. While a good frame is poisoned, its dirty page takes one log entry in
+4. While a good frame is poisoned, its dirty page takes one log entry in
    every epoch, and rewriting the poison register to another frame and
    back makes the next drain of the page fail its fence again.
-6. A corrected entry of a second set found while the rescan register
+5. A corrected entry of a second set found while the rescan register
    holds one set is written back only at that set's next lookup.
 
 2. Release 1.5, a metal-only functional ECO

@@ -70,6 +70,9 @@ R39   55a1bfd           two           +87.6     0        +7.2      0          0 
                         two sign-offs
 R40   ea365a3           layout, two   +100.5    0        +6.8      0          0       12,295        r40_release_1_6.rst
                         sign-offs
+R41   edabed2           two           +100.5    0        +6.8      0          0       12,295        r41_release_1_6_clean.rst
+                        layouts, two
+                        sign-offs
 ===== ================= ============= ========= ======== ========= ========== ======= ============= ===============
 
 "before ec0fe80" marks runs on the working tree while the core units were
@@ -181,3 +184,9 @@ the flow files committed as 76281cd and 7c7d114, and ``make signoff`` with
 found the layout up to date and signed off both configurations. Its row
 gives the sign-off command's figures at 1 GHz. It is not a release run
 on a fresh clone.
+
+R41 is release 1.6's release run: ``make signoff`` on a fresh clone of
+edabed2 with an empty build folder, 8 threads and ``--record``. It
+rebuilt release 1.4's layout, equal to R39's DEF, and release 1.6's from
+synthesis, and signed off both configurations. Its row gives the
+sign-off command's figures at 1 GHz, each of which equals R40's.
