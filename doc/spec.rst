@@ -1657,8 +1657,10 @@ test=directed     three groups of directed cases, with every domain reset
                   the mutant cases (mutant_cases): writeback victim slots
                   held while single lines wait for late media
                   acknowledgements, the slot at an eviction's last line,
-                  the poison log with only POISON2 free, and the pace of
-                  fill lines that wait for the DRAM port
+                  the poison log with only POISON2 free, the pace of
+                  fill lines that wait for the DRAM port, and a single
+                  error that stores a 0 tag bit as 1 in a clean and in a
+                  dirty entry, which must still hit
 ================= ============================================================
 
 The bench is held to twelve runs, so the three groups share one run.

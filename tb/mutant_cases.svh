@@ -1,5 +1,6 @@
 // ============================================================================
-// mutant_cases.svh : directed cases for victim slots, poison log and fill pace
+// mutant_cases.svh : directed cases for victim slots, poison log, fill pace and
+//                    tag correction
 // ============================================================================
 
   // ==========================================================================
@@ -452,6 +453,69 @@
   endtask
 
   // ==========================================================================
+  // Single tag errors that set a data bit
+  // ==========================================================================
+  // ECC_INJECT flips one data bit of the entry that the next fill or write
+  // hit writes. Tag bits 2 and 4 of page 0xA80 are 0, so the stored word
+  // holds a 1 there, and only a correction that inverts the flagged bit
+  // gives the page's own tag back. The corrected entry must still hit: the
+  // clean page with no fill, the dirty page with the line that the host
+  // wrote, which media does not hold yet. Each read is counted once in
+  // ECC_CORRECTED and HITS, not in MISSES, and sends no media read.
+  task automatic corrected_entry_hits(line_t line, string what);
+    logic [31:0] corrected [2];
+    logic [31:0] hits [2];
+    logic [31:0] misses [2];
+    int unsigned reads;
+
+    reg_read(REG_ECC_CORRECTED, corrected[0]);
+    reg_read(REG_HITS, hits[0]);
+    reg_read(REG_MISSES, misses[0]);
+    reads = media.reads;
+    rd_sync(line);
+    wait_quiet();
+    wait_ns(200.0);
+    reg_read(REG_ECC_CORRECTED, corrected[1]);
+    reg_read(REG_HITS, hits[1]);
+    reg_read(REG_MISSES, misses[1]);
+    if (corrected[1] != corrected[0] + 32'd1) begin
+      fail($sformatf("%s: ECC_CORRECTED went from %0d to %0d on one read, expected one more",
+                     what, corrected[0], corrected[1]));
+    end
+    if (hits[1] != hits[0] + 32'd1 || misses[1] != misses[0] || media.reads != reads) begin
+      fail($sformatf("%s: the read after the correction counted %0d hits and %0d misses and sent %0d media reads, expected a hit and no media read",
+                     what, hits[1] - hits[0], misses[1] - misses[0], media.reads - reads));
+    end
+  endtask
+
+  task automatic single_error_sets_tag_bit();
+    int set;
+    int page;
+
+    set  = 480;
+    page = 16'hA80;
+    wait_quiet();
+    wait_fill_done();
+
+    // clean entry, written by the fill
+    reg_write(REG_ECC_INJECT, INJECT_ARMED | 32'd2);
+    rd_sync(at(page, set, 3));
+    wait_fill_done();
+    reg_expect(REG_ECC_INJECT, 32'h0, INJECT_ARMED, "ECC_INJECT armed after the fill wrote the entry");
+    corrected_entry_hits(at(page, set, 3), "clean entry with tag bit 2 stored as 1");
+
+    // dirty entry, written by a write hit that turns the page dirty
+    reg_write(REG_ECC_INJECT, INJECT_ARMED | 32'd4);
+    wr_sync(at(page, set, 20));
+    reg_expect(REG_ECC_INJECT, 32'h0, INJECT_ARMED, "ECC_INJECT armed after the write hit wrote the entry");
+    corrected_entry_hits(at(page, set, 20), "dirty entry with tag bit 4 stored as 1");
+
+    // the drained page still reads the written line
+    fence_sync();
+    rd_sync(at(page, set, 20));
+  endtask
+
+  // ==========================================================================
   // Run: mutant_cases
   // ==========================================================================
   // The slot cases come first, because the first one counts writeback
@@ -462,5 +526,6 @@
     victim_slot_kept_at_last_line();
     poison_log_in_last_free_register();
     fill_lines_released_together();
+    single_error_sets_tag_bit();
     end_run();
   endtask
