@@ -58,7 +58,7 @@ model-test:
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
-ci: model-test repair-model-test checks-test model-faults mutant-kills bench repair-bench repair-flow-ci repair-equiv \
+ci: model-test repair-model-test checks-test model-faults mutant-kills repair-mutant-kills bench repair-bench repair-flow-ci repair-equiv \
     repair-early repair-floorplan-check floorplan-check-case
 
 # The sign-off of release 1.6, both modes at every corner: its one layout

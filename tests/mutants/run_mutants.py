@@ -50,13 +50,26 @@ def file_list(design, rtl_root, run_dir):
     return path
 
 
-def patched_copy(patch, run_dir):
-    """A copy of rtl/ with the patch applied; returns the copy's root."""
+def rtl_folder(design):
+    """The one folder, relative to the repository, that holds the design's RTL."""
+    folders = set(os.path.dirname(path) for path in design["files"])
+    if len(folders) != 1:
+        raise CannotRun("the design's RTL is not in one folder: %s" % ", ".join(sorted(folders)))
+    folder = folders.pop()
+    if os.path.basename(folder) != "rtl":
+        raise CannotRun("the design's RTL folder %s is not named rtl, so the patches' paths do not fit" % folder)
+    return folder
+
+
+def patched_copy(patch, run_dir, design):
+    """A copy of the design's rtl/ with the patch applied; returns the copy's root."""
     root = os.path.join(run_dir, "tree")
+    folder = rtl_folder(design)
     shutil.rmtree(root, ignore_errors=True)
-    shutil.copytree(os.path.join(REPO_DIR, "rtl"), os.path.join(root, "rtl"))
+    shutil.copytree(os.path.join(REPO_DIR, folder), os.path.join(root, folder))
     with open(patch) as handle:
-        result = subprocess.run(["patch", "-p1", "--forward", "--batch", "-d", root], stdin=handle,
+        result = subprocess.run(["patch", "-p1", "--forward", "--batch", "-d",
+                                 os.path.join(root, os.path.dirname(folder))], stdin=handle,
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     if result.returncode != 0:
         raise CannotRun("%s does not apply: %s" % (os.path.basename(patch), result.stdout.strip()))
@@ -88,10 +101,13 @@ def main():
     parser.add_argument("--test", default="mutant_cases")
     parser.add_argument("--plusarg", action="append", default=[], help="another plusarg of the run, such as +media_phase=1")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--design", default="design.json",
+                        help="design file, relative to the repository (default design.json, release 1.0's RTL)")
     parser.add_argument("patches", nargs="*", help="patches to run (default: every *.patch beside this script)")
     args = parser.parse_args()
 
-    design = json.load(open(checklib.need_file(os.path.join(REPO_DIR, "design.json"), "design file")))
+    design = json.load(open(checklib.need_file(os.path.join(REPO_DIR, args.design), "design file")))
+    rtl_folder(design)
     patches = args.patches or sorted(glob.glob(os.path.join(HERE, "*.patch")))
     if not patches:
         raise CannotRun("no patches found in %s" % HERE)
@@ -106,7 +122,7 @@ def main():
         name = os.path.splitext(os.path.basename(patch))[0]
         run_dir = os.path.join(os.path.abspath(args.out), name)
         os.makedirs(run_dir, exist_ok=True)
-        root = patched_copy(patch, run_dir)
+        root = patched_copy(patch, run_dir, design)
         passed, line, log = run_bench(name, root, design, args)
         print("%-28s %-6s %s" % (name, "PASS" if passed else "FAIL", line))
         if passed:
