@@ -134,6 +134,18 @@ of flat timing, the spare check with a reach of 28.30 um, and the shift
 link check: 5,934 links into or out of the 5,777 registers behind the
 gates, every one timed, worst hold +8.4 ps at FF).
 
+After R41 the bench of every release gained one case in
+test=mutant_cases, and so in test=directed. It injects a single error
+that stores a 0 tag bit as 1 into a clean and into a dirty tag entry,
+and each must still hit, the dirty one with the written line. A
+correction that ORs the flagged bit in place of inverting it
+(``tests/mutants/tag_correct_or.patch``) had passed all twelve bench
+runs and now fails the case on the RTL of releases 1.0 to 1.6. In run
+R42 the sign-off command's bench check passed 18 of 18 on release 1.6
+at both grades with R41's bench figures, and its mutants check at 1 GHz
+gave R41's figures and survivors. The full sign-off of R41 ran on the
+bench without the case. No RTL, constraint or flow file has changed.
+
 1.4 Known limitations
 ---------------------
 

@@ -73,6 +73,7 @@ R40   ea365a3           layout, two   +100.5    0        +6.8      0          0 
 R41   edabed2           two           +100.5    0        +6.8      0          0       12,295        r41_release_1_6_clean.rst
                         layouts, two
                         sign-offs
+R42   3c32add           bench         n/a       n/a      n/a       n/a        n/a     n/a           r42_tag_correction_case.rst
 ===== ================= ============= ========= ======== ========= ========== ======= ============= ===============
 
 "before ec0fe80" marks runs on the working tree while the core units were
@@ -190,3 +191,9 @@ edabed2 with an empty build folder, 8 threads and ``--record``. It
 rebuilt release 1.4's layout, equal to R39's DEF, and release 1.6's from
 synthesis, and signed off both configurations. Its row gives the
 sign-off command's figures at 1 GHz, each of which equals R40's.
+
+R42 holds the runs of the mutant case of a single tag error that stores
+a 0 tag bit as 1. The hand-made mutants ran on the RTL of releases 1.0 to
+1.6 (release 1.4's is release 1.3's), the sign-off command's bench check
+on release 1.0 and on release 1.6 at both grades, and its mutants check
+on release 1.0 and on release 1.6 at 1 GHz. No layout was made.
