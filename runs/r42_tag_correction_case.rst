@@ -26,9 +26,8 @@ bit as 1, because the OR then keeps the 1. test=ecc injects such an
 error (tag bit 5 of a clean entry) but checks only ECC_CORRECTED, which
 the scrub counts either way, and a clean page whose tag no longer
 matches is filled again with the same data, so the host sees no
-difference. The change is at the same
-line of release 1.6's copy (line 560 of its ``tag_pipe.sv``), which
-none of the release patches touches.
+difference. Release 1.6's copy holds the same line (line 560 of its
+``tag_pipe.sv``), which none of the release patches touches.
 
 2. The case
 ===========
@@ -112,7 +111,10 @@ Releases 1.1, 1.2, 1.3 (both), 1.5        pass, pass   fail, fail   not run
 ========================================= ============ ============ ==========================
 
 Each cell gives test=mutant_cases, then test=directed. ``make
-mutant-kills`` took 19 s.
+mutant-kills`` took 19 s. A CI dry run (``.ci/run`` on a fresh clone of
+3c32add with an empty HOME) repeated the first two rows with the same
+lines and passed 13 of 13 steps in 1,055 s (``mutant-kills`` 12 s,
+``repair-mutant-kills`` 15 s).
 
 The sign-off command's checks all passed, as listed below.
 
